@@ -1,0 +1,181 @@
+==============================
+Polaris-RXDSP interface
+==============================
+
+This document states what is seen at the ports and registers of ``rxdsp``.
+The arithmetic behind the data ports is in the Polaris-RXDSP specification
+(sections Conventions, Echo canceller, Equalizer and decisions, Decoder).
+
+Ports
+=====
+
+Port budgets count from the mean clk_dsp arrival at the port registers.
+
+=====================  ===  =====  =========  ===========  ==============================
+port                   dir  width  edge       clock        budget
+=====================  ===  =====  =========  ===========  ==============================
+clk_dsp                in   1      south      .            711 ps
+cfg_clk                in   1      south      .            10 ns, asynchronous to clk_dsp
+rst_dsp_n              in   1      south      .            asynchronous, active low
+rst_cfg_n              in   1      south      .            asynchronous, active low
+adc_data               in   32     west       clk_dsp      input 250 ps
+adc_valid              in   1      west       clk_dsp      input 250 ps
+tx_sym                 in   8      north      clk_dsp      input 320 ps
+pcs_data               out  10     east       clk_dsp      output 280 ps
+pcs_valid              out  1      east       clk_dsp      output 280 ps
+pcs_cw_start           out  1      east       clk_dsp      output 280 ps
+pcs_uncorrectable      out  1      east       clk_dsp      output 280 ps
+cfg_req                in   1      south      cfg_clk      input 4.5 ns
+cfg_we                 in   1      south      cfg_clk      input 4.5 ns
+cfg_addr               in   12     south      cfg_clk      input 4.5 ns
+cfg_wdata              in   32     south      cfg_clk      input 4.5 ns
+cfg_rdata              out  32     south      cfg_clk      output 4.5 ns
+cfg_ack                out  1      south      cfg_clk      output 4.5 ns
+scan_en                in   1      south      shift clock  input 3 ns in shift mode
+scan_mode              in   1      south      .            static, 0 in function
+scan_in                in   16     south      shift clock  input 3 ns in shift mode
+scan_out               out  16     south      shift clock  output 3 ns in shift mode
+=====================  ===  =====  =========  ===========  ==============================
+
+Every output comes straight from a register. Every input is loaded into a
+register before any logic, except ``scan_en`` and ``scan_mode``.
+
+Data ports
+==========
+
+``adc_data`` and ``adc_valid`` are loaded at every clk_dsp edge. A cycle with
+``adc_valid`` low still carries four symbol positions of the line: its
+samples are taken as zero, the equalizer, the decisions and the codeword
+assembly advance by four positions, and the cycle's update of the echo
+coefficients and its error monitor term are skipped.
+
+``tx_sym`` is loaded at every edge. The echo of a symbol must reach
+``adc_data`` at least 16 symbol periods (four cycles) after the symbol is on
+``tx_sym``. Echo at shorter lags is not cancelled.
+
+``pcs_valid`` is high for 326 consecutive cycles for every codeword, one
+message symbol each, and a codeword is decoded every 450 cycles.
+``pcs_cw_start`` marks the first message symbol of a codeword and
+``pcs_uncorrectable`` is high with every symbol of an uncorrectable
+codeword. The outputs are zero while ``pcs_valid`` is low.
+
+Register port
+=============
+
+The register port carries word accesses of 32 bits at 12-bit word addresses
+in the cfg_clk domain. All registers live in the clk_dsp domain.
+
+Protocol
+--------
+
+The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and, for a write,
+``cfg_wdata``, and holds all four until it has seen ``cfg_ack`` high at a
+rising edge of cfg_clk. ``cfg_ack`` is high for exactly one cycle for each
+access, and ``cfg_rdata`` holds the read data in that cycle (it is zero in
+other cycles and after a write). The host may change the request fields, or
+keep ``cfg_req`` high with a new request, from the cycle after ``cfg_ack``.
+The bridge takes a new request only when it is idle, so a request that is
+still held after its acknowledge is never taken twice.
+
+An access takes about four cfg_clk cycles from ``cfg_req`` to ``cfg_ack``
+and the bridge is idle again about two cycles later. The exact count depends
+on the phase of the two clocks, so the host must wait for ``cfg_ack``.
+
+Ordering and collisions
+-----------------------
+
+* Accesses are performed in the order in which they are acknowledged, and
+  back-to-back accesses to one address see each other's effect.
+* A register write to an echo accumulator in the same clk_dsp cycle as that
+  accumulator's adaptation update wins, and the update is lost. In any other
+  cycle both take effect in the order of their cycles.
+* A write to WINDOW_DELAY takes effect a fixed number of cycles later
+  (Echo canceller section of the specification) and clears that window's four
+  accumulators at the same cycle. A write to one of those accumulators that
+  lands in the same cycle as the clear is overwritten by the clear.
+* The register bank reads coefficients and counters as they stand in the
+  clk_dsp cycle of the read. Adaptation may move a coefficient between two
+  reads.
+
+Resets
+======
+
+Each domain has its own active-low reset. Both edges of each reset pass a
+synchronizer in clk_dsp or cfg_clk, so every functional register sees
+assertion and release at a timed edge.
+
+``rst_cfg_n`` passes a two-stage synchronizer in cfg_clk. The cfg_clk half of
+the bridge is in reset from the second cfg_clk edge that samples
+``rst_cfg_n`` low until the second edge that samples it high.
+
+``rst_dsp_n`` is sampled in cfg_clk by a four-stage shift register, and the
+release level (all of stages 2, 3 and 4 high) is registered once more in
+cfg_clk and then passes a two-stage synchronizer in clk_dsp. The clk_dsp
+domain is therefore in reset from about three cfg_clk cycles after
+``rst_dsp_n`` falls. With T the fifth consecutive cfg_clk rising edge that
+samples ``rst_dsp_n`` high, the clk_dsp reset is released by the second
+clk_dsp rising edge after T, and edge 0 of the specification is the third.
+cfg_clk must run while ``rst_dsp_n`` is low, and ``rst_dsp_n`` must stay low
+for at least four cfg_clk cycles. The same registered release level blocks
+the bridge's acknowledge, so the bridge never acknowledges while the clk_dsp
+domain is in reset or about to enter it.
+
+In scan mode (``scan_mode`` high) both synchronizers are bypassed and the
+reset pins act directly.
+
+Reset of clk_dsp alone
+----------------------
+
+The whole data path, the coefficients, the decoder and every register return
+to their reset values, and ``pcs_valid`` falls. An access acknowledged before
+the reset took effect before it. An access whose request was taken but not
+yet acknowledged is performed once after the reset ends and then
+acknowledged. A request raised during the reset waits at the port until the
+reset ends.
+
+Reset of cfg_clk alone
+----------------------
+
+The request in flight is abandoned and the data path keeps running. A write
+in flight either took effect once or not at all. Either outcome is allowed.
+``cfg_ack`` stays low during the reset and the bridge takes no request until
+the reset has ended and the previous handshake has returned to idle.
+
+Registers
+=========
+
+Unmapped addresses read zero, and writes to them are acknowledged and
+ignored. Unused bits read zero. Fields are unsigned unless stated.
+
+===========  ==================  ====  ===========  ==============================================
+address      name                type  reset        content
+===========  ==================  ====  ===========  ==============================================
+0x000        ID                  RO    0x52584430   identification
+0x001        STATUS              RO    0            bit 0 WINDOWS_READY (64 history words written)
+0x010        ECHO_CTRL           RW    0x00000050   bit 0 ADAPT_EN, bits 6:4 STEP, bits 11:8
+                                                    reserved for the A1 error threshold (read 0)
+0x011        WINDOW_ENABLE       RW    0x00000FFF   bit w enables window w
+0x040 + w    WINDOW_DELAY[w]     RW    see spec     bits 10:0 delay ``d_w`` in symbols, clamped
+0x100 + k    DENSE_COEF[k]       RW    0            bits 17:0 accumulator ``A_k``, signed,
+                                                    read sign-extended (k < DENSE_TAPS)
+0x200 + 4w+j WINDOW_COEF[w][j]   RW    0            window accumulator, same format
+0x300 + j    FFE_COEF[j]         RW    64 for j=2   bits 7:0 ``F_j``, signed (j = 0..7)
+0x308        DFE_TAP             RW    0            bits 7:0 ``H``, signed
+0x309        SLICER_LEVEL        RW    64           bits 7:0 ``A``
+0x340        MON_CTRL            RW    0            bits 3:0 WINDOW, ``2^(8+WINDOW)`` cycles
+0x341        MON_SUM             RO    0            sum of ``emag`` over the last window
+0x342        MON_COUNT           RO    0            valid cycles in the last window
+0x400        DEC_CTRL            RW    0            bit 0 SLIP (write 1, reads 0), bit 4
+                                                    reserved for the A1 correction limit
+0x401        DEC_CW_COUNT        RC    0            codewords output, saturating
+0x402        DEC_CORR_COUNT      RC    0            symbols corrected, saturating
+0x403        DEC_UNCORR_COUNT    RC    0            uncorrectable codewords, saturating
+0x420        PARITY_STATUS       W1C   0            bits 11:0 window history, bits 15:12
+                                                    codeword buffers, sticky
+0x421        PARITY_INJECT       RW    0            bit 0 inverts the address parity of history
+                                                    writes, bit 1 inverts the parity of codeword
+                                                    buffer writes
+===========  ==================  ====  ===========  ==============================================
+
+RC registers are cleared by a write of any value. W1C bits are cleared by
+writing 1. PARITY_INJECT exists to test the parity checks in the field.
