@@ -10,6 +10,10 @@ symbols to the PCS. It is built in ASAP7 as one flat hardened partition,
 ``rxdsp``, at 1.40625 GHz (clk_dsp period 711 ps). The metal-only respin is a
 second configuration of the same level, ``rxdsp_a1``.
 
+The dense canceller's length ``DENSE_TAPS`` is set to 24 in this design,
+the low end of its accepted range of 24 to 112 (Size, below). Every figure
+below that depends on it is given for 24.
+
 The ports, registers and the behaviour seen at them are in the interface
 document (Polaris-RXDSP interface). This document gives the function, the
 arithmetic that the reference model repeats bit for bit, the pipeline, the
@@ -112,6 +116,44 @@ enabled, for ``j = n mod 4``. With ``g`` the sign bit of the slicer error
 with ``step = 2^ECHO_CTRL.STEP`` accumulator LSBs. A register write to an
 accumulator in the same cycle as its update wins, and the update is lost.
 
+The update of cycle ``n`` lands in the accumulators at edge ``n+8`` and uses
+STEP as it stands after edge ``n+6``. The token counts edges from edge 0, so
+the taps that move at edge ``n+8`` are fixed by ``n`` alone, whatever the
+ADC or the register bus did. For a window, ``q`` is the sign of the symbol
+that the window multiplied for sample ``4n``, so it is taken with the delay
+that served the samples of edge ``n``. A window adapts in cycle ``n`` only if
+it takes part in the samples of edge ``n`` (window history below).
+
+Stage timing
+------------
+
+All edges are counted from edge 0 as in the conventions above.
+
+=========================================================  ===============
+event                                                      edge
+=========================================================  ===============
+``tx_sym`` loads ``s[4n]`` to ``s[4n+3]``                  ``n``
+ADC capture register holds ``x[4n]`` to ``x[4n+3]``        ``n``
+accumulators used in ``E`` of the samples of edge ``m``    after ``m-4``
+sum register holds ``E`` of the samples of edge ``m``      ``m``
+``residual`` holds ``r`` of the samples of edge ``m``      ``m+1``
+``err_negative`` and ``update_enable`` of cycle ``n``      ``n+6``
+error sign and token broadcast (stage 7) of cycle ``n``    ``n+7``
+update of cycle ``n`` in the accumulators                  ``n+8``
+=========================================================  ===============
+
+Registers
+---------
+
+Every register of the canceller loads one edge after the edge that samples
+``reg_write`` high. A write strobed at edge ``t`` is in the register at edge
+``t+1``, and an update of that accumulator due at edge ``t+1`` is lost. Only ``reg_wdata[17:0]`` is
+written to an accumulator. A read takes the register as it stood before the
+first edge ``t`` that samples ``reg_addr``, and ``reg_rdata`` holds that
+value from edge ``t+1`` while ``reg_addr`` stays. Dense addresses at or above
+``0x100+N``, and every address outside the unit's ranges, read 0 and ignore
+writes. ECHO_CTRL bits 11:8 read 0 in A0.
+
 Equalizer and decisions
 =======================
 
@@ -123,6 +165,13 @@ signed coefficients ``F_0`` to ``F_7`` (1.0 is 64, reset values
 ``F_2 = 64``, others 0)::
 
     y[i] = sat_10( floor( sum_{j=0}^{7} F_j * r[i+2-j] / 64 ) )
+
+Residuals before sample 0 are zero, because the residual register and the
+equalizer's own history reset to zero. Each cycle the equalizer forms the
+four outputs ``y[4n-2]`` to ``y[4n+1]`` from the residuals of edges ``n``,
+``n-1`` and ``n-2``. The 32 products are added in pairs into the stage 2
+register, and stage 3 adds the four pair sums, shifts right by six and
+saturates. The products are exact (18 bits) and so is the sum (21 bits).
 
 Decision feedback equalizer and slicer
 --------------------------------------
@@ -138,17 +187,54 @@ slicer level ``A`` (8-bit unsigned, reset 64)::
     e[i] = z[i] - A * lev(d[i])
     emag[i] = min( |e[i]|, 255 )
 
-``d[-1]`` is code 00. The hardware decides four symbols a cycle through a
-select chain: each symbol is sliced for all four possible previous decisions
-and the previous symbol's decision selects one.
+``d[-1]`` is code 00. The first block after reset holds positions -2 and -1,
+which carry no sample, and the hardware forces the decision of position -1
+to code 00 whatever ``y[-1]`` is. ``d[-2]`` is not defined and reaches no
+output.
+
+The hardware decides four symbols a cycle through a select chain. Each
+symbol is sliced for all four possible previous decisions, by comparing
+``y[i]`` with ``H*lev(p) - 2A``, ``H*lev(p)`` and ``H*lev(p) + 2A`` for each
+previous code ``p``. The previous symbol's decision then selects one of the
+four results, starting from the last decision of the previous block. The
+products ``H*lev(p)``, ``A*lev(d)`` and the twelve thresholds are
+registered from ``H`` and ``A``, so the chain holds only the compares and
+four selects.
+
+The slicer error is formed for the adapting sample ``4n`` only. Its sign bit
+(1 when ``e[4n] < 0``) is ``err_negative`` and its magnitude ``emag[4n]``
+feeds the error monitor and, in A1, the threshold compare.
+
+Register timing
+---------------
+
+FFE_COEF, DFE_TAP and SLICER_LEVEL load at the edge ``t`` that samples
+``reg_write`` high. The settings are not tied to samples:
+
+* A coefficient ``F_j`` written at edge ``t`` is used for the outputs
+  ``y[4n-2]`` to ``y[4n+1]`` of every ``n >= t-1``.
+* ``H`` or ``A`` written at edge ``t`` is used for the decisions of the
+  blocks ``4n-2`` to ``4n+1`` of every ``n >= t-2``, and for the errors
+  ``e[4n]`` of every ``n >= t-3``. In cycle ``t-3`` the decisions and the
+  error therefore use different settings.
+
+A read returns the register as it stood before the first edge that samples
+``reg_addr``, from the next edge on. A reference model that changes these
+settings only while no result is compared needs none of this.
 
 Error monitor
 -------------
 
 The monitor adds ``emag[4n]`` of every cycle with ``adc_valid`` high over a
-window of ``2^(8+MON_CTRL.WINDOW)`` cycles. At the end of each window the sum
-and the count of valid cycles are copied to MON_SUM and MON_COUNT and the
-accumulation restarts. The windows start at edge 0.
+window of ``W = 2^(8+MON_CTRL.WINDOW)`` cycles. Cycle ``c`` ends a window
+when ``c+1`` is a multiple of ``W``, with WINDOW as it stands after edge
+``c+5``. At the end of each window the sum and the count of valid cycles are
+copied to MON_SUM and MON_COUNT and the accumulation restarts. The windows
+start at edge 0, so the first holds cycles 0 to ``W-1`` and its totals are
+in MON_SUM and MON_COUNT from edge ``W+5``. A change of WINDOW ends the
+running window at the next cycle that the new size ends, and that window
+covers every cycle since the previous end. MON_SUM has 31 bits and
+MON_COUNT 24, enough for the longest window (``2^23`` cycles).
 
 Decoder
 =======
@@ -175,6 +261,23 @@ position ``i``. Codewords start at positions ``P`` with
 (DEC_CTRL.SLIP) since reset. Each slip moves every later codeword boundary
 one PAM4 position later.
 
+Block ``b`` is the four decisions of positions ``4b`` to ``4b+3`` (position
+``4b`` in bits 1:0 of ``decision``), and ``D_b`` is the edge at which the
+decoder's input register loads it. The first block with ``decision_valid``
+high is block 0. The decoder times everything from ``D_b``, so the fixed
+distance from the ADC capture to ``D_b`` belongs to the top level.
+
+A slip is counted one edge after the edge that samples its write. The
+positions that slips add are dropped at a codeword boundary and belong to no
+codeword. With ``B`` the first position after a codeword (0 after reset),
+the decoder drops
+``min(pending, 4)`` positions in the cycle after ``D_m`` for
+``m = floor((B-1)/4) + 1`` (``m = 0`` after reset), and again in each later
+cycle while slips are pending, and the next codeword starts behind them.
+A slip counted at edge ``D_m`` or earlier, or while positions are still being
+dropped, moves that boundary, and a later one moves the next. The count of
+pending slips is kept modulo 1800, as the boundary is.
+
 Decoding
 --------
 
@@ -187,6 +290,18 @@ DEC_CTRL.LIMIT15 is set) or when the number of roots found among the 360
 positions differs from the degree. An uncorrectable codeword is passed on
 uncorrected.
 
+The locator degree is the register length ``L`` at the end of
+Berlekamp-Massey over the 34 syndromes. It equals the degree of
+``Lambda(x)`` in every correctable codeword, and where the leading
+coefficient vanishes the codeword fails the root count. Roots are only
+counted when ``L`` is within the limit. The root count is the number of
+positions ``k`` in 0 to 359 (the coefficient of ``x^(359-k)``) with
+``Lambda(alpha^-(359-k)) = 0``. With ``X = alpha^(359-k)`` the error value
+is ``Omega(X^-1) / (X^-1 Lambda'(X^-1))``, where
+``Omega(x) = S(x) Lambda(x) mod x^34`` and ``S(x) = sum S_j x^j``, and it is
+added to the symbol of its position. Errors in parity positions count as
+corrected symbols, although only message symbols leave the decoder.
+
 Output
 ------
 
@@ -196,9 +311,50 @@ with the first. ``pcs_uncorrectable`` is high with every symbol of an
 uncorrectable codeword. A codeword arrives every 450 cycles, so the payload
 is 326 x 10 bits every 450 cycles, 10.19 Gb/s at 711 ps.
 
+The latency is fixed. When block ``b`` holds the last position of a
+codeword, its first message symbol is loaded into ``pcs_data`` at edge
+``D_b + 908`` and symbol ``k`` at ``D_b + 908 + k``. The decoding stages
+start at fixed edges after the codeword, each 450 cycles after the one
+before, so a slip lengthens only the gap between two codewords.
+
+================  ===============  ======  ===================================
+stage             first edge       cycles  work
+================  ===============  ======  ===================================
+write             its first block  450     gearbox, syndromes, buffer write
+key equation      ``D_b + 3``      205     Berlekamp-Massey and ``Omega(x)``
+Chien and Forney  ``D_b + 453``    368     root search and error values
+read-out          ``D_b + 903``    332     buffer read and correction
+================  ===============  ======  ===================================
+
+The key equation takes 34 iterations of four cycles and 17 more steps of
+four cycles for ``Omega(x)``, with one general
+multiplier per coefficient. Chien and Forney take one position per cycle,
+and each error value passes a five-stage inversion of ``x Lambda'(x)`` by
+the addition chain 1, 3, 15, 255, 511, 1022.
+
 Counters (DEC_CW_COUNT, DEC_CORR_COUNT, DEC_UNCORR_COUNT) count codewords
 output, symbols corrected in correctable codewords (the locator degree), and
 uncorrectable codewords. They saturate at all ones.
+
+================  ==================================================
+register          counts at the edge that loads ``pcs_cw_start``
+================  ==================================================
+DEC_CW_COUNT      one for every codeword
+DEC_CORR_COUNT    the locator degree of a correctable codeword
+DEC_UNCORR_COUNT  one for an uncorrectable codeword
+================  ==================================================
+
+A write of any value to a counter clears it one edge after the edge that
+samples the write, and a count due at that edge is lost. ``reg_rdata`` holds
+the value from the second edge after ``reg_addr`` is presented. DEC_CTRL
+reads 0 in A0, and its bit 4 reads back through a kept gate so that the A1
+limit can join there.
+
+The decision that a codeword is correctable passes one kept AND gate whose
+second input is tied high in A0. Its output alone sets
+``pcs_uncorrectable``, lets the read-out apply the error values, and picks
+the counter. A1 drives that input with ``not (LIMIT15 and L[4])`` from the
+registered locator degree, which the corrected-symbol count also uses.
 
 Pipeline
 ========
@@ -212,7 +368,7 @@ stage   work
 ======  ==================================================================
 0       ADC capture register
 1       residual (sample minus canceller sum), next to the tree root
-2, 3    FFE products and partial sums, FFE sum
+2, 3    FFE products and pair sums, FFE sum
 4       DFE decisions (speculative compare and select chain)
 5       slicer error, its sign and magnitude, raw update enable
 6       update enable through the kept gate (the A1 threshold joins here),
@@ -234,6 +390,27 @@ The FFE needs samples ``i+1`` and ``i+2`` for output ``i``. Outputs
 ``4n-2`` to ``4n+1`` are therefore formed from the residuals of edge ``n``
 and earlier, and the DFE works on that block, so the adapting sample ``4n``
 is decided in the same cycle as its pre-cursors arrive.
+
+The decoder takes decisions in natural blocks. The block of positions
+``4n`` to ``4n+3`` joins the upper half of DFE block ``n`` and the lower half
+of block ``n+1`` in one more register.
+
+==================================================================  ========
+register holds                                                      edge
+==================================================================  ========
+``x[4n]`` to ``x[4n+3]`` (stage 0)                                  ``n``
+``r[4n]`` to ``r[4n+3]`` (stage 1)                                  ``n+1``
+pair sums of ``y[4n-2]`` to ``y[4n+1]`` (stage 2)                   ``n+2``
+``y[4n-2]`` to ``y[4n+1]`` (stage 3)                                ``n+3``
+``d[4n-2]`` to ``d[4n+1]`` (stage 4)                                ``n+4``
+sign of ``e[4n]``, ``emag[4n]``, raw update enable (stage 5)        ``n+5``
+``err_negative`` and ``update_enable`` of cycle ``n`` (stage 6)     ``n+6``
+monitor sum including cycle ``n``                                   ``n+6``
+``d[4n]`` to ``d[4n+3]`` at the decoder                             ``n+6``
+==================================================================  ========
+
+``decision_valid`` is high from edge 6, with the block of positions 0 to 3,
+and stays high until the next reset.
 
 Memories
 ========
@@ -262,6 +439,99 @@ outside the range is clamped to it. A change of ``d_w`` clears that window's
 four accumulators and takes effect at a fixed number of cycles after the
 write, stated in the interface document.
 
+Write and read timing
+^^^^^^^^^^^^^^^^^^^^^
+
+Word ``m`` is complete when edge ``5m+4`` has loaded its last four symbols.
+It is registered at edge ``5m+5`` and travels on one write bus with a
+pipeline register every three window tiles, so each group of three windows
+writes it one edge after the group before.
+
+=========  ====================
+windows    word ``m`` written at
+=========  ====================
+0 to 2     edge ``5m+6``
+3 to 5     edge ``5m+7``
+6 to 8     edge ``5m+8``
+9 to 11    edge ``5m+9``
+=========  ====================
+
+For the samples of edge ``m`` a window needs symbols ``4m-d-3`` to
+``4m-d+3``. It reads both macros at edge ``m-6``, which returns word
+``m1 = floor((4m-d-3)/20)`` and word ``m1+1``, one from each macro, and the
+seven symbols are selected from the pair. Both words, including the one
+that the seven symbols may not reach, must be written in the last group
+before the read, and word ``m1+64`` must not yet be written in the first
+group::
+
+    5*(m1+1) + 9 < m-6        (D_MIN)
+    5*(m1+64) + 6 > m-6       (D_MAX)
+
+The first holds for every ``m`` when ``d >= 81 - ((-(d+3)) mod 4)``, which
+gives 78, and the second when ``d <= 1321 - 16 - ((-(d+3)) mod 4)``, which
+gives 1305. So no window ever reads an address in the cycle it is written.
+
+=========  ===========================  ===========
+limit      value                        N = 96
+=========  ===========================  ===========
+D_MIN      ``max(16+N, 78)``            112
+D_MAX      1305                         1305
+=========  ===========================  ===========
+
+The pair holds 64 words of 20 symbols, 1280 symbols or 320 cycles, which is
+227.5 ns at 711 ps, the 228 ns above. The longest lag that a window serves
+is ``D_MAX+3 = 1308`` symbols (232.5 ns). It is longer than the stored span
+because a word is read until its address is written again, and the samples
+that use such a read arrive six cycles after it.
+
+WINDOW_DELAY takes ``reg_wdata[10:0]`` as an unsigned number, and the clamp
+acts on that value. The reset values spread the windows over the range, with
+``d_w = D_MIN + w * floor((D_MAX-D_MIN)/11)``.
+
+=======  =====  =======  =====  =======  =====
+window   d_w    window   d_w    window   d_w
+=======  =====  =======  =====  =======  =====
+0        112    4        544    8        976
+1        220    5        652    9        1084
+2        328    6        760    10       1192
+3        436    7        868    11       1300
+=======  =====  =======  =====  =======  =====
+
+The table is for ``N = 96``. Other values of ``N`` follow the formula.
+
+Readiness
+^^^^^^^^^
+
+Word 63 is written to the last group at edge 324, and ``windows_ready`` is
+high from that edge on. Until then the macros hold words from before the
+reset or none. A window takes part in the samples of edge ``m`` when
+``m >= 332`` and its WINDOW_ENABLE bit is set as it stands after edge
+``m-8``. Taking part means that it adds its four products to ``E`` of those
+samples and that it adapts in cycle ``m``. A window that does not take part
+adds exactly zero. The parity check of the read for those samples depends on
+``m >= 332`` alone, not on WINDOW_ENABLE.
+
+Delay change
+^^^^^^^^^^^^
+
+A write to WINDOW_DELAY[w] loads the register at edge ``t``, one edge after
+the edge that samples ``reg_write``, even when the value does not change. The samples of
+edges ``t+11`` and later use the new delay. The window's four accumulators
+are held at zero at every edge from ``t+1`` to ``t+18``, so the last update
+made with the old delay (cycle ``t+10``, due at edge ``t+18``) is lost, and
+so are register writes that land in that span. The first update with the new
+delay lands at edge ``t+19``.
+
+Parity
+^^^^^^
+
+Both words of every read are checked. The check compares bits 40 to 44 with
+the parity of their symbol bytes and bit 45 with the parity of the address
+that was read. ``history_parity_invert`` is sampled at edge ``5m+5``, where
+it inverts bit 45 of word ``m``. The result for the read that serves the
+samples of edge ``m`` is a one-cycle pulse on that window's
+``window_parity_error`` bit after edge ``m-4``, only when ``m >= 332``.
+
 Codeword buffers
 ----------------
 
@@ -270,6 +540,27 @@ symbols (60 bits) and four parity bits (bit ``60+b`` is the even parity of
 bits ``15b+14`` to ``15b``). A codeword takes 60 words. The buffers rotate
 through write, key equation, Chien and Forney, and read-out, only on whole
 codewords, so read-out and writing never share a buffer.
+
+Codeword ``n`` after reset is written to buffer ``n mod 4``. Word ``w`` at
+address ``w`` holds symbols ``6w`` to ``6w+5`` of the codeword in send
+order, symbol ``6w`` in bits 9:0. The buffer stays with its codeword for
+the three stages that follow the write, so it is written again four
+codewords later, after its read-out has ended.
+
+The word is registered one edge after its sixth symbol leaves the gearbox
+and written at the next edge. The gearbox gives a symbol in the cycle after
+``D_b`` of the block that holds its last position, so the word is written at
+``D_b + 3``. After dropped positions the first few symbols of a codeword can
+be one cycle later. ``buffer_parity_invert`` is sampled at the edge that
+registers the word (``D_b + 2``) and then inverts all four parity bits.
+
+The read-out reads words 0 to 54, the 326 message symbols, one word every
+six cycles. A read is issued from registers, the macro's read data go
+straight into one register per macro, and the parity check follows that
+register. For a codeword whose last position is in block ``b``, word ``w``
+is read at edge ``D_b + 905 + 6w`` and a failed check gives a one-cycle
+pulse on ``buffer_parity_error[n mod 4]`` from edge ``D_b + 907 + 6w``.
+Parity never stops the data path.
 
 Both macro types sit behind wrappers (``rxdsp_rf32x46``, ``rxdsp_rf64x64``)
 whose simulation model is the project's own, because the kit's model has
@@ -294,3 +585,26 @@ reg_rdata      32     each unit drives the read data of its own range, zero
 
 An access on this bus lasts four cycles, and the bridge samples the OR of
 the units' read data in the last.
+
+Size
+====
+
+The plan put the block at about 85,000 placed cells with 96 dense taps. The
+first synthesis of the full RTL at the slow corner gave these counts, with
+registers kept as written (run records, first synthesis):
+
+==========  ===========  =========  ===========
+DENSE_TAPS  cells        registers  area (um2)
+==========  ===========  =========  ===========
+24          86,621       13,540     15,389
+48          101,247      14,701     17,329
+96          127,599      17,023     21,017
+==========  ===========  =========  ===========
+
+A dense tap costs about 600 cells, and the rest of the block (twelve windows,
+decoder, equalizer and control) about 72,000. Even at 24 taps the placed
+design, with scan, spares and timing repair, lands above 85,000, so
+DENSE_TAPS is 24 and the planned size is corrected to about 95,000 placed
+cells. At 96 taps the placed design would pass 140,000 cells, beyond what
+one sign-off run of the flat level holds on ASAP7. Function was neither cut
+nor padded to reach a size.

@@ -1,0 +1,59 @@
+// GF(2^10) with field polynomial x^10 + x^3 + 1, bit b is the coefficient of alpha^b
+package rxdsp_gf_pkg;
+
+  typedef logic [9:0] gf_t;
+  typedef logic [9:0][9:0] gf_basis_t;
+
+  function automatic gf_t gf_mul(input gf_t a, input gf_t b);
+    logic [18:0] product;
+    product = '0;
+    for (int i = 0; i < 10; i++)
+      for (int j = 0; j < 10; j++)
+        product[i+j] ^= a[i] & b[j];
+    // fold from the top: x^10 = x^3 + 1
+    for (int k = 18; k >= 10; k--) begin
+      product[k-10] ^= product[k];
+      product[k-7] ^= product[k];
+    end
+    return product[9:0];
+  endfunction
+
+  // constant arguments only: elaboration-time use in localparams
+  function automatic gf_t gf_alpha_pow(input int exponent);
+    gf_t result;
+    gf_t base;
+    int e;
+    e = exponent % 1023;
+    if (e < 0)
+      e += 1023;
+    result = 10'd1;
+    base = 10'd2;
+    for (int b = 0; b < 10; b++) begin
+      if (e[b])
+        result = gf_mul(result, base);
+      base = gf_mul(base, base);
+    end
+    return result;
+  endfunction
+
+  // images of the basis under a -> a^(2^k), which is linear
+  function automatic gf_basis_t gf_frobenius_basis(input int k);
+    gf_basis_t basis;
+    for (int i = 0; i < 10; i++)
+      basis[i] = gf_alpha_pow(i << k);
+    return basis;
+  endfunction
+
+  function automatic gf_t gf_linear(input gf_t a, input gf_basis_t basis);
+    gf_t result;
+    result = '0;
+    for (int i = 0; i < 10; i++)
+      result ^= a[i] ? basis[i] : 10'd0;
+    return result;
+  endfunction
+
+  localparam gf_basis_t GF_SQUARE = gf_frobenius_basis(1);
+  localparam gf_basis_t GF_POWER_4 = gf_frobenius_basis(2);
+  localparam gf_basis_t GF_POWER_16 = gf_frobenius_basis(4);
+
+endpackage
