@@ -63,7 +63,10 @@ Register port
 =============
 
 The register port carries word accesses of 32 bits at 12-bit word addresses
-in the cfg_clk domain. All registers live in the clk_dsp domain.
+in the cfg_clk domain. All registers live in the clk_dsp domain. The bridge
+moves each access across with a four-phase request and acknowledge, and
+performs it on the internal register bus (specification, Internal
+interfaces).
 
 Protocol
 --------
@@ -74,12 +77,36 @@ rising edge of cfg_clk. ``cfg_ack`` is high for exactly one cycle for each
 access, and ``cfg_rdata`` holds the read data in that cycle (it is zero in
 other cycles and after a write). The host may change the request fields, or
 keep ``cfg_req`` high with a new request, from the cycle after ``cfg_ack``.
-The bridge takes a new request only when it is idle, so a request that is
-still held after its acknowledge is never taken twice.
+It must do so by the second edge after the one at which it sees ``cfg_ack``
+high, because the bridge samples the port for its next request at that edge.
+A request that is still held after its acknowledge is never taken twice
+within that time.
 
-An access takes about four cfg_clk cycles from ``cfg_req`` to ``cfg_ack``
-and the bridge is idle again about two cycles later. The exact count depends
-on the phase of the two clocks, so the host must wait for ``cfg_ack``.
+The bridge takes a request only when it is idle and the clk_dsp domain is
+out of reset (Resets). With ``c`` the first cfg_clk edge that samples
+``cfg_req`` high under those conditions, an access runs as follows.
+
+==========  ================================================================
+edge        event
+==========  ================================================================
+``c``       port registers hold the request
+``c+1``     request taken, request level raised to the clk_dsp half
+``c+4``     ``cfg_ack`` and ``cfg_rdata`` registers loaded
+``c+5``     the host sees ``cfg_ack`` high
+``c+7``     the port is sampled for the next request
+``c+8``     the next request is taken at the earliest
+==========  ================================================================
+
+These counts hold at every phase of the two clocks, because the clk_dsp half
+needs at most seven clk_dsp cycles (5 ns) from the request level to its
+acknowledge level, and at most three from the fall of the request to the
+fall of the acknowledge, each less than one cfg_clk cycle. Back-to-back
+accesses therefore run every seven cfg_clk cycles. A host must still wait
+for ``cfg_ack``, since a clk_dsp reset holds an access back.
+
+In clk_dsp the access lasts four cycles. ``reg_addr`` and ``reg_wdata`` are
+stable for all four, ``reg_write`` is high in the first, and the read data
+is sampled at the end of the fourth.
 
 Ordering and collisions
 -----------------------
@@ -102,26 +129,36 @@ Resets
 
 Each domain has its own active-low reset. Both edges of each reset pass a
 synchronizer in clk_dsp or cfg_clk, so every functional register sees
-assertion and release at a timed edge.
+assertion and release at a timed edge. Both resets must be asserted at
+power-up, with cfg_clk running.
 
-``rst_cfg_n`` passes a two-stage synchronizer in cfg_clk. The cfg_clk half of
-the bridge is in reset from the second cfg_clk edge that samples
-``rst_cfg_n`` low until the second edge that samples it high.
+``rst_cfg_n`` passes a two-stage synchronizer in cfg_clk. The reset of the
+cfg_clk half of the bridge is asserted from the second cfg_clk edge that
+samples ``rst_cfg_n`` low and released at the second edge that samples it
+high.
 
 ``rst_dsp_n`` is sampled in cfg_clk by a four-stage shift register, and the
 release level (all of stages 2, 3 and 4 high) is registered once more in
-cfg_clk and then passes a two-stage synchronizer in clk_dsp. The clk_dsp
-domain is therefore in reset from about three cfg_clk cycles after
-``rst_dsp_n`` falls. With T the fifth consecutive cfg_clk rising edge that
-samples ``rst_dsp_n`` high, the clk_dsp reset is released by the second
-clk_dsp rising edge after T, and edge 0 of the specification is the third.
-cfg_clk must run while ``rst_dsp_n`` is low, and ``rst_dsp_n`` must stay low
-for at least four cfg_clk cycles. The same registered release level blocks
-the bridge's acknowledge, so the bridge never acknowledges while the clk_dsp
-domain is in reset or about to enter it.
+cfg_clk and then passes a two-stage synchronizer in clk_dsp. The shift
+register has no reset. The release level falls at the third cfg_clk edge
+after ``rst_dsp_n`` falls, and the clk_dsp domain is in reset from the second
+clk_dsp edge after that. With T the fifth consecutive cfg_clk rising edge
+that samples ``rst_dsp_n`` high, the release level rises at T, the clk_dsp
+reset is released by the second clk_dsp rising edge after T, and edge 0 of
+the specification is the third. cfg_clk must run while ``rst_dsp_n`` is low,
+and ``rst_dsp_n`` must stay low for at least four cfg_clk cycles. A low pulse
+that fewer than three consecutive edges sample may be missed.
+
+The registered release level also blocks the bridge. While it is low the
+bridge takes no request and gives no acknowledge, so it never acknowledges
+while the clk_dsp domain is in reset or about to enter it. An acknowledge
+loaded at the edge at which the release level falls is still high in the
+cycle in which the clk_dsp reset rises. That access took effect before the
+reset.
 
 In scan mode (``scan_mode`` high) both synchronizers are bypassed and the
-reset pins act directly.
+reset pins act directly. The reset flops (the two synchronizers, the shift
+register and the release register) are left out of the scan chains.
 
 Reset of clk_dsp alone
 ----------------------
@@ -130,16 +167,20 @@ The whole data path, the coefficients, the decoder and every register return
 to their reset values, and ``pcs_valid`` falls. An access acknowledged before
 the reset took effect before it. An access whose request was taken but not
 yet acknowledged is performed once after the reset ends and then
-acknowledged. A request raised during the reset waits at the port until the
-reset ends.
+acknowledged: the request level stays up through the reset and the clk_dsp
+half performs it again from edge 0 on, so any effect it had before the
+reset is replaced. A request raised during the reset waits at the port and
+is taken at the first cfg_clk edge after T at the earliest.
 
 Reset of cfg_clk alone
 ----------------------
 
 The request in flight is abandoned and the data path keeps running. A write
 in flight either took effect once or not at all. Either outcome is allowed.
-``cfg_ack`` stays low during the reset and the bridge takes no request until
-the reset has ended and the previous handshake has returned to idle.
+``cfg_ack`` stays low during the reset. With R the second edge that samples
+``rst_cfg_n`` high, the bridge samples the port from edge ``R+1`` and takes
+a request at ``R+2`` at the earliest, and only once the acknowledge level of
+an abandoned access has been seen low at two edges in a row.
 
 Registers
 =========
@@ -158,7 +199,7 @@ address      name                type  reset        content
 0x040 + w    WINDOW_DELAY[w]     RW    see spec     bits 10:0 delay ``d_w`` in symbols, clamped
 0x100 + k    DENSE_COEF[k]       RW    0            bits 17:0 accumulator ``A_k``, signed,
                                                     read sign-extended (k < DENSE_TAPS)
-0x200 + 4w+j WINDOW_COEF[w][j]   RW    0            window accumulator, same format
+0x200+4w+j   WINDOW_COEF[w][j]   RW    0            window accumulator, same format
 0x300 + j    FFE_COEF[j]         RW    64 for j=2   bits 7:0 ``F_j``, signed (j = 0..7)
 0x308        DFE_TAP             RW    0            bits 7:0 ``H``, signed
 0x309        SLICER_LEVEL        RW    64           bits 7:0 ``A``

@@ -198,8 +198,8 @@ symbol is sliced for all four possible previous decisions, by comparing
 previous code ``p``. The previous symbol's decision then selects one of the
 four results, starting from the last decision of the previous block. The
 products ``H*lev(p)``, ``A*lev(d)`` and the twelve thresholds are
-registered from ``H`` and ``A``, so the chain holds only the compares and
-four selects.
+registered from ``H`` and ``A`` in two steps, so the chain holds only the
+compares and four selects.
 
 The slicer error is formed for the adapting sample ``4n`` only. Its sign bit
 (1 when ``e[4n] < 0``) is ``err_negative`` and its magnitude ``emag[4n]``
@@ -209,18 +209,13 @@ Register timing
 ---------------
 
 FFE_COEF, DFE_TAP and SLICER_LEVEL load at the edge ``t`` that samples
-``reg_write`` high. The settings are not tied to samples:
-
-* A coefficient ``F_j`` written at edge ``t`` is used for the outputs
-  ``y[4n-2]`` to ``y[4n+1]`` of every ``n >= t-1``.
-* ``H`` or ``A`` written at edge ``t`` is used for the decisions of the
-  blocks ``4n-2`` to ``4n+1`` of every ``n >= t-2``, and for the errors
-  ``e[4n]`` of every ``n >= t-3``. In cycle ``t-3`` the decisions and the
-  error therefore use different settings.
+``reg_write`` high. The settings are not tied to samples. A value written at
+edge ``t`` is used for the outputs ``y[4n-2]`` to ``y[4n+1]``, the decisions
+``d[4n-2]`` to ``d[4n+1]`` and the error ``e[4n]`` of every block
+``n >= t-1``, and the old value for every earlier block.
 
 A read returns the register as it stood before the first edge that samples
-``reg_addr``, from the next edge on. A reference model that changes these
-settings only while no result is compared needs none of this.
+``reg_addr``, from the next edge on.
 
 Error monitor
 -------------
@@ -406,11 +401,12 @@ pair sums of ``y[4n-2]`` to ``y[4n+1]`` (stage 2)                   ``n+2``
 sign of ``e[4n]``, ``emag[4n]``, raw update enable (stage 5)        ``n+5``
 ``err_negative`` and ``update_enable`` of cycle ``n`` (stage 6)     ``n+6``
 monitor sum including cycle ``n``                                   ``n+6``
-``d[4n]`` to ``d[4n+3]`` at the decoder                             ``n+6``
+``d[4n]`` to ``d[4n+3]`` on the decoder's input                     ``n+6``
 ==================================================================  ========
 
 ``decision_valid`` is high from edge 6, with the block of positions 0 to 3,
-and stays high until the next reset.
+and stays high until the next reset. The decoder's input register loads
+block ``b`` at edge ``D_b = b+7``.
 
 Memories
 ========
