@@ -273,6 +273,13 @@ A slip counted at edge ``D_m`` or earlier, or while positions are still being
 dropped, moves that boundary, and a later one moves the next. The count of
 pending slips is kept modulo 1800, as the boundary is.
 
+Slip writes must be at least two cycles apart, which the four-cycle bus
+access always gives. No symbol is assembled while positions are dropped, so
+the gearbox holds up to 13 decisions: three left at the boundary, then
+three more in each of two cycles that drop fewer than four. Writes on
+consecutive cycles could lengthen such a run without bound and lose
+decisions.
+
 Decoding
 --------
 
@@ -322,8 +329,9 @@ read-out          ``D_b + 903``    332     buffer read and correction
 ================  ===============  ======  ===================================
 
 The key equation takes 34 iterations of four cycles and 17 more steps of
-four cycles for ``Omega(x)``, with one general
-multiplier per coefficient. Chien and Forney take one position per cycle,
+four cycles for ``Omega(x)``, with one general multiplier per coefficient.
+Both operands of every multiplier are registers, loaded one edge before the
+phase that uses them. Chien and Forney take one position per cycle,
 and each error value passes a five-stage inversion of ``x Lambda'(x)`` by
 the addition chain 1, 3, 15, 255, 511, 1022.
 

@@ -125,7 +125,7 @@ module rxdsp_dec_chien
     stage_position[1] <= sum_position;
     stage_omega[1] <= omega_sum;
     stage_base[1] <= odd_sum;
-    stage_power[1] <= gf_mul(gf_linear(odd_sum, GF_SQUARE), odd_sum);
+    stage_power[1] <= gf_square_table(odd_sum, GF_SQUARE_TABLE);
 
     for (int s = 2; s <= 5; s++) begin
       stage_root[s] <= stage_root[s-1];
@@ -136,10 +136,10 @@ module rxdsp_dec_chien
       stage_base[s] <= stage_base[s-1];
     end
 
-    stage_power[2] <= gf_mul(gf_linear(stage_power[1], GF_POWER_4), stage_power[1]);
-    stage_power[3] <= gf_mul(gf_linear(stage_power[2], GF_POWER_16), stage_power[2]);
-    stage_power[4] <= gf_mul(gf_linear(stage_power[3], GF_SQUARE), stage_base[3]);
-    found_value <= gf_mul(gf_linear(stage_power[4], GF_SQUARE), stage_omega[4]);
+    stage_power[2] <= gf_square_table(stage_power[1], GF_POWER_4_TABLE);
+    stage_power[3] <= gf_square_table(stage_power[2], GF_POWER_16_TABLE);
+    stage_power[4] <= gf_mul_table(stage_power[3], stage_base[3], GF_SQUARE_TABLE);
+    found_value <= gf_mul_table(stage_power[4], stage_omega[4], GF_SQUARE_TABLE);
   end
 
   // root list in transmission order

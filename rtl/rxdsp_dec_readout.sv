@@ -94,16 +94,21 @@ module rxdsp_dec_readout (
     assign held_word[b] = captured;
   end
 
+  // Each macro's word is checked on its own, ahead of the select. Only one
+  // macro is read at a time, so this equals checking the selected word.
   logic [63:0] selected_word;
-  logic [3:0]  parity_fail;
+  logic [3:0]  word_fail;
   logic        word_ready;
 
   always_comb begin
     selected_word = '0;
     for (int b = 0; b < 4; b++)
       selected_word |= data_held[b] ? held_word[b] : 64'd0;
-    for (int b = 0; b < 4; b++)
-      parity_fail[b] = ^selected_word[15*b +: 15] ^ selected_word[60+b];
+    for (int b = 0; b < 4; b++) begin
+      word_fail[b] = 1'b0;
+      for (int k = 0; k < 4; k++)
+        word_fail[b] |= ^held_word[b][15*k +: 15] ^ held_word[b][60+k];
+    end
     word_ready = |data_held;
   end
 
@@ -111,7 +116,7 @@ module rxdsp_dec_readout (
     if (rst)
       parity_error <= '0;
     else
-      parity_error <= data_held & {4{|parity_fail}};
+      parity_error <= data_held & word_fail;
   end
 
   // codeword state from the Chien stage, loaded at start

@@ -44,16 +44,45 @@ package rxdsp_gf_pkg;
     return basis;
   endfunction
 
-  function automatic gf_t gf_linear(input gf_t a, input gf_basis_t basis);
+  // Products with a linear map on the first operand, as one sum of partial
+  // products: entry [i][j] is the image of alpha^i times alpha^j. This keeps
+  // the map out of the path ahead of the multiplier.
+  typedef logic [9:0][9:0][9:0] gf_table_t;
+
+  function automatic gf_table_t gf_product_table(input gf_basis_t basis);
+    gf_table_t terms;
+    for (int i = 0; i < 10; i++)
+      for (int j = 0; j < 10; j++)
+        terms[i][j] = gf_mul(basis[i], gf_alpha_pow(j));
+    return terms;
+  endfunction
+
+  function automatic gf_t gf_mul_table(input gf_t a, input gf_t b, input gf_table_t terms);
     gf_t result;
     result = '0;
     for (int i = 0; i < 10; i++)
-      result ^= a[i] ? basis[i] : 10'd0;
+      for (int j = 0; j < 10; j++)
+        result ^= (a[i] & b[j]) ? terms[i][j] : 10'd0;
+    return result;
+  endfunction
+
+  // both operands equal: the terms of a[i] a[j] and a[j] a[i] are merged
+  function automatic gf_t gf_square_table(input gf_t a, input gf_table_t terms);
+    gf_t result;
+    result = '0;
+    for (int i = 0; i < 10; i++) begin
+      result ^= a[i] ? terms[i][i] : 10'd0;
+      for (int j = i + 1; j < 10; j++)
+        result ^= (a[i] & a[j]) ? terms[i][j] ^ terms[j][i] : 10'd0;
+    end
     return result;
   endfunction
 
   localparam gf_basis_t GF_SQUARE = gf_frobenius_basis(1);
   localparam gf_basis_t GF_POWER_4 = gf_frobenius_basis(2);
   localparam gf_basis_t GF_POWER_16 = gf_frobenius_basis(4);
+  localparam gf_table_t GF_SQUARE_TABLE = gf_product_table(GF_SQUARE);
+  localparam gf_table_t GF_POWER_4_TABLE = gf_product_table(GF_POWER_4);
+  localparam gf_table_t GF_POWER_16_TABLE = gf_product_table(GF_POWER_16);
 
 endpackage

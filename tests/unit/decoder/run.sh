@@ -3,16 +3,17 @@ set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
+committed=$root/tests/cases/decoder/decoder_cases.hex
 work=${1:-$root/build/decoder/unit}
 mkdir -p "$work"
 
 PYTHONDONTWRITEBYTECODE=1 python3 "$here/gen_cases.py" "$work/decoder_cases.hex"
-if ! cmp -s "$work/decoder_cases.hex" "$here/decoder_cases.hex"; then
+if ! cmp -s "$work/decoder_cases.hex" "$committed"; then
   echo "FAIL: decoder_cases.hex differs from what gen_cases.py writes" >&2
   exit 1
 fi
 
-cases=${CASES:-$here/decoder_cases.hex}
+cases=${CASES:-$committed}
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \

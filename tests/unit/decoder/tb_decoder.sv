@@ -2,7 +2,9 @@
 
 module tb_decoder;
 
-  localparam int HEADER_WORDS = 16;
+  localparam int HEADER_WORDS = 48;
+  localparam int SLIP_WORDS = 32;
+  localparam int LEAD_BLOCKS = 8;
   localparam int MAX_WORDS = 65536;
   localparam int LATENCY = 908;
   localparam int SYMBOLS = 326;
@@ -45,7 +47,8 @@ module tb_decoder;
   logic [31:0] cases [MAX_WORDS];
   int cycles;
   int codewords;
-  int slip_block;
+  int slip_writes;
+  int slip_block [SLIP_WORDS];
   int expect_codeword_count;
   int expect_corrected_count;
   int expect_uncorrectable_count;
@@ -56,7 +59,8 @@ module tb_decoder;
 
   int errors = 0;
   int edge_index = 0;
-  int block_index = -1;
+  int block_index = -LEAD_BLOCKS;
+  bit feeding = 1'b0;
   int symbol_count = 0;
   int codeword_seen = 0;
   int first_output_edge = -1;
@@ -109,14 +113,25 @@ module tb_decoder;
     end
   end
 
-  // stimulus, driven on the falling edge before the loading edge
+  // stimulus, driven on the falling edge before the loading edge; a slip
+  // write for block b is sampled at the edge that loads block b, and blocks
+  // below 0 are edges before the first valid block
   always @(negedge clk) begin
-    if (!rst && block_index >= 0) begin
+    if (!rst && feeding) begin
+      automatic bit slip_now = 1'b0;
       if (block_index == 0)
         block0_edge = edge_index + 1;
-      decision_valid <= 1'b1;
-      decision <= block_index < cycles ? cases[HEADER_WORDS + block_index][7:0] : 8'd0;
+      decision_valid <= block_index >= 0;
+      decision <= block_index >= 0 && block_index < cycles ? cases[HEADER_WORDS + block_index][7:0] : 8'd0;
       buffer_parity_invert <= block_index >= parity_first && block_index <= parity_last;
+      for (int k = 0; k < slip_writes; k++)
+        if (slip_block[k] == block_index)
+          slip_now = 1'b1;
+      if (!done) begin
+        reg_addr <= slip_now ? 12'h400 : 12'h000;
+        reg_wdata <= slip_now ? 32'h1 : 32'h0;
+        reg_write <= slip_now;
+      end
       block_index <= block_index + 1;
     end
   end
@@ -164,7 +179,9 @@ module tb_decoder;
     $readmemh(path, cases);
     cycles = cases[0];
     codewords = cases[1];
-    slip_block = cases[2];
+    slip_writes = cases[2];
+    for (int k = 0; k < SLIP_WORDS; k++)
+      slip_block[k] = $signed(cases[HEADER_WORDS - SLIP_WORDS + k]);
     expect_codeword_count = cases[3];
     expect_corrected_count = cases[4];
     expect_uncorrectable_count = cases[5];
@@ -177,19 +194,8 @@ module tb_decoder;
 
     repeat (4) @(negedge clk);
     rst <= 1'b0;
-    repeat (5) @(negedge clk);
-
-    // the first block's loading edge is block 0
-    block_index <= 0;
-
-    // slip, sampled at the edge that loads block slip_block
-    wait (block_index == slip_block);
-    reg_addr <= 12'h400;
-    reg_wdata <= 32'h1;
-    reg_write <= 1'b1;
     @(negedge clk);
-    reg_write <= 1'b0;
-    reg_addr <= 12'h000;
+    feeding <= 1'b1;
 
     wait (codeword_seen == codewords || block_index > cycles);
     done = 1'b1;
