@@ -148,9 +148,9 @@ Registers
 Every register of the canceller loads one edge after the edge that samples
 ``reg_write`` high. A write strobed at edge ``t`` is in the register at edge
 ``t+1``, and an update of that accumulator due at edge ``t+1`` is lost. Only ``reg_wdata[17:0]`` is
-written to an accumulator. A read takes the register as it stood before the
-first edge ``t`` that samples ``reg_addr``, and ``reg_rdata`` holds that
-value from edge ``t+1`` while ``reg_addr`` stays. Dense addresses at or above
+written to an accumulator. A read takes the register as it stood before
+edge ``t+1``, where ``t`` is the first edge that samples ``reg_addr``, and
+``reg_rdata`` holds that value from edge ``t+2`` while ``reg_addr`` stays. Dense addresses at or above
 ``0x100+N``, and every address outside the unit's ranges, read 0 and ignore
 writes. ECHO_CTRL bits 11:8 read 0 in A0.
 
@@ -475,12 +475,12 @@ The first holds for every ``m`` when ``d >= 81 - ((-(d+3)) mod 4)``, which
 gives 78, and the second when ``d <= 1321 - 16 - ((-(d+3)) mod 4)``, which
 gives 1305. So no window ever reads an address in the cycle it is written.
 
-=========  ===========================  ===========
-limit      value                        N = 96
-=========  ===========================  ===========
-D_MIN      ``max(16+N, 78)``            112
-D_MAX      1305                         1305
-=========  ===========================  ===========
+=========  ===========================  ========  ========
+limit      value                        N = 24    N = 96
+=========  ===========================  ========  ========
+D_MIN      ``max(16+N, 78)``            78        112
+D_MAX      1305                         1305      1305
+=========  ===========================  ========  ========
 
 The pair holds 64 words of 20 symbols, 1280 symbols or 320 cycles, which is
 227.5 ns at 711 ps, the 228 ns above. The longest lag that a window serves
@@ -492,16 +492,22 @@ WINDOW_DELAY takes ``reg_wdata[10:0]`` as an unsigned number, and the clamp
 acts on that value. The reset values spread the windows over the range, with
 ``d_w = D_MIN + w * floor((D_MAX-D_MIN)/11)``.
 
-=======  =====  =======  =====  =======  =====
-window   d_w    window   d_w    window   d_w
-=======  =====  =======  =====  =======  =====
-0        112    4        544    8        976
-1        220    5        652    9        1084
-2        328    6        760    10       1192
-3        436    7        868    11       1300
-=======  =====  =======  =====  =======  =====
-
-The table is for ``N = 96``. Other values of ``N`` follow the formula.
+========  ========  ========
+window    N = 24    N = 96
+========  ========  ========
+0         78        112
+1         189       220
+2         300       328
+3         411       436
+4         522       544
+5         633       652
+6         744       760
+7         855       868
+8         966       976
+9         1077      1084
+10        1188      1192
+11        1299      1300
+========  ========  ========
 
 Readiness
 ^^^^^^^^^
@@ -519,12 +525,12 @@ Delay change
 ^^^^^^^^^^^^
 
 A write to WINDOW_DELAY[w] loads the register at edge ``t``, one edge after
-the edge that samples ``reg_write``, even when the value does not change. The samples of
-edges ``t+11`` and later use the new delay. The window's four accumulators
-are held at zero at every edge from ``t+1`` to ``t+18``, so the last update
-made with the old delay (cycle ``t+10``, due at edge ``t+18``) is lost, and
-so are register writes that land in that span. The first update with the new
-delay lands at edge ``t+19``.
+the edge that samples ``reg_write``, even when the value does not change.
+The samples of edges ``t+11`` and later use the new delay. The window's four
+accumulators are held at zero at every edge from ``t+1`` to ``t+18``, so the
+last update made with the old delay (cycle ``t+10``, due at edge ``t+18``)
+is lost, and so are register writes that land in that span. The first
+update with the new delay lands at edge ``t+19``.
 
 Parity
 ^^^^^^
@@ -584,11 +590,13 @@ reg_addr       12     word address, stable for the whole access
 reg_wdata      32     write data, stable for the whole access
 reg_write      1      one-cycle strobe of a write
 reg_rdata      32     each unit drives the read data of its own range, zero
-                      elsewhere, at most two register stages after reg_addr
+                      elsewhere, at most three register stages after reg_addr
 =============  =====  =========================================================
 
-An access on this bus lasts four cycles, and the bridge samples the OR of
-the units' read data in the last.
+An access on this bus lasts four cycles. With ``reg_addr`` loaded at edge
+``a``, the bridge samples the OR of the units' read data at edge ``a+4``, so
+a unit may take three register stages (edges ``a+1`` to ``a+3``). The echo
+unit takes all three, since its accumulators are spread over the die.
 
 Size
 ====
