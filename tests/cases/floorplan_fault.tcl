@@ -1,0 +1,35 @@
+# Damages a copy of the placed rxdsp for the floorplan check's own test:
+# window 3's odd macro mirrored, pcs_valid moved to the north edge and
+# chain 4 cut after its first flop.
+source flow/load.tcl
+set block [ord::get_db_block]
+
+foreach inst [$block getInsts] {
+    if {[string match {u_echo.g_window?\[3?\].u_window.u_odd.u_macro} [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient MY
+        $inst setPlacementStatus FIRM
+    }
+}
+
+set die [$block getDieArea]
+foreach pin [[$block findBTerm pcs_valid] getBPins] {
+    set box [$pin getBBox]
+    set layer [[lindex [$pin getBoxes] 0] getTechLayer]
+    foreach shape [$pin getBoxes] {
+        odb::dbBox_destroy $shape
+    }
+    set x [expr {([$die xMin] + [$die xMax]) / 2}]
+    odb::dbBox_create $pin [[$block getTech] findLayer M5] [expr {$x - 12}] [expr {[$die yMax] - 48}] [expr {$x + 12}] [$die yMax]
+}
+
+set first [lindex [lmap pin [[[$block findBTerm scan_in\[4\]] getNet] getITerms] {
+    expr {[[$pin getMTerm] getName] eq "SI" ? [$pin getInst] : [continue]}
+}] 0]
+foreach pin [[[$first findITerm QN] getNet] getITerms] {
+    if {[[$pin getMTerm] getName] eq "SI"} {
+        $pin disconnect
+    }
+}
+
+write_db $build/fault/placed.odb
