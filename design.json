@@ -4,6 +4,7 @@
     "rtl/rxdsp_gf_pkg.sv",
     "rtl/rxdsp.sv",
     "rtl/rxdsp_adc_capture.sv",
+    "rtl/rxdsp_carry_save.sv",
     "rtl/rxdsp_cfg_bridge_cfg.sv",
     "rtl/rxdsp_cfg_bridge_dsp.sv",
     "rtl/rxdsp_clock_gate.sv",
@@ -17,7 +18,6 @@
     "rtl/rxdsp_dfe.sv",
     "rtl/rxdsp_echo.sv",
     "rtl/rxdsp_echo_adapt.sv",
-    "rtl/rxdsp_echo_compress.sv",
     "rtl/rxdsp_echo_slice.sv",
     "rtl/rxdsp_echo_sum.sv",
     "rtl/rxdsp_echo_tap.sv",

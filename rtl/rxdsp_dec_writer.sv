@@ -26,8 +26,16 @@ module rxdsp_dec_writer (
   end
 
   always_ff @(posedge clk) begin
-    if (symbol_valid && slot != 3'd5)
-      assembly[10*slot +: 10] <= symbol;
+    if (symbol_valid) begin
+      case (slot)
+        3'd0: assembly[9:0] <= symbol;
+        3'd1: assembly[19:10] <= symbol;
+        3'd2: assembly[29:20] <= symbol;
+        3'd3: assembly[39:30] <= symbol;
+        3'd4: assembly[49:40] <= symbol;
+        default: ;
+      endcase
+    end
   end
 
   always_ff @(posedge clk) begin

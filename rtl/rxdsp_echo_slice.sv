@@ -113,7 +113,7 @@ module rxdsp_echo_slice #(
         operands[2*WIDTH +: WIDTH] = '0;
     end
 
-    rxdsp_echo_compress #(
+    rxdsp_carry_save #(
       .COUNT       (COUNT),
       .WIDTH       (WIDTH),
       .SIGNIFICANT (13),

@@ -31,7 +31,7 @@ module rxdsp_echo_sum #(
     end
 
     // stage 11, root compression
-    rxdsp_echo_compress #(
+    rxdsp_carry_save #(
       .COUNT       (COUNT),
       .WIDTH       (WIDTH),
       .SIGNIFICANT (17),

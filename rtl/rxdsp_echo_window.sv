@@ -302,7 +302,7 @@ module rxdsp_echo_window (
       end
     end
 
-    rxdsp_echo_compress #(
+    rxdsp_carry_save #(
       .COUNT       (COUNT),
       .WIDTH       (WIDTH),
       .SIGNIFICANT (13),

@@ -39,12 +39,12 @@ run_bench() {
 # plusargs for every bench, such as +break_check to see a bench fail
 extra=${PLUSARGS:-}
 
-run_bench equalizer "$bench/equalizer_tb.sv" "$rtl/rxdsp_ffe.sv" "$rtl/rxdsp_dfe.sv" \
+run_bench equalizer "$bench/equalizer_tb.sv" "$rtl/rxdsp_ffe.sv" "$rtl/rxdsp_carry_save.sv" "$rtl/rxdsp_dfe.sv" \
   "$rtl/rxdsp_mse_monitor.sv" "$rtl/rxdsp_eco_gate.sv" "$cells"
 
 run_bench bridge "$bench/bridge_tb.sv" "$rtl/rxdsp_reset.sv" "$rtl/rxdsp_sync2.sv" \
   "$rtl/rxdsp_cfg_bridge_cfg.sv" "$rtl/rxdsp_cfg_bridge_dsp.sv" "$rtl/rxdsp_regs.sv" \
-  "$rtl/rxdsp_ffe.sv" "$rtl/rxdsp_dfe.sv" "$rtl/rxdsp_eco_gate.sv" "$cells"
+  "$rtl/rxdsp_ffe.sv" "$rtl/rxdsp_carry_save.sv" "$rtl/rxdsp_dfe.sv" "$rtl/rxdsp_eco_gate.sv" "$cells"
 
 # the register map through the whole top takes about a minute to build
 if [ "${1:-}" = "--top" ]; then

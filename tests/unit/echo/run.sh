@@ -19,7 +19,7 @@ timeout 120 python3 tests/unit/echo/reference.py --taps "$taps" --cycles "$cycle
 timeout 600 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_echo -GDENSE_TAPS="$taps" -GCYCLES="$cycles" -Mdir "$work/obj" -o tb_echo \
   rtl/rxdsp_clock_gate.sv rtl/rxdsp_eco_gate.sv rtl/rxdsp_rf32x46.sv \
-  rtl/rxdsp_echo_compress.sv rtl/rxdsp_echo_tap.sv rtl/rxdsp_echo_slice.sv \
+  rtl/rxdsp_carry_save.sv rtl/rxdsp_echo_tap.sv rtl/rxdsp_echo_slice.sv \
   rtl/rxdsp_echo_window.sv rtl/rxdsp_echo_adapt.sv rtl/rxdsp_echo_sum.sv \
   rtl/rxdsp_tx_history.sv rtl/rxdsp_echo.sv \
   tb/cells/asap7_cells.sv tb/models/fakeregfile_32x46.sv tests/unit/echo/tb_echo.sv \

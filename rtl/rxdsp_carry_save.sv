@@ -1,7 +1,7 @@
 // vector-wise 3:2 carry-save tree and its output register, exact modulo
 // 2^WIDTH, so the operands must be sign-extended to a width that holds the
 // true sum, from at most SIGNIFICANT bits (one less for the last NARROW)
-module rxdsp_echo_compress #(
+module rxdsp_carry_save #(
   parameter int COUNT       = 16,
   parameter int WIDTH       = 17,
   parameter int SIGNIFICANT = 17,
