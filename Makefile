@@ -1,0 +1,126 @@
+# Polaris-RXDSP implementation: synthesis, floorplan and placement.
+# The tool commands are in tools/tools.mk; tools/README.rst lists the tools.
+
+include tools/tools.mk
+
+DENSE_TAPS ?= 24
+
+SYNTH := build/synth
+BUILD := build/rxdsp
+STAMPS := $(BUILD)/stamps
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(PLATFORM)/lib/NLDM
+
+.PHONY: all synth floorplan place clean-layout FORCE
+all: place
+
+# sources
+RTL_FILES := $(sort $(filter %_pkg.sv,$(wildcard rtl/*.sv))) \
+             $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+SDC_FILES := $(wildcard constraints/*.sdc)
+SDC_HELPER_DIR ?= /opt/signoff
+
+# Liberty at the slow corner, unpacked under build/ for the layout tools.
+# The first Vt gives the flops and the clock buffers.
+VTS := LVT RVT SLVT
+LIB_GROUPS := SEQ INVBUF SIMPLE AO OA
+kit_lib = $(firstword $(wildcard $(KIT_LIB)/asap7sc7p5t_$(1)_$(2)_SS_nldm_*.lib*))
+CELL_LIBS := $(foreach vt,$(VTS),$(foreach group,$(LIB_GROUPS),$(SYNTH)/lib/$(group)_$(vt)_SS.lib))
+MACRO_LIBS := $(SYNTH)/lib/fakeregfile_32x46.lib $(SYNTH)/lib/fakeregfile_64x64.lib
+
+$(SYNTH)/lib/%_SS.lib:
+	@mkdir -p $(@D)
+	src=$(call kit_lib,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))); \
+	case $$src in *.gz) gzip -dc $$src > $@ ;; *) cp $$src $@ ;; esac
+
+$(SYNTH)/lib/fakeregfile_%.lib: $(KIT_LIB)/fakeregfile_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Cells barred from synthesis. Flops without a scan twin go so that every flop
+# can become an SDFH, scan flops and clock gates come later, and the smallest
+# sizes crowd the pins. SLVT is kept back for timing repair in the layout.
+# FAx1 is barred because chains of it in the echo compressors took 80 ps a
+# level at SS and missed the clock by 90 ps; XOR and MAJ cells met it within
+# 10 ps for 15% more area.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQNx1_* DFFL* DHL* DLL* \
+                  SDF* ICG* *_ASAP7_75t_SL FAx1_*
+
+# content stamps: a stage reruns when the content of an input changes
+define stamp
+$(STAMPS)/$(1).sum: FORCE $(2)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; $$(tool_versions); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# synthesis
+$(eval $(call stamp,synth,tools/synth.tcl $(RTL_FILES) constraints/rxdsp_func.sdc constraints/rxdsp_common.sdc $(CELL_LIBS) $(MACRO_LIBS),DENSE_TAPS=$(DENSE_TAPS) $(SYNTH_DONT_USE)))
+
+synth: $(SYNTH)/rxdsp.v
+$(SYNTH)/rxdsp.v: $(STAMPS)/synth.sum
+	@mkdir -p $(SYNTH)/reports $(SYNTH)/stages
+	rm -rf $(SYNTH)/stages/*
+	SYNTH_DIR=$(SYNTH) THREADS=$(THREADS) DENSE_TAPS=$(DENSE_TAPS) \
+	SYNTH_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/rxdsp_func.sdc SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	$(call run_synthesis,$(SYNTH)/synth.log) || { tail -20 $(SYNTH)/synth.log; exit 1; }
+	cat $(SYNTH)/reports/summary.txt
+
+# layout stages, each from the database of the one before
+LAYOUT_INPUTS := flow/settings.tcl flow/load.tcl $(SDC_FILES) $(CELL_LIBS) $(MACRO_LIBS)
+
+# stage script previous-database
+define stage
+$(eval $(call stamp,$(1),flow/$(1).tcl $(2) $(LAYOUT_INPUTS),THREADS=$(THREADS)))
+$(BUILD)/$(1).odb: $(STAMPS)/$(1).sum
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	STAGE=$(1) PREVIOUS=$(2) $$(call run_layout,flow/$(1).tcl,$(BUILD)/logs/$(1).log) \
+	  || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
+endef
+
+$(eval $(call stage,1_floorplan,$(SYNTH)/rxdsp.v))
+$(eval $(call stage,2_taps,$(BUILD)/1_floorplan.odb))
+$(eval $(call stage,3_power_grid,$(BUILD)/2_taps.odb))
+$(eval $(call stage,4_scan_swap,$(BUILD)/3_power_grid.odb))
+$(eval $(call stage,5_global_place,$(BUILD)/4_scan_swap.odb))
+$(eval $(call stage,6_scan_stitch,$(BUILD)/5_global_place.odb))
+$(eval $(call stage,7_spares,$(BUILD)/6_scan_stitch.odb))
+$(eval $(call stage,8_detail_place,$(BUILD)/7_spares.odb))
+
+floorplan: $(BUILD)/4_scan_swap.odb
+place: $(BUILD)/reports/placed_timing.txt
+
+# timing of the placed design
+$(eval $(call stamp,9_placed_timing,flow/9_placed_timing.tcl $(BUILD)/8_detail_place.odb $(LAYOUT_INPUTS),THREADS=$(THREADS)))
+$(BUILD)/reports/placed_timing.txt: $(STAMPS)/9_placed_timing.sum
+	STAGE=9_placed_timing PREVIOUS=$(BUILD)/8_detail_place.odb \
+	  $(call run_layout,flow/9_placed_timing.tcl,$(BUILD)/logs/9_placed_timing.log) \
+	  || { tail -30 $(BUILD)/logs/9_placed_timing.log; exit 1; }
+
+# the project's floorplan and scan check: the start utilization on the
+# floorplan, the rest on the placed design; both must end in PASSED
+check_floorplan = CHECK_PART=$(1) CHECK_DB=$(2) \
+	$(call run_layout,checks/floorplan_check.tcl,$(3)); status=$$?; \
+	grep -E '^(fail|FLOORPLAN CHECK)' $(3); \
+	[ $$status -eq 0 ] && grep -q '^FLOORPLAN CHECK PASSED' $(3)
+
+.PHONY: check-floorplan check-floorplan-fault
+check-floorplan: $(BUILD)/8_detail_place.odb
+	@mkdir -p $(BUILD)/logs
+	$(call check_floorplan,start,$(BUILD)/1_floorplan.odb,$(BUILD)/logs/floorplan_check_start.log)
+	$(call check_floorplan,placed,$(BUILD)/8_detail_place.odb,$(BUILD)/logs/floorplan_check_placed.log)
+
+# The check must fail on a placed design with a mirrored macro, a pin on the
+# wrong side and a broken chain.
+check-floorplan-fault: $(BUILD)/8_detail_place.odb
+	@mkdir -p $(BUILD)/fault
+	STAGE=fault PREVIOUS=$(BUILD)/8_detail_place.odb \
+	  $(call run_layout,tests/cases/floorplan_fault.tcl,$(BUILD)/fault/damage.log)
+	! { $(call check_floorplan,placed,$(BUILD)/fault/placed.odb,$(BUILD)/fault/check.log); }
+	grep -q '^fail: window 3 odd macro is R0' $(BUILD)/fault/check.log
+	grep -q '^fail: every signal pin on its side' $(BUILD)/fault/check.log
+	grep -q '^fail: chain 4 runs from scan_in to scan_out' $(BUILD)/fault/check.log
+
+clean-layout:
+	rm -rf $(BUILD)

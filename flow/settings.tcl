@@ -1,0 +1,110 @@
+# kit views
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $platform/lef/fakeregfile_32x46.lef $platform/lef/fakeregfile_64x64.lef]
+set slow_libs [concat \
+    [lsort [glob build/synth/lib/*_LVT_SS.lib]] \
+    [lsort [glob build/synth/lib/*_RVT_SS.lib]] \
+    [lsort [glob build/synth/lib/*_SLVT_SS.lib]] \
+    [list build/synth/lib/fakeregfile_32x46.lib build/synth/lib/fakeregfile_64x64.lib]]
+set rc_script $platform/setRC.tcl
+set tracks_script $platform/openRoad/make_tracks.tcl
+set site asap7sc7p5t
+set netlist build/synth/rxdsp.v
+set func_sdc constraints/rxdsp_func.sdc
+set build build/rxdsp
+
+# floorplan
+set utilization 0.60
+set width_over_height 1.6
+set core_margin 2.16
+set macro_halo 2.0
+set window_channel 14.0
+set window_rows 2
+set window_columns 6
+set window_master fakeregfile_32x46
+set buffer_master fakeregfile_64x64
+set window_pattern {u_echo\.g_window\[(\d+)\]\.u_window\.u_(even|odd)\.}
+set buffer_pattern {u_decoder\.g_buffer\[(\d+)\]\.}
+set decoder_pattern {u_decoder.*}
+set pin_hor_layer M4
+set pin_ver_layer M5
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# taps
+# Taps spread at 40 um leave every cell centre within 20 um of one, inside
+# the 30 um that the kit allows.
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_reach 30.0
+set tap_pitch 40.0
+
+# power grid
+# The IR budget of 12.6 mV (2% of 0.63 V) asks for M9 straps at a 20 um
+# pitch over the logic and 10 um over the window band. The M9 pitch is
+# tighter still, 7.2 um a net, so that a VDD and a VSS strap cross every
+# 6.08 um wide register file wherever it lands. Each window macro gets
+# M8 straps of 0.4 um, five a net, for its 1.2 mW. They run midway between
+# its M4 supply pins (0.768 um apart), so that the stacks down to the pins
+# pass beside them.
+set rail_width 0.018
+set strap_width 1.6
+set m8_strap_width 0.4
+set m8_strap_pitch 3.072
+set m8_strap_offset 1.248
+set m9_strap_pitch 7.2
+
+# scan
+set scan_en_port scan_en
+set scan_chains 16
+set cfg_chain 15
+set scan_exclude {u_reset.*}
+set sync_first_stage {*u_*_sync.meta*}
+
+# spares
+set spare_pitch 25.0
+set spare_gates {AO22x1 NAND2x1 NOR2x1 INVx1 XOR2x1 AOI22x1 OAI22x1}
+set spare_flop SDFHx1
+set spare_vt L
+set spare_share 0.02
+
+# placement
+set place_density 0.68
+set place_seed 1
+
+# stages after placement
+# LAYOUT_BUILD runs them on a copy of the placed database in another folder.
+if {[info exists ::env(LAYOUT_BUILD)]} {
+    set build $::env(LAYOUT_BUILD)
+}
+set typical_libs {}
+set fast_libs {}
+foreach vt {LVT RVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        lappend typical_libs $build/lib/${group}_${vt}_TT.lib
+        lappend fast_libs $build/lib/${group}_${vt}_FF.lib
+    }
+}
+# The register files have a typical view only, which the constraints derate
+# for each corner.
+lappend typical_libs build/synth/lib/fakeregfile_32x46.lib build/synth/lib/fakeregfile_64x64.lib
+lappend fast_libs build/synth/lib/fakeregfile_32x46.lib build/synth/lib/fakeregfile_64x64.lib
+set rcx_rules $platform/rcx_patterns.rules
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*}
+
+# clock tree
+set clock_max_insertion 380
+set clock_max_skew 60
+set clock_gate_master ICG*
+set macro_clock_pins {wclk rclk}
+set clock_estimate_layer M5
+set trunk_layers M6-M7
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set tree_max_skew 40

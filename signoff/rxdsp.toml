@@ -1,0 +1,139 @@
+include = "signoff/rxdsp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/rxdsp.v"
+def = "build/rxdsp/8_detail_place.def"
+gds = "build/rxdsp/rxdsp.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxdsp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxdsp_shift.sdc"]
+
+# ports
+# Every port is driven by a neighbour's BUFx4 and every output drives 4 fF.
+# The scan ports take 3 ns against the shift clocks and 100 ps in function,
+# where they are tied off or unread. In the shift mode the other ports keep
+# their functional budgets.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "adc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["shift"]
+input_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = "pcs_*"
+modes = ["shift"]
+output_ns = [0.0, 0.280]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and stitched by location after synthesis"
+
+# register bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_cfg.request", "u_bridge_dsp.ack_level"]
+reason = "request and acknowledge levels of the four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_cfg.held_write", "u_bridge_cfg.held_addr", "u_bridge_cfg.held_wdata"]
+reason = "held while the request is up; clk_dsp loads them only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_dsp.read_data"]
+reason = "held while the acknowledge is up; cfg_clk loads it only once the synchronized acknowledge is seen"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each filtered and released through its own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.dsp_release"]
+modes = ["func"]
+reason = "clk_dsp reset release, made in cfg_clk, through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_dsp_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "the tester holds both resets released during shift, and scan_mode bypasses the synchronizers"
+
+# Bumps on the M9 straps, 36 um apart each way: VDD straps are centred at
+# x = 3.96 + 7.2k um and VSS straps 3.6 um east of them, over the whole
+# core height.
+[power]
+sources.VDD = [
+    ["M9", 18.36, 20.0], ["M9", 54.36, 20.0], ["M9", 90.36, 20.0], ["M9", 126.36, 20.0], ["M9", 162.36, 20.0], ["M9", 198.36, 20.0], ["M9", 234.36, 20.0], ["M9", 270.36, 20.0],
+    ["M9", 18.36, 56.0], ["M9", 54.36, 56.0], ["M9", 90.36, 56.0], ["M9", 126.36, 56.0], ["M9", 162.36, 56.0], ["M9", 198.36, 56.0], ["M9", 234.36, 56.0], ["M9", 270.36, 56.0],
+    ["M9", 18.36, 92.0], ["M9", 54.36, 92.0], ["M9", 90.36, 92.0], ["M9", 126.36, 92.0], ["M9", 162.36, 92.0], ["M9", 198.36, 92.0], ["M9", 234.36, 92.0], ["M9", 270.36, 92.0],
+    ["M9", 18.36, 128.0], ["M9", 54.36, 128.0], ["M9", 90.36, 128.0], ["M9", 126.36, 128.0], ["M9", 162.36, 128.0], ["M9", 198.36, 128.0], ["M9", 234.36, 128.0], ["M9", 270.36, 128.0],
+    ["M9", 18.36, 164.0], ["M9", 54.36, 164.0], ["M9", 90.36, 164.0], ["M9", 126.36, 164.0], ["M9", 162.36, 164.0], ["M9", 198.36, 164.0], ["M9", 234.36, 164.0], ["M9", 270.36, 164.0],
+]
+sources.VSS = [
+    ["M9", 21.96, 20.0], ["M9", 57.96, 20.0], ["M9", 93.96, 20.0], ["M9", 129.96, 20.0], ["M9", 165.96, 20.0], ["M9", 201.96, 20.0], ["M9", 237.96, 20.0], ["M9", 273.96, 20.0],
+    ["M9", 21.96, 56.0], ["M9", 57.96, 56.0], ["M9", 93.96, 56.0], ["M9", 129.96, 56.0], ["M9", 165.96, 56.0], ["M9", 201.96, 56.0], ["M9", 237.96, 56.0], ["M9", 273.96, 56.0],
+    ["M9", 21.96, 92.0], ["M9", 57.96, 92.0], ["M9", 93.96, 92.0], ["M9", 129.96, 92.0], ["M9", 165.96, 92.0], ["M9", 201.96, 92.0], ["M9", 237.96, 92.0], ["M9", 273.96, 92.0],
+    ["M9", 21.96, 128.0], ["M9", 57.96, 128.0], ["M9", 93.96, 128.0], ["M9", 129.96, 128.0], ["M9", 165.96, 128.0], ["M9", 201.96, 128.0], ["M9", 237.96, 128.0], ["M9", 273.96, 128.0],
+    ["M9", 21.96, 164.0], ["M9", 57.96, 164.0], ["M9", 93.96, 164.0], ["M9", 129.96, 164.0], ["M9", 165.96, 164.0], ["M9", 201.96, 164.0], ["M9", 237.96, 164.0], ["M9", 273.96, 164.0],
+]
