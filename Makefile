@@ -124,3 +124,52 @@ check-floorplan-fault: $(BUILD)/8_detail_place.odb
 
 clean-layout:
 	rm -rf $(BUILD)
+
+# checks that CI runs on every landing
+.PHONY: ci function-checks unit-checks elaborate-100 check-slack early
+SIGNOFF ?= signoff
+
+function-checks:
+	$(SIGNOFF) run signoff/rxdsp.toml --only lock,design,bench,coverage,mutants
+
+unit-checks:
+	tests/unit/decoder/run.sh
+	tests/unit/echo/run.sh
+	tests/unit/control/run.sh
+
+# the dense canceller must also build with a partial last slice
+elaborate-100:
+	verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module rxdsp -GDENSE_TAPS=100 \
+	  $(RTL_FILES) tb/models/*.sv tb/cells/asap7_cells.sv
+
+# negative placed slack must stand in signoff/pending, and the check must
+# catch an unlisted miss
+check-slack: $(BUILD)/reports/placed_timing.txt
+	python3 checks/placed_slack.py $(BUILD)/reports/placed_timing.txt signoff/pending
+	! python3 checks/placed_slack.py tests/cases/placed_timing_negative.txt tests/cases/pending_empty
+	! python3 checks/placed_slack.py tests/cases/placed_timing_truncated.txt tests/cases/pending_empty
+
+early: $(BUILD)/8_detail_place.odb
+	$(SIGNOFF) run signoff/rxdsp.toml --early $(BUILD)/8_detail_place.def
+
+CI_STEPS := function-checks unit-checks elaborate-100 place check-floorplan check-floorplan-fault \
+            check-slack early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# README picture: registers coloured by unit, other cells grey, macros hatched
+LEF_DIR := $(PLATFORM)/lef
+PYTHON_EXE ?= python3
+picture: $(BUILD)/8_detail_place.odb
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/8_detail_place.def doc/images/placed.png \
+	  $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+	  $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF_DIR)/fakeregfile_32x46.lef \
+	  $(LEF_DIR)/fakeregfile_64x64.lef

@@ -5,15 +5,14 @@ The full RTL was synthesized at the slow corner (LVT and RVT, SLVT held back,
 registers kept as written) at three values of DENSE_TAPS, from the RTL as it
 stood at the first elaboration of every unit.
 
-==========  ===========  =========  ==========  ================================
-DENSE_TAPS  cells        registers  area (um2)  estimated miss at 711 ps
-==========  ===========  =========  ==========  ================================
-96          127,599      17,023     21,017      96 ps (FFE products)
-48          101,247      14,701     17,329      109 ps (residual to FFE)
-24          86,621       13,540     15,389      90 ps (transmit fan-out into a
-                                                slice compressor)
-24, no FAx1 108,506      13,792     17,760      10 ps (pcs_cw_start output)
-==========  ===========  =========  ==========  ================================
+============  ========  ==========  ===========  =================================================
+DENSE_TAPS    cells     registers   area (um2)   estimated miss at 711 ps
+============  ========  ==========  ===========  =================================================
+96            127,599   17,023      21,017       96 ps (FFE products)
+48            101,247   14,701      17,329       109 ps (residual to FFE)
+24            86,621    13,540      15,389       90 ps (transmit fan-out into a slice compressor)
+24, no FAx1   108,506   13,792      17,760       10 ps (pcs_cw_start output)
+============  ========  ==========  ===========  =================================================
 
 A dense tap costs about 600 cells, and the twelve windows, the decoder, the
 equalizer and the control about 72,000 together. The planned 85,000 placed
