@@ -6,7 +6,9 @@ The plan was reviewed against the requirements by reading only, in two
 rounds. Each row gives the failing case that was shown, its severity, the fix
 now in the specification, and the test or run that covers it. A row is closed
 only when that test or run exists and passes. The status column names the
-run that last settled it.
+run of the runs table that settled it (CI is the elaboration in the
+continuous-integration checks). S1 is fixed in the RTL, and its directed
+run waits for the A1 respin.
 
 First round
 ===========
@@ -14,14 +16,14 @@ First round
 =====  =====================================================  =======  =================================================  ==========================================  ===========
 id     failing case                                           sev.     fix                                                covered by                                  status
 =====  =====================================================  =======  =================================================  ==========================================  ===========
-R1     Phases 2 and 3 need the next cycle's residuals as      serious  The adapting error is phase 0's. The update is     Model constant for the loop latency, and    open
+R1     Phases 2 and 3 need the next cycle's residuals as      serious  The adapting error is phase 0's. The update is     Model constant for the loop latency, and    closed B1
        FFE pre-cursors, so their error reaches the sum one             in the sum register at stage 12 (stage table,      the bench's convergence run
        stage late and leaves no margin to 13 cycles.                   after the A1 stage of S1).
-R2     A slice's 3c adder, compression and add, and the       serious  Products as two operands, slices end in carry-     Placed timing at SS within 5% of the        open
+R2     A slice's 3c adder, compression and add, and the       serious  Products as two operands, slices end in carry-     Placed timing at SS within 5% of the        closed P2
        24-input root, miss 690 ps at SS even all-SLVT.                 save, the root sums in two stages.                 period (runs/)
 R3     About 144 leaf clock gates under a placed trunk.       serious  Equal cell depth at every leaf, gated nets         The project's insertion and skew script     open
        Gated branches are not balanced (84 ps seen).                   listed to the tree builder with a skew bound.      on every clock-tree run
-R4     A whole window's logic fills a 14 um channel to 93%,   serious  The channel holds only the macro interface. The    signoff placement (tap rule) and the        open
+R4     A whole window's logic fills a 14 um channel to 93%,   serious  The channel holds only the macro interface. The    signoff placement (tap rule) and the        closed P2
        and the band's top rows lie over 30 um from a tap.              project's tap script covers every channel.         floorplan check in CI
 R5     M8 runs parallel to the rails, so via stacks at the    serious  Via stacks from every M9 strap to every rail it    signoff grid, and the flow's grid check     open
        M8 pitch reach about 8% of the rails.                           crosses, and onto the macros' M4 pins.
@@ -29,21 +31,21 @@ R6     A grid fed along every M9 strap reads a low drop.      serious  The analy
                                                                        stated in the integration notes.                   bump points
 R7     The macros' Liberty is typical only, and the 10%       minor    Macro arcs derated by the kit's TT-to-SS and       SS and FF timing of the window read stage   open
        sign-off derate undercounts the slow corner.                    TT-to-FF cell ratios. Figures marked estimates.    in every routed run
-R8     A smallest window delay fixed at 96 overlaps the       minor    The smallest delay follows DENSE_TAPS (see S6).    Bench run with windows at both ends of      open
+R8     A smallest window delay fixed at 96 overlaps the       minor    The smallest delay follows DENSE_TAPS (see S6).    Bench run with windows at both ends of      closed B1
        dense span at 104 and 112 taps.                                                                                    the delay range
-R9     Slices of 8 refuse DENSE_TAPS = 100.                   minor    A partial last slice is allowed.                   Elaboration at DENSE_TAPS = 100 in CI       open
+R9     Slices of 8 refuse DENSE_TAPS = 100.                   minor    A partial last slice is allowed.                   Elaboration at DENSE_TAPS = 100 in CI       closed CI
 R10    A0 had no registered per-cycle update enable for the   serious  A registered update enable through a kept gate     A1 directed run and the A1 equivalence      open
        A1 freeze.                                                      with one input tied.                               proof
-R11    A clk_dsp reset during a write could let an            serious  Replaced by the synchronous scheme of S2.          Bench reset run at several phases of a      open
+R11    A clk_dsp reset during a write could let an            serious  Replaced by the synchronous scheme of S2.          Bench reset run at several phases of a      closed B1
        acknowledge through and make the write's outcome                                                                   write, with an access in the first cycle
        depend on sub-nanosecond timing.                                                                                   after the reset
 R12    An asynchronous reset assertion reaches synchronous    serious  Both edges of each reset are synchronized, and     Bench runs with each reset alone in         open
        D pins at an arbitrary time.                                    the latencies are stated.                          mid-traffic, on RTL and both netlists
-R13    Adaptation and the monitor ran on invalid samples.     serious  Update enable and monitor term are low for         Bench run with long adc_valid gaps          open
+R13    Adaptation and the monitor ran on invalid samples.     serious  Update enable and monitor term are low for         Bench run with long adc_valid gaps          closed B1
                                                                        invalid samples.
 R14    Windows read never-written words after reset.          serious  No contribution, adaptation or parity check        Gate simulation from all ones, the          open
                                                                        until 64 words are written.                        four-state reset run, parity after reset
-R15    Scan ports without a budget are unconstrained in       minor    3 ns in and out in shift mode, scan_en timed.      signoff constrained in shift mode, early    open
+R15    Scan ports without a budget are unconstrained in       minor    3 ns in and out in shift mode, scan_en timed.      signoff constrained in shift mode, early    closed P2
        shift mode.                                                                                                        check in CI
 R16    About 1,700 live macro inputs need about 30 ps of      minor    Hold delay once on the shared write bus and on     FF hold in every routed run                 open
        hold padding at FF.                                             each window's read address.
@@ -55,18 +57,18 @@ Second round
 =====  =====================================================  =======  =================================================  ==========================================  ===========
 id     failing case                                           sev.     fix                                                covered by                                  status
 =====  =====================================================  =======  =================================================  ==========================================  ===========
-S1     The A1 compare reads the magnitude register while the  serious  A stage 6 holds the update enable and error sign   A1 directed run (only the large-error       fixed in
-       enable of that sample has already left, so the                  with the kept gate between the stage 5 and stage   sample's update is skipped)                 spec
+S1     The A1 compare reads the magnitude register while the  serious  A stage 6 holds the update enable and error sign   A1 directed run (only the large-error       fixed, A1
+       enable of that sample has already left, so the                  with the kept gate between the stage 5 and stage   sample's update is skipped)
        disturbed sample updates and the next is frozen.                6 enable registers. The loop grows to 12 stages.
-S2     The asynchronous clear of the acknowledge              serious  The clk_dsp reset is taken through cfg_clk first,  Bridge unit test and the bench reset run    fixed in
-       synchronizer can lose an access or repeat it, and no            and its release level blocks acknowledges there.                                               spec
+S2     The asynchronous clear of the acknowledge              serious  The clk_dsp reset is taken through cfg_clk first,  Bridge unit test and the bench reset run    closed B1
+       synchronizer can lose an access or repeat it, and no            and its release level blocks acknowledges there.
        scan flop has an asynchronous clear.                            No asynchronous clear anywhere.
-S3     Four fraction bits leave about 14 LSB rms of sign-     serious  18-bit accumulators with ten fraction bits, the    Bench convergence run (monitor sum after    fixed in
-       sign adaptation noise, about 10% decision errors.               upper 12 bits feed the taps.                       convergence)                                spec
-S4     The lag from tx_sym to its echo is undefined, and a    serious  Tap 0 serves lag 16 symbols (four cycles). The     Model and bench use the stated lag          fixed in
-       short lag breaks the loop budget.                               transmit DSP and AFE must meet it.                                                             spec
-S5     An invalid ADC cycle could skip four symbol            serious  Invalid cycles carry four zero samples and every   Bench gap run with the far-end stream       fixed in
-       positions and move every codeword boundary.                     stage advances.                                    continuing                                  spec
-S6     At small DENSE_TAPS the shortest window delay reads    serious  D_MIN is the larger of 16+DENSE_TAPS and the       Bench run at D_MIN                          fixed in
-       history that is not yet written.                                history path's own latency.                                                                    spec
+S3     Four fraction bits leave about 14 LSB rms of sign-     serious  18-bit accumulators with ten fraction bits, the    Bench convergence run (monitor sum after    closed B1
+       sign adaptation noise, about 10% decision errors.               upper 12 bits feed the taps.                       convergence)
+S4     The lag from tx_sym to its echo is undefined, and a    serious  Tap 0 serves lag 16 symbols (four cycles). The     Model and bench use the stated lag          closed B1
+       short lag breaks the loop budget.                               transmit DSP and AFE must meet it.
+S5     An invalid ADC cycle could skip four symbol            serious  Invalid cycles carry four zero samples and every   Bench gap run with the far-end stream       closed B1
+       positions and move every codeword boundary.                     stage advances.                                    continuing
+S6     At small DENSE_TAPS the shortest window delay reads    serious  D_MIN is the larger of 16+DENSE_TAPS and the       Bench run at D_MIN                          closed B1
+       history that is not yet written.                                history path's own latency.
 =====  =====================================================  =======  =================================================  ==========================================  ===========
