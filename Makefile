@@ -5,6 +5,9 @@ include tools/tools.mk
 
 DENSE_TAPS ?= 24
 
+# Python with the KLayout module, for the GDS and the pictures
+PYTHON_EXE ?= /opt/eda/bin/python
+
 SYNTH := build/synth
 BUILD := build/rxdsp
 STAMPS := $(BUILD)/stamps
@@ -68,7 +71,7 @@ $(SYNTH)/rxdsp.v: $(STAMPS)/synth.sum
 	cat $(SYNTH)/reports/summary.txt
 
 # layout stages, each from the database of the one before
-LAYOUT_INPUTS := flow/settings.tcl flow/load.tcl $(SDC_FILES) $(CELL_LIBS) $(MACRO_LIBS)
+LAYOUT_INPUTS := flow/settings.tcl flow/load.tcl tools/layout_hooks.tcl $(SDC_FILES) $(CELL_LIBS) $(MACRO_LIBS)
 
 # stage script previous-database
 define stage
@@ -167,9 +170,78 @@ ci:
 
 # README picture: registers coloured by unit, other cells grey, macros hatched
 LEF_DIR := $(PLATFORM)/lef
-PYTHON_EXE ?= python3
 picture: $(BUILD)/8_detail_place.odb
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/8_detail_place.def doc/images/placed.png \
 	  $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
 	  $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF_DIR)/fakeregfile_32x46.lef \
 	  $(LEF_DIR)/fakeregfile_64x64.lef
+
+# stages after placement: clock tree, repair, routing
+# They also time the fast corner, and the clock tree check the typical one.
+# The kit's Liberty for both is unpacked under the layout folder.
+.PHONY: cts route gds check-clock-tree check-clock-tree-fault
+
+kit_lib_at = $(firstword $(wildcard $(KIT_LIB)/asap7sc7p5t_$(1)_$(2)_$(3)_nldm_*.lib*))
+CORNER_LIBS := $(foreach corner,TT FF,$(foreach vt,$(VTS),$(foreach group,$(LIB_GROUPS),$(BUILD)/lib/$(group)_$(vt)_$(corner).lib)))
+
+$(BUILD)/lib/%.lib:
+	@mkdir -p $(@D)
+	src=$(call kit_lib_at,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(word 3,$(subst _, ,$*))); \
+	[ -n "$$src" ] || { echo "no kit Liberty for $*"; exit 1; }; \
+	case $$src in *.gz) gzip -dc $$src > $@ ;; *) cp $$src $@ ;; esac
+
+POST_PLACE_INPUTS := flow/post_tree.tcl $(CORNER_LIBS)
+
+# stage script previous-database, as the stage macro with the corners and
+# the folder passed on
+define routed_stage
+$(eval $(call stamp,$(1),flow/$(1).tcl $(2) $(LAYOUT_INPUTS) $(POST_PLACE_INPUTS),THREADS=$(THREADS)))
+$(BUILD)/$(1).odb: $(STAMPS)/$(1).sum
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	STAGE=$(1) PREVIOUS=$(2) LAYOUT_BUILD=$(BUILD) $$(call run_layout,flow/$(1).tcl,$(BUILD)/logs/$(1).log) \
+	  || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }
+endef
+
+$(eval $(call routed_stage,10_cts,$(BUILD)/8_detail_place.odb))
+$(eval $(call routed_stage,11_cts_repair,$(BUILD)/10_cts.odb))
+$(eval $(call routed_stage,12_global_route,$(BUILD)/11_cts_repair.odb))
+$(eval $(call routed_stage,13_detail_route,$(BUILD)/12_global_route.odb))
+$(eval $(call routed_stage,14_finish,$(BUILD)/13_detail_route.odb))
+$(eval $(call stage,15_fill,$(BUILD)/14_finish.odb))
+
+# GDS: the kit's cell layouts in place of their abstracts; the register
+# files have no layout in the kit and stay as abstracts
+KIT_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds \
+           $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+            $(PLATFORM)/lef/fakeregfile_32x46.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
+$(eval $(call stamp,gds,flow/gds_merge.py $(BUILD)/15_fill.odb,))
+$(BUILD)/rxdsp.gds: $(STAMPS)/gds.sum
+	$(PYTHON_EXE) flow/gds_merge.py $(PLATFORM)/KLayout/asap7.lyt $(BUILD)/15_fill.def $@ \
+	  $(KIT_LEFS) -- $(KIT_GDS) > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+gds: $(BUILD)/rxdsp.gds
+
+cts: $(BUILD)/11_cts_repair.odb
+route: $(BUILD)/15_fill.odb
+
+# the project's clock tree check: insertion and skew of clk_dsp at SS, TT
+# and FF; it must end in PASSED
+CLOCK_STAGE ?= 14_finish
+check_clock_tree = CHECK_DB=$(1) LAYOUT_BUILD=$(BUILD) $(2) \
+	$(call run_layout,checks/clock_tree.tcl,$(3)); status=$$?; \
+	grep -E '^(fail|ss|tt|ff|CLOCK TREE CHECK)' $(3); \
+	[ $$status -eq 0 ] && grep -q '^CLOCK TREE CHECK PASSED' $(3)
+
+check-clock-tree: $(BUILD)/$(CLOCK_STAGE).odb $(CORNER_LIBS)
+	@mkdir -p $(BUILD)/logs
+	$(call check_clock_tree,$<,,$(BUILD)/logs/clock_tree_$(CLOCK_STAGE).log)
+
+# The check must fail on the same tree held to a 100 ps insertion and a
+# 5 ps skew.
+check-clock-tree-fault: $(BUILD)/$(CLOCK_STAGE).odb $(CORNER_LIBS)
+	@mkdir -p $(BUILD)/fault
+	! { $(call check_clock_tree,$<,CHECK_MAX_INSERTION=100 CHECK_MAX_SKEW=5,$(BUILD)/fault/clock_tree.log); }
+	grep -q '^fail: ss insertion' $(BUILD)/fault/clock_tree.log
+	grep -q '^fail: ff skew' $(BUILD)/fault/clock_tree.log
+	grep -q '^CLOCK TREE CHECK FAILED' $(BUILD)/fault/clock_tree.log

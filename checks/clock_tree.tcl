@@ -1,9 +1,7 @@
-# Measures the clk_dsp tree of a database at the slow, typical and fast
-# corners: the insertion delay and the skew over every sink, flops and
-# register-file clock pins alike. CHECK_DB names the database, and
+# clk_dsp insertion and skew over every sink, flops and register-file clock
+# pins alike, at SS, TT and FF. CHECK_DB names the database, and
 # CHECK_MAX_INSERTION and CHECK_MAX_SKEW (ps) may replace the limits of the
-# settings. A miss prints "fail: ..." and the session exits 1, as does any
-# error that stops the measurement.
+# settings, so that the check can be seen to fail.
 
 source flow/settings.tcl
 
@@ -44,7 +42,7 @@ proc cell_kind {master} {
             }
             if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
                 set kind repeater
-            } elseif {[string match $::clock_gate_master $name]} {
+            } elseif {[string match $::clock_gate_cells $name]} {
                 set kind gate
             }
         }
@@ -125,7 +123,10 @@ if {[catch {
         }
     }
     if {$routed} {
-        extract_parasitics -ext_model_file $rcx_rules -for_timing
+        set spef $build/clock_tree_check.spef
+        extract_parasitics -ext_model_file $rcx_rules
+        write_spef $spef
+        read_spef $spef
         puts "parasitics: extracted from the routed wires"
     } else {
         set_wire_rc -clock -layer $clock_estimate_layer
@@ -174,8 +175,10 @@ if {[catch {
         set high_pin $low_pin
         set earliest $early
         set latest $late
+        set sum 0.0
         foreach pin $sta_pins {
             lassign [latency $pin $scene] mid early late
+            set sum [expr {$sum + $mid}]
             if {$mid < $low} {
                 set low $mid
                 set low_pin $pin
@@ -188,8 +191,9 @@ if {[catch {
             set latest [expr {max($latest, $late)}]
         }
         set skew [expr {$high - $low}]
-        puts [format "%s: insertion %.1f to %.1f ps, skew %.1f ps (first %s, last %s); derated %.1f to %.1f ps" \
-            $scene $low $high $skew [get_full_name $low_pin] [get_full_name $high_pin] $earliest $latest]
+        puts [format "%s: insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps (first %s, last %s); derated %.1f to %.1f ps" \
+            $scene $low $high [expr {$sum / [llength $sta_pins]}] $skew [get_full_name $low_pin] [get_full_name $high_pin] \
+            $earliest $latest]
         judge {$high <= $max_insertion} [format "%s insertion %.1f ps within %s ps" $scene $high $max_insertion]
         judge {$skew <= $max_skew} [format "%s skew %.1f ps within %s ps" $scene $skew $max_skew]
     }

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source tools/layout_hooks.tcl
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {

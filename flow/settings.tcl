@@ -101,10 +101,24 @@ set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*}
 # clock tree
 set clock_max_insertion 380
 set clock_max_skew 60
-set clock_gate_master ICG*
+set clock_gate_cells ICG*
 set macro_clock_pins {wclk rclk}
 set clock_estimate_layer M5
 set trunk_layers M6-M7
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set tree_max_skew 40
+# the fast role's early derate of the register files in the constraints
+set macro_fast_early 0.71
+
+# timing repair after the tree
+# Hold at the top read 4 to 6 ps worse than in the block alone, so the block
+# keeps 5 ps in hand once routed.
+set hold_margin 5
+
+# global routing
+set route_adjustment 0.25
+set route_setup_allowance 5
+
+# fill
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}

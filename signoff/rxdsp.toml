@@ -1,9 +1,11 @@
 include = "signoff/rxdsp.limits.toml"
 design = "design.json"
+# a flat block of about 120,000 cells: every tool gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/synth/rxdsp.v"
-def = "build/rxdsp/8_detail_place.def"
+def = "build/rxdsp/15_fill.def"
 gds = "build/rxdsp/rxdsp.gds"
 
 [[mode]]
