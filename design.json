@@ -78,7 +78,9 @@
       "+test=resets",
       "+test=registers",
       "+test=collide",
-      "+test=saturate"
+      "+test=saturate",
+      "+test=bounds",
+      "+test=steps"
     ]
   },
   "spec": "doc/spec.rst",

@@ -69,9 +69,12 @@ NAME.script.hex   register accesses and their expected read values
 
 Register writes cross an asynchronous bridge, so their effect cycle is not
 known to the model. Configuration is therefore written before the traffic,
-with ``adc_valid`` low and ``tx_sym`` at code 00. The generator runs the
-model three times with the writes landing early, late and in between, and
-rejects a case whose compared results differ between the three runs.
+with ``adc_valid`` low and ``tx_sym`` at code 00. A write may also land in
+a pause of ``adc_valid`` during the traffic when no sample within eight
+cycles of any landing edge is valid, because no update is made without a
+valid sample. The generator runs the model three times with the writes
+landing early, late and in between, and rejects a case whose compared
+results differ between the three runs.
 Traffic starts at a fixed edge, and every later result is compared bit for
 bit. Where the timing of a write is not known to the cycle (writes during
 traffic, resets), the bench checks the outcome that the interface document
@@ -88,6 +91,26 @@ edges of the two clocks never coincide, and the bench needs the timescale
 ports of edge ``n`` from the trace at the falling edge before it. Outputs
 are sampled at falling edges. Scan inputs are held at 0.
 
+The traffic mode is set by the script.
+
+====  =====================================================================
+mode  ports of the data path
+====  =====================================================================
+0     zero, ``adc_valid`` low
+1     the trace from the traffic start edge, zero before and after it
+2     the trace repeated with ``adc_valid`` high, not compared
+3     as 1, but with ``adc_valid`` high and ``adc_data`` at the meta word
+      15 before the traffic start and through every clk_dsp reset, not
+      compared
+====  =====================================================================
+
+The host normally drops its request in the cfg_clk cycle after it sees
+``cfg_ack``. A held access keeps the request on the port one cycle longer,
+up to the last edge that the Protocol section allows, and an access that
+follows at once raises its own request there with ``cfg_req`` still high.
+A bridge that takes the held request a second time gives an acknowledge
+without a request or returns the wrong read data.
+
 The bench checks these at every cycle after the first reset:
 
 * every symbol of the compared codewords, with its uncorrectable flag;
@@ -102,7 +125,9 @@ The bench checks these at every cycle after the first reset:
 
 Codewords are identified by their count since the last reset, which holds
 because every codeword received is output. The script runs register
-accesses in order. Reads that depend on time are placed by edge number:
+accesses in order. After a clk_dsp reset, MON_SUM and MON_COUNT read 0
+until the first window has ended, whatever ``adc_valid`` did before edge 0.
+Reads that depend on time are placed by edge number:
 the monitor totals of window ``j`` are read from edge ``256(j+1)+8``, and
 the decoder counters right after a ``pcs_cw_start``, so that both are
 stable for the whole access. A watchdog ends a run that passes the edge
@@ -111,39 +136,52 @@ count given in its meta file.
 Runs
 ====
 
-=============  ===========================================================  ======
-run            content                                                      cycles
-=============  ===========================================================  ======
-workload       FFE pre- and post-cursor taps, all windows, 24 codewords,    20,400
+=============  ==============================================================  ======
+run            content                                                         cycles
+=============  ==============================================================  ======
+workload       FFE pre- and post-cursor taps, all windows, 24 codewords,       20,400
                monitor and counters, every coefficient after the traffic,
                ``FIGURE payload_gbps`` and ``FIGURE cycles``
-converge       far-end traffic alone, then an echo at edge 2148, monitor    9,700
+converge       far-end traffic alone, then an echo at edge 2148, monitor       9,700
                totals of every window, ``FIGURE echo_converge_cycles``
-delays         windows written 0, 2047, D_MIN-1, D_MAX+1 and in range,       9,500
-               reflections at both ends, clamp read-back, delay change
-               clears a disabled window
-decoder        codewords with 0, 1, 5, 16, 17 (spread and burst), 18, 20   9,400
-               and 34 symbol errors, counter deltas
-gaps           one-cycle gaps at the eight token phases, gaps of 2, 3 and   14,100
-               5 cycles and one of 1,100 cycles, monitor counts
-slip           far-end codewords at position 3, three slips, codewords      8,600
-               before (uncorrectable) and after (clean) compared
-resets         cfg_clk reset at three phases of a write during compared     14,800
-               traffic, clk_dsp reset at ten phases of a write with an
-               access at its end, then a compared segment
-registers      ID, reset values, stored bits, clamps, sign extension,      21,200
-               unmapped addresses, counter clear, W1C, both parity
-               inject bits, with compared traffic
-collide        writes to a dense and a window accumulator during            7,600
-               adaptation, a delay write that clears a window, ADAPT_EN off
-saturate       large accumulators, FFE taps and DFE tap written before the  9,300
-               traffic, so that the residual, the FFE output, the error
-               magnitude and the accumulators saturate, monitor windows of
-               512 cycles
-=============  ===========================================================  ======
+delays         windows written 0, 2047, D_MIN-1, D_MAX+1 and in range,         9,500
+               reflections at both ends, clamp read-back, delay change clears
+               a disabled window
+decoder        codewords with 0, 1, 5, 16, 17 (spread and burst), 18, 20 and   9,400
+               34 symbol errors, counter deltas
+gaps           one-cycle gaps at the eight token phases, gaps of 2, 3 and 5    14,100
+               cycles and one of 1,100 cycles, monitor counts
+slip           far-end codewords at position 3, three slips, codewords before  8,600
+               (uncorrectable) and after (clean) compared
+resets         cfg_clk reset at three phases of a write during compared        14,800
+               traffic, clk_dsp reset at ten phases of a write with an access
+               at its end, then a compared segment
+registers      ID, reset values, held and chained accesses, stored bits,       46,400
+               clamps, sign extension, unmapped addresses and the one-bit
+               aliases of registers that hold a non-zero value, distinct
+               values in all 48 window taps, a delay write to each window
+               clearing that window alone, counter clear, W1C with the
+               aliases of PARITY_STATUS, both parity inject bits, with
+               compared traffic
+collide        writes to a dense and a window accumulator during adaptation,   7,600
+               a delay write that clears a window, ADAPT_EN off
+saturate       large accumulators, every window tap at its upper or lower      18,600
+               limit, FFE taps and DFE tap written before the traffic, so
+               that the residual, the FFE output, the error magnitude and
+               the accumulators saturate, monitor windows of 512 cycles,
+               every window accumulator after the traffic
+bounds         ``adc_valid`` high through a clk_dsp reset with the monitor     7,500
+               read before and after its first windows, then a constant
+               transmit history with six dense taps that hold
+               ``(16x - E)/16`` between 2171 and 2426, just above the
+               residual's range, DFE tap 5 and slicer level 100
+steps          STEP 0, 1, 2, 3, 4 and 6 in turn, each written in a pause of    13,300
+               ``adc_valid``, DFE tap 5 on a post-cursor of 5, every dense
+               and window accumulator after the traffic
+=============  ==============================================================  ======
 
-The ten runs took 7.6 to 10 s together on the RTL in Verilator 5.046 (built
-with ``--binary --timing``), each between 0.5 and 2.1 s. They also pass from
+The twelve runs took 8.8 s together on the RTL in Verilator 5.046 (built
+with ``--binary --timing``), each between 0.3 and 2.2 s. They also pass from
 a random start of every register and from all ones (``--x-initial unique``,
 ``+verilator+rand+reset+2`` and ``+1``).
 
@@ -167,8 +205,17 @@ A run ends with ``BENCH PASS`` only when no check failed. Each miss is an
 Limits
 ======
 
-* Counter saturation is not reached: at one codeword every 450 cycles it
-  needs far longer runs than the budget allows.
+* Counter saturation is not reached, and neither are the upper bits of the
+  decoder's 32-bit counters: at one codeword every 450 cycles they need far
+  longer runs than the budget allows.
+* In saturate each window tap meets only the limit that it starts at.
+* The read enables of the codeword buffers and the A1 inputs of the kept
+  gates cannot be seen at the ports of A0.
+* A cfg_clk reset is applied during a write, and the access after it is
+  raised one cycle after the reset ends. A cfg_clk reset that ends while
+  an abandoned acknowledge is still high, followed by a read in the first
+  cycle the bridge allows, is not run. The held accesses in registers reach
+  the same guard in normal operation.
 * The A1 features (error threshold, LIMIT15) are not modelled.
 * The effect of a register write during traffic is checked as an outcome
   (a bound on the accumulator, a cleared window, a frozen coefficient), not

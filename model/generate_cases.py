@@ -12,7 +12,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from rxdsp_model import (  # noqa: E402
     CYCLES_PER_CODEWORD, LEVEL_OF_CODE, MESSAGE_LENGTH, POSITIONS_PER_CODEWORD, WINDOWS,
     DataPath, Geometry, Write, coefficient_read, counter_values, decode_stream, is_mapped,
-    reset_value, rs_encode, word_to_codes, written_value,
+    reset_value, rs_encode, to_signed, word_to_codes, written_value,
 )
 
 MAGIC = 0x52584443
@@ -34,6 +34,7 @@ META_SCRIPT_LENGTH = 11
 META_FLAGS = 12
 META_ONSET = 13
 META_THRESHOLD = 14
+META_PRESET = 15
 META_WORDS = 16
 
 FLAG_PAYLOAD = 1
@@ -45,7 +46,7 @@ OP = {
     "end": 0x00, "write": 0x01, "read": 0x02,
     "wait_edge": 0x05, "wait_cw": 0x06, "snap": 0x07, "read_delta": 0x08, "read_near": 0x09,
     "reset_cfg": 0x0A, "reset_dsp_write": 0x0B, "reset_dsp": 0x0C, "traffic": 0x0D,
-    "monitor": 0x0E, "mark": 0x0F,
+    "monitor": 0x0E, "mark": 0x0F, "read_held": 0x10, "write_held": 0x11,
 }
 
 # one access every seven cfg_clk cycles (interface, Protocol), 98.4 edges
@@ -107,6 +108,14 @@ class Script:
         self._add("read", address, value, mask)
         self._access()
 
+    def read_held(self, address, value):
+        self._add("read_held", address, value, 0xFFFFFFFF)
+        self._access()
+
+    def write_held(self, address, value):
+        self._add("write_held", address, value)
+        self._access()
+
     def snap(self, address, slot):
         self._add("snap", address, 0, slot)
         self._access()
@@ -166,7 +175,7 @@ class Channel:
     """Far-end codewords through a short channel, plus near-end echo and noise."""
 
     def __init__(self, seed, cycles, t0, stim_cycles, geometry, delays):
-        self.rng = np.random.default_rng(seed)
+        self.seed = seed
         self.cycles = cycles
         self.t0 = t0
         self.stim_cycles = stim_cycles
@@ -181,9 +190,10 @@ class Channel:
         self.errors = {}
         self.gaps = []
         self.echo_onset = None
+        self.tx_quiet = False
 
     def build(self):
-        rng = self.rng
+        rng = np.random.default_rng(self.seed)
         positions = self.cycles * 4
         codeword_count = positions // POSITIONS_PER_CODEWORD + 2
         self.messages = []
@@ -198,6 +208,8 @@ class Channel:
         far = LEVEL_OF_CODE[np.asarray(codes[:positions], dtype=np.int64)].astype(float)
 
         tx = rng.integers(0, 4, positions)
+        if self.tx_quiet:
+            tx[:] = 0
         tx[:self.t0 * 4] = 0
         tx[(self.t0 + self.stim_cycles) * 4:] = 0
         near = LEVEL_OF_CODE[tx].astype(float)
@@ -261,6 +273,7 @@ class Case:
         self.limit_edges = 0
         self.quiet_counts_exact = True
         self.counter_base = False
+        self.preset = 0
 
     def configure(self, writes):
         for address, value in writes:
@@ -284,7 +297,9 @@ class Case:
                     cycle = edge + ACCESS_EDGES - 5
                 else:
                     cycle = edge + 10 + (index * 37) % (ACCESS_EDGES - 20)
-                if cycle >= self.t0 - 8:
+                # a write may land in the traffic only inside a pause of adc_valid, where nothing adapts
+                quiet = not self.channel.valid[max(cycle - 8, 0):cycle + 9].any()
+                if cycle >= self.t0 - 8 and not quiet:
                     raise ValueError(f"{self.name}: configuration write {index} of {count} reaches the traffic")
                 timed.append(Write(cycle, address, value))
             result = DataPath(self.geometry).run(
@@ -353,6 +368,7 @@ class Case:
         meta[META_FLAGS] = self.flags
         meta[META_ONSET] = self.onset
         meta[META_THRESHOLD] = self.threshold
+        meta[META_PRESET] = self.preset
         labels = {
             META_MAGIC: "magic", META_T0: "traffic start edge", META_STIM_CYCLES: "stimulus cycles",
             META_LIMIT_EDGES: "watchdog edges", META_DENSE_TAPS: "dense taps", META_DELAY_MIN: "delay minimum",
@@ -360,6 +376,7 @@ class Case:
             META_A_COUNT: "compared codewords", META_B_FIRST: "first codeword after the slips",
             META_B_COUNT: "codewords after the slips", META_SCRIPT_LENGTH: "script entries",
             META_FLAGS: "figures", META_ONSET: "echo onset edge", META_THRESHOLD: "converged mean error",
+            META_PRESET: "adc_data ahead of the replay in traffic mode 3",
         }
         lines = [HEADER]
         for index, value in enumerate(meta):
@@ -437,6 +454,16 @@ def counter_reads(case, index, offset=0):
     script.read(DEC_CW_COUNT, count)
     script.read(DEC_CORR_COUNT, corrected)
     script.read(DEC_UNCORR_COUNT, uncorrectable)
+
+
+def aliases(address, geometry):
+    """Unmapped addresses one bit away from a register."""
+    flipped = (address ^ (1 << bit) for bit in range(12))
+    return [other for other in flipped if not is_mapped(other, geometry)]
+
+
+def window_pattern(window, tap):
+    return ((4 * window + tap) * 5461 + 1234) & 0x3FFFF
 
 
 def monitor_reads(case, windows, length=256):
@@ -636,6 +663,21 @@ def case_registers():
         script.read(address, reset_value(address, geometry))
     script.read(STATUS, 1)
 
+    # the host holds every request until the last edge it may, and the next request follows at once
+    script.read_held(0x000, reset_value(0x000, geometry))
+    script.read_held(WINDOW_ENABLE, 0xFFF)
+    script.write_held(SLICER_LEVEL, 0x5A)
+    script.read_held(SLICER_LEVEL, 0x5A)
+    script.write_held(SLICER_LEVEL, 64)
+    script.read_held(ffe_coef(2), 64)
+    script.read(SLICER_LEVEL, 64)
+
+    # aliases of registers that hold a non-zero value
+    for address in [0x000, STATUS, ECHO_CTRL, WINDOW_ENABLE, window_delay(0), window_delay(11), ffe_coef(2),
+                    SLICER_LEVEL]:
+        for other in aliases(address, geometry):
+            script.read(other, 0)
+
     # stored bits, clamps and sign extension
     probes = [
         (ECHO_CTRL, 0xFFFFFFFF), (WINDOW_ENABLE, 0xFFFFF000), (WINDOW_ENABLE, 0xFFFFFFFF),
@@ -668,6 +710,24 @@ def case_registers():
     script.read(PARITY_INJECT, 0)
     script.read(ECHO_CTRL, 0x71)
 
+    # every window tap takes only its own writes; no sample is valid, so nothing adapts
+    taps = [(w, j) for w in range(WINDOWS) for j in range(4)]
+    for window, tap in taps:
+        script.write(window_coef(window, tap), window_pattern(window, tap), model=False)
+    for window, tap in taps:
+        script.read(window_coef(window, tap), written_value(window_coef(window, tap), window_pattern(window, tap), geometry))
+    for address in aliases(window_coef(5, 2), geometry) + aliases(dense_coef(5), geometry):
+        script.read(address, 0)
+
+    # a delay write clears its own window and no other
+    for window in range(WINDOWS):
+        script.write(window_delay(window), geometry.delay_min + 97 * window + 5, model=False)
+        if window + 1 < WINDOWS:
+            script.read(window_coef(window + 1, window % 4),
+                        written_value(0x200, window_pattern(window + 1, window % 4), geometry))
+    for window, tap in taps:
+        script.read(window_coef(window, tap), 0)
+
     # back to reset values, then traffic with the parity tests
     script.reset_dsp()
     script.model_writes = []
@@ -698,6 +758,9 @@ def case_registers():
     script.write(PARITY_INJECT, 1, model=False)
     script.write(PARITY_INJECT, 0, model=False)
     script.wait_edge(script.edge + 500)
+    script.read(PARITY_STATUS, 0xFFF)
+    for address in aliases(PARITY_STATUS, geometry):
+        script.read(address, 0)
     script.read(PARITY_STATUS, 0xFFF)
     script.write(PARITY_STATUS, 0x001, model=False)
     script.read(PARITY_STATUS, 0xFFE)
@@ -747,13 +810,15 @@ def case_collide():
 
 
 def case_saturate():
-    case = Case("saturate", 20, 1700, 8)
+    # every window tap starts at one of its limits, half of them at each
+    taps = [(w, j) for w in range(WINDOWS) for j in range(4)]
+    limits = [(window_coef(w, j), 131071 if (j - w) % 4 < 2 else -131072) for w, j in taps]
+    case = Case("saturate", 20, 1700 + ACCESS_EDGES * len(limits), 8)
     writes = [
         (ECHO_CTRL, 0x71), (SLICER_LEVEL, 255), (DFE_TAP, 0x80), (0x340, 1),
         (ffe_coef(1), 0x80), (ffe_coef(2), 127), (ffe_coef(3), 100), (ffe_coef(7), 0x7F),
         (dense_coef(0), 131000), (dense_coef(1), -131000), (dense_coef(2), 100000), (dense_coef(9), -120000),
-        (window_coef(3, 0), 131071), (window_coef(3, 1), -131072),
-    ]
+    ] + limits
     case.configure(writes)
     case.script.traffic(1)
     case.simulate()
@@ -761,9 +826,89 @@ def case_saturate():
     case.script.snap(DEC_CORR_COUNT, 5)
     case.script.snap(DEC_UNCORR_COUNT, 6)
     case.counter_base = True
-    monitor_reads(case, [6, 7], 512)
+    window = (case.script.edge - 8 + 511) // 512 - 1
+    monitor_reads(case, [window, window + 1], 512)
     counter_reads(case, case.last - 2)
-    end_reads(case, range(case.geometry.dense_taps), [(3, j) for j in range(4)])
+    end_reads(case, range(case.geometry.dense_taps), taps)
+    return case
+
+
+def case_bounds():
+    case = Case("bounds", 21, 1000, 6)
+    geometry = case.geometry
+    channel = case.channel
+    channel.tx_quiet = True
+    channel.dense_scale = 0.0
+    channel.reflect_windows = []
+    channel.cursors = {0: 20.0, 1: 5.0}
+    channel.build()
+    script = case.script
+
+    # clk_dsp reset with adc_valid held high through it; nothing from before edge 0 may count
+    case.preset = 0x5A7F81C3
+    valid = channel.valid.copy()
+    adc = channel.adc.copy()
+    valid[:case.t0] = 1
+    adc[:case.t0] = [to_signed(case.preset >> (8 * p), 8) for p in range(4)]
+    restart = DataPath(geometry).run(valid, adc.reshape(-1), channel.tx.reshape(-1))
+    script.traffic(3)
+    script.reset_dsp()
+    script.read(MON_SUM, 0)
+    script.read(MON_COUNT, 0)
+    for end, total, count in restart.monitor[:6]:
+        script.wait_edge(end + 8)
+        script.monitor(end // 256 - 1, total, count)
+
+    # with the transmit history at level -3, six dense taps of 2044 put (16x - E)/16 at x + 2299, just
+    # above the residual's range, so every residual saturates at +511
+    script.traffic(0)
+    script.reset_dsp()
+    script.model_writes = []
+    script.traffic(1)
+    writes = [(dense_coef(tap), 2044 * 64) for tap in range(6)]
+    writes += [(DFE_TAP, 5), (SLICER_LEVEL, 100)]
+    case.configure(writes)
+    case.simulate()
+    if not all(value == 196 for value in case.result.emag[case.t0 + 16:case.t0 + case.stim_cycles]):
+        raise ValueError("bounds: the residual does not saturate at +511 throughout the traffic")
+    monitor_reads(case, [4, 8, 13])
+    end_reads(case, range(8))
+    return case
+
+
+def case_steps():
+    case = Case("steps", 22, 600, 11)
+    case.channel.cursors = {0: 20.0, 1: 5.0}
+    script = case.script
+
+    # STEP 0 to 4 and 6 in turn, so that every bit of the accumulators moves, with carries and borrows;
+    # each STEP write lands in a pause of adc_valid, where no update is made, so its exact edge does not
+    # matter
+    steps = [0, 1, 2, 3, 4, 6]
+    span = 600
+    pause = 170
+    pauses = [case.t0 + span * k + pause * (k - 1) for k in range(1, len(steps))]
+    case.channel.gaps = [(start, pause) for start in pauses]
+    case.configure([(ECHO_CTRL, 0x01 | (steps[0] << 4)), (SLICER_LEVEL, 20), (DFE_TAP, 5)])
+    script.traffic(1)
+    monitors = []
+    for step, start in zip(steps[1:], pauses):
+        window = (script.edge + 255 - 8) // 256
+        if 256 * (window + 1) + 8 + 2 * ACCESS_EDGES + 14 < start:
+            script.wait_edge(256 * (window + 1) + 8)
+            monitors.append((len(script.entries), window))
+            script.monitor(window, 0, 0)
+        script.wait_edge(start + 5)
+        script.write(ECHO_CTRL, 0x01 | (step << 4))
+    window = (script.edge + 255 - 8) // 256
+    script.wait_edge(256 * (window + 1) + 8)
+    monitors.append((len(script.entries), window))
+    script.monitor(window, 0, 0)
+    case.simulate()
+    for index, window in monitors:
+        total, count = case.monitor_window(window)
+        script.entries[index] = (OP["monitor"], window, total, count)
+    end_reads(case, range(case.geometry.dense_taps), [(w, j) for w in range(WINDOWS) for j in range(4)])
     return case
 
 
@@ -778,6 +923,8 @@ CASES = {
     "registers": case_registers,
     "collide": case_collide,
     "saturate": case_saturate,
+    "bounds": case_bounds,
+    "steps": case_steps,
 }
 
 

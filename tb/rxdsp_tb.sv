@@ -27,6 +27,7 @@ module rxdsp_tb;
   localparam int META_FLAGS = 12;
   localparam int META_ONSET = 13;
   localparam int META_THRESHOLD = 14;
+  localparam int META_PRESET = 15;
 
   localparam int FLAG_PAYLOAD = 1;
   localparam int FLAG_CYCLES = 2;
@@ -47,6 +48,8 @@ module rxdsp_tb;
   localparam logic [7:0] OP_TRAFFIC = 8'h0D;
   localparam logic [7:0] OP_MONITOR = 8'h0E;
   localparam logic [7:0] OP_MARK = 8'h0F;
+  localparam logic [7:0] OP_READ_HELD = 8'h10;
+  localparam logic [7:0] OP_WRITE_HELD = 8'h11;
 
   localparam logic [11:0] ADDR_MON_SUM = 12'h341;
   localparam logic [11:0] ADDR_MON_COUNT = 12'h342;
@@ -173,7 +176,7 @@ module rxdsp_tb;
     quiet_from = $realtime + 40.0;
   endfunction
 
-  // traffic
+  // traffic: 1 replays the case, 2 loops it, 3 replays it behind a constant valid word that also runs through resets
   int traffic_mode = 0;
   int free_index = 0;
 
@@ -189,6 +192,11 @@ module rxdsp_tb;
         word = stim[free_index % stim_cycles];
         word[40] = 1'b1;
         free_index = free_index + 1;
+      end else if (traffic_mode == 3) begin
+        if (tracking && upcoming >= t0 && upcoming < t0 + stim_cycles)
+          word = stim[upcoming - t0];
+        else if (!tracking || upcoming < t0)
+          word = {4'h1, 8'h00, meta[META_PRESET]};
       end
     end
     adc_data <= word[31:0];
@@ -324,6 +332,8 @@ module rxdsp_tb;
   // register port host
   int last_write_edge = 0;
   int ack_edge = 0;
+  bit hold_request = 1'b0;
+  real chain_time = -1.0;
   logic [31:0] slots [8];
 
   task automatic raise(input bit write, input logic [11:0] address, input logic [31:0] data);
@@ -346,7 +356,8 @@ module rxdsp_tb;
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
                         output logic [31:0] rdata);
     int waited;
-    @(negedge cfg_clk);
+    if ($realtime != chain_time)
+      @(negedge cfg_clk);
     raise(write, address, data);
     waited = 0;
     rdata = '0;
@@ -365,6 +376,14 @@ module rxdsp_tb;
     ack_edge = edge_now;
     @(negedge cfg_clk);
     cfg_outstanding = 0;
+
+    // a held request stays on the port until the last edge that the protocol allows, and an access
+    // that follows at once raises its own request there with cfg_req still high
+    if (hold_request) begin
+      hold_request = 1'b0;
+      @(negedge cfg_clk);
+      chain_time = $realtime;
+    end
     drop();
     if (write && address == ADDR_DEC_CTRL && data[0])
       slip_edge = edge_now;
@@ -541,7 +560,12 @@ module rxdsp_tb;
     case (op)
       OP_END: ;
       OP_WRITE: reg_write(address, value);
-      OP_READ: begin
+      OP_WRITE_HELD: begin
+        hold_request = 1'b1;
+        reg_write(address, value);
+      end
+      OP_READ, OP_READ_HELD: begin
+        hold_request = op == OP_READ_HELD;
         reg_read(address, data);
         if ((data & aux) != value)
           fail($sformatf("entry %0d: 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)",

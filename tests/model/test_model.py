@@ -139,5 +139,42 @@ class EchoTest(unittest.TestCase):
         self.assertLessEqual(int((result.decisions[tail] != far[tail]).sum()), 2)
 
 
+
+class PauseTest(unittest.TestCase):
+    """A STEP write that lands where no sample is valid has no edge of its own."""
+
+    def run_with_write(self, cycle):
+        rng = np.random.default_rng(5)
+        cycles = 700
+        valid = np.ones(cycles, dtype=np.int64)
+        valid[:40] = 0
+        valid[400:520] = 0
+        adc = rng.integers(-60, 60, cycles * 4)
+        tx = rng.integers(0, 4, cycles * 4)
+        writes = [model.Write(10, 0x010, 0x01), model.Write(cycle, 0x010, 0x21)]
+        return model.DataPath().run(valid, adc, tx, writes)
+
+    def test_landing_in_a_pause(self):
+        first = self.run_with_write(410)
+        for cycle in (450, 510):
+            other = self.run_with_write(cycle)
+            np.testing.assert_array_equal(other.dense_acc, first.dense_acc)
+            np.testing.assert_array_equal(other.window_acc, first.window_acc)
+            np.testing.assert_array_equal(other.decisions, first.decisions)
+        outside = self.run_with_write(300)
+        self.assertFalse(np.array_equal(outside.dense_acc, first.dense_acc))
+
+    def test_residual_above_range(self):
+        # level -3 history and six taps of 2044 put (16x - E)/16 at x + 2299, which saturates
+        cycles = 120
+        valid = np.ones(cycles, dtype=np.int64)
+        adc = np.full(cycles * 4, -100, dtype=np.int64)
+        tx = np.zeros(cycles * 4, dtype=np.int64)
+        writes = [model.Write(0, 0x100 + tap, 2044 * 64) for tap in range(6)]
+        result = model.DataPath().run(valid, adc, tx, writes)
+        self.assertTrue(all(code == 2 for code in result.decisions[4 * 20:4 * (cycles - 1)]))
+        self.assertTrue(all(value == 255 for value in result.emag[20:]))
+
+
 if __name__ == "__main__":
     unittest.main()
