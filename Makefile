@@ -170,8 +170,8 @@ ci:
 
 # README picture: registers coloured by unit, other cells grey, macros hatched
 LEF_DIR := $(PLATFORM)/lef
-picture: $(BUILD)/8_detail_place.odb
-	$(PYTHON_EXE) flow/picture.py $(BUILD)/8_detail_place.def doc/images/placed.png \
+picture: $(BUILD)/15_fill.odb
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/15_fill.def doc/images/layout.png \
 	  $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
 	  $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF_DIR)/fakeregfile_32x46.lef \
 	  $(LEF_DIR)/fakeregfile_64x64.lef
@@ -225,6 +225,64 @@ gds: $(BUILD)/rxdsp.gds
 cts: $(BUILD)/11_cts_repair.odb
 route: $(BUILD)/15_fill.odb
 
+# hand-off views of the routed block
+# One session a corner, one at a time: with several corners loaded the fast
+# model takes the slow clock-to-output. The SS session also writes the
+# abstract, the netlist and the users' constraints.
+.PHONY: views check-views check-views-fault
+VIEWS := $(BUILD)/views
+VIEW_SOURCE := $(BUILD)/15_fill.odb
+VIEW_FILES := $(foreach corner,ss tt ff,$(VIEWS)/rxdsp_$(corner).lib $(VIEWS)/rxdsp_$(corner).spef) \
+              $(VIEWS)/rxdsp.lef $(VIEWS)/rxdsp.v $(VIEWS)/rxdsp.sdc $(VIEWS)/rxdsp.gds
+$(eval $(call stamp,16_views,flow/16_views.tcl flow/settings.tcl $(VIEW_SOURCE) $(SDC_FILES) $(CELL_LIBS) $(MACRO_LIBS) $(CORNER_LIBS),THREADS=$(THREADS)))
+
+# corner, files it writes, session before
+define view_corner
+$(VIEWS)/rxdsp_$(1).lib $(VIEWS)/rxdsp_$(1).spef $(2) &: $(STAMPS)/16_views.sum | $(3)
+	@mkdir -p $(VIEWS) $(BUILD)/logs
+	STAGE=16_views PREVIOUS=$(VIEW_SOURCE) LAYOUT_BUILD=$(BUILD) VIEWS_DIR=$(VIEWS) \
+	  VIEW_CORNER=$(shell echo $(1) | tr a-z A-Z) \
+	  $$(call run_layout,flow/16_views.tcl,$(BUILD)/logs/16_views_$(1).log) \
+	  || { tail -30 $(BUILD)/logs/16_views_$(1).log; exit 1; }
+endef
+$(eval $(call view_corner,ss,$(VIEWS)/rxdsp.lef $(VIEWS)/rxdsp.v $(VIEWS)/rxdsp.sdc,))
+$(eval $(call view_corner,tt,,$(VIEWS)/rxdsp_ss.lib))
+$(eval $(call view_corner,ff,,$(VIEWS)/rxdsp_tt.lib))
+
+$(VIEWS)/rxdsp.gds: $(BUILD)/rxdsp.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEW_FILES)
+
+check-views: $(VIEW_FILES)
+	python3 checks/views.py $(VIEWS)
+
+# The check must fail on a copy with a pin lost from the abstract, the SS
+# model in place of the FF one, the clock flag taken off the TT one, another
+# design's name in the TT parasitics and an empty GDS.
+VIEW_FAULT := $(BUILD)/fault/views
+check-views-fault: $(VIEW_FILES)
+	rm -rf $(VIEW_FAULT)
+	@mkdir -p $(VIEW_FAULT)
+	for view in rxdsp.v rxdsp.sdc rxdsp_ss.lib rxdsp_ss.spef rxdsp_ff.spef; do \
+	  ln -s $(abspath $(VIEWS))/$$view $(VIEW_FAULT)/$$view || exit 1; done
+	sed '/^  PIN pcs_valid$$/,/^  END pcs_valid$$/d' $(VIEWS)/rxdsp.lef > $(VIEW_FAULT)/rxdsp.lef
+	cp $(VIEWS)/rxdsp_ss.lib $(VIEW_FAULT)/rxdsp_ff.lib
+	sed 's/clock : true;/clock : false;/' $(VIEWS)/rxdsp_tt.lib > $(VIEW_FAULT)/rxdsp_tt.lib
+	sed '1,5s/^\*DESIGN "rxdsp"/*DESIGN "rxdsp_shift"/' $(VIEWS)/rxdsp_tt.spef > $(VIEW_FAULT)/rxdsp_tt.spef
+	touch $(VIEW_FAULT)/rxdsp.gds
+	! python3 checks/views.py $(VIEW_FAULT) > $(VIEW_FAULT)/check.log
+	grep -E '^(fail|VIEWS)' $(VIEW_FAULT)/check.log
+	grep -q '^fail: rxdsp.gds exists and is not empty' $(VIEW_FAULT)/check.log
+	grep -q '^fail: abstract pins equal the netlist ports' $(VIEW_FAULT)/check.log
+	grep -q '^fail: rxdsp_tt.lib has the clock pin clk_dsp' $(VIEW_FAULT)/check.log
+	grep -q '^fail: the three Liberty files differ' $(VIEW_FAULT)/check.log
+	grep -q '^fail: FF clock-to-output is smaller than SS' $(VIEW_FAULT)/check.log
+	grep -q '^fail: rxdsp_tt.spef names the design rxdsp' $(VIEW_FAULT)/check.log
+	test "$$(grep -c '^fail' $(VIEW_FAULT)/check.log)" -eq 6
+	grep -q '^VIEWS CHECK FAILED' $(VIEW_FAULT)/check.log
+
 # the project's clock tree check: insertion and skew of clk_dsp at SS, TT
 # and FF; it must end in PASSED
 CLOCK_STAGE ?= 14_finish
@@ -245,3 +303,69 @@ check-clock-tree-fault: $(BUILD)/$(CLOCK_STAGE).odb $(CORNER_LIBS)
 	grep -q '^fail: ss insertion' $(BUILD)/fault/clock_tree.log
 	grep -q '^fail: ff skew' $(BUILD)/fault/clock_tree.log
 	grep -q '^CLOCK TREE CHECK FAILED' $(BUILD)/fault/clock_tree.log
+
+# the project's own simulations, on the final netlist and on the rtl
+include tools/sim.mk
+
+.PHONY: check-scan check-reset-x
+SIM_BUILD := build/simchecks
+KIT_MODELS := $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v)
+REGFILE_MODELS := tb/models/fakeregfile_32x46.sv tb/models/fakeregfile_64x64.sv
+
+# routed netlist without taps and fill
+$(SIM_BUILD)/rxdsp_routed.v: $(BUILD)/15_fill.odb checks/scan_shift/write_netlist.tcl
+	@mkdir -p $(@D)
+	STAGE=netlist PREVIOUS=$< NETLIST=$@.new \
+	  $(let THREADS,$(SIM_THREADS),$(call run_layout,checks/scan_shift/write_netlist.tcl,$(SIM_BUILD)/write_netlist.log)) \
+	  || { tail -20 $(SIM_BUILD)/write_netlist.log; exit 1; }
+	mv $@.new $@
+
+# the kit's models carry RVT names only
+$(SIM_BUILD)/cells.v: checks/scan_shift/cell_models.py $(KIT_MODELS)
+	@mkdir -p $(@D)
+	python3 $< $@ $(KIT_MODELS)
+
+# Scan shift: every chain must carry a pattern from scan_in to scan_out in
+# its traced length. A copy with chain 4 broken must fail both the trace
+# and the shift, and fail nothing else in the shift.
+SCAN_SIM := $(SIM_BUILD)/scan
+STITCH_LOG := $(BUILD)/logs/6_scan_stitch.log
+scan_files = $(SIM_BUILD)/cells.v $(REGFILE_MODELS) $(1) tests/scan/scan_shift_tb.sv
+
+check-scan: $(SIM_BUILD)/rxdsp_routed.v $(SIM_BUILD)/cells.v
+	@mkdir -p $(SCAN_SIM)
+	rm -f $(SCAN_SIM)/*
+	python3 checks/scan_shift/scan_chains.py $< $(STITCH_LOG) $(SCAN_SIM)/chains.f
+	printf '%s\n' $(call scan_files,$<) > $(SCAN_SIM)/routed.f
+	$(call simulate_netlist,$(SCAN_SIM)/routed.f $(SCAN_SIM)/chains.f,scan_shift_tb,$(SCAN_SIM)/routed.log); \
+	  status=$$?; grep -E '^(fail|chain|SCAN)' $(SCAN_SIM)/routed.log; \
+	  [ $$status -eq 0 ] && grep -q '^SCAN SHIFT PASSED' $(SCAN_SIM)/routed.log
+	python3 tests/cases/scan_chain_break.py $< $(SCAN_SIM)/broken.v
+	! python3 checks/scan_shift/scan_chains.py $(SCAN_SIM)/broken.v $(STITCH_LOG) $(SCAN_SIM)/broken_chains.f \
+	  > $(SCAN_SIM)/broken_trace.log
+	grep '^fail' $(SCAN_SIM)/broken_trace.log
+	grep -q '^fail: chain 4 after' $(SCAN_SIM)/broken_trace.log
+	printf '%s\n' $(call scan_files,$(SCAN_SIM)/broken.v) > $(SCAN_SIM)/broken.f
+	! { $(call simulate_netlist,$(SCAN_SIM)/broken.f $(SCAN_SIM)/chains.f,scan_shift_tb,$(SCAN_SIM)/broken.log); }
+	grep '^fail' $(SCAN_SIM)/broken.log
+	grep -q '^fail: chain 4 of' $(SCAN_SIM)/broken.log
+	test "$$(grep -c '^fail' $(SCAN_SIM)/broken.log)" -eq 1
+	grep -q '^SCAN SHIFT FAILED' $(SCAN_SIM)/broken.log
+
+# Four-state reset: no control output may be X or Z from the end of the
+# documented reset on. The same bench with the reset skipped must fail.
+RESET_SIM := $(SIM_BUILD)/reset_x
+reset_x_run = $(call simulate,$(RESET_SIM)/rtl.f,reset_x_tb,$(1),$(call sim_parameter,DENSE_TAPS,$(DENSE_TAPS)) $(2))
+
+check-reset-x: design.json tests/reset_x/reset_x_tb.sv
+	@mkdir -p $(RESET_SIM)
+	rm -f $(RESET_SIM)/*
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(RESET_SIM)/rtl.f
+	printf '%s\n' tb/cells/asap7_cells.sv $(REGFILE_MODELS) tests/reset_x/reset_x_tb.sv >> $(RESET_SIM)/rtl.f
+	$(call reset_x_run,$(RESET_SIM)/reset.log); \
+	  status=$$?; grep -E '^(fail|[0-9]+ clk_dsp|RESET)' $(RESET_SIM)/reset.log; \
+	  [ $$status -eq 0 ] && grep -q '^RESET X CHECK PASSED' $(RESET_SIM)/reset.log
+	! { $(call reset_x_run,$(RESET_SIM)/skipped.log,+reset_cycles=0); }
+	grep -E '^(fail|RESET)' $(RESET_SIM)/skipped.log
+	grep -q '^fail: pcs_valid is x' $(RESET_SIM)/skipped.log
+	grep -q '^RESET X CHECK FAILED' $(RESET_SIM)/skipped.log

@@ -133,16 +133,35 @@ needs five flops and fewer than 30 gates from them.
 Clock tree
 ==========
 
-clk_dsp enters at the south edge centre. The plan is a placed trunk on M6
-and M7 at double width and spacing, then clustered leaves built with LVT
-buffers, aimed at 300 ps of insertion at SS so that the 380 ps limit and the
-60 ps skew limit keep margin. The macros' clock pins join the register tree,
-not a separate macro tree. The clock gates sit at the leaves, one per
-register group, every leaf at the same cell depth, and the gated nets are
-listed to the tree builder with a skew bound, because gated branches left
-to the builder were seen to add over 80 ps of skew. Insertion and skew are
-measured over every clk_dsp sink, flops and macro clock pins alike, at
-every corner.
+clk_dsp enters at the south edge centre and reaches 15,045 sinks: 10,845
+flops on free branches, 4,144 flops behind the 75 leaf clock gates, and the
+56 clock pins of the register files. The tree is built with LVT buffers
+(BUFx4 to BUFx12f under a BUFx24 root) in six or seven levels, under a skew
+bound of 40 ps, with gated branches balanced in the same tree.
+
+The register files' clock pins stay on the register tree: the builder gives
+each its own leaf buffer under the same branch buffers as the flops, at the
+flops' depth. Each pin loads 25 fF, about forty flop clock pins, so hanging
+the pins on existing leaves after the tree would have slowed those leaves.
+
+The trunk nets (clock nets that drive only tree buffers) route on M6 and M7
+at double spacing and the least width. The kit allows M6 and M7 only at
+32 nm and from 160 nm up, so a double-width rule would be written as a
+taper at the least width and lose its extra spacing as well.
+
+Measured on the routed and extracted design (runs table, R1):
+
+======  ====================  =========  ========
+corner  insertion (ps)        mean (ps)  skew (ps)
+======  ====================  =========  ========
+SS      220.9 to 233.3        227.4      12.4
+TT      163.8 to 173.7        169.3      9.9
+FF      130.8 to 140.7        136.4      9.9
+======  ====================  =========  ========
+
+The plan aimed at 300 ps at SS. No delay was added to reach it, because
+it would only widen the derated spread inside the block, so the top
+balances against the means above (Polaris-RXDSP integration, Timing).
 
 Metal-only respin hooks
 =======================

@@ -482,6 +482,13 @@ D_MIN      ``max(16+N, 78)``            78        112
 D_MAX      1305                         1305      1305
 =========  ===========================  ========  ========
 
+At 24 dense taps the dense span ends at lag 39, so lags 40 to 77 have no
+tap: echo there is not cancelled. The history path's latency sets the 78,
+and only a longer dense span (DENSE_TAPS of 62 or more) would close the gap,
+which the block's size rules out (Size). The transmit DSP and the AFE must
+keep the near-end echo between lags 40 and 77 small enough for the link
+budget.
+
 The pair holds 64 words of 20 symbols, 1280 symbols or 320 cycles, which is
 227.5 ns at 711 ps, the 228 ns above. The longest lag that a window serves
 is ``D_MAX+3 = 1308`` symbols (232.5 ns). It is longer than the stored span
@@ -613,10 +620,12 @@ DENSE_TAPS  cells        registers  area (um2)
 96          127,599      17,023     21,017
 ==========  ===========  =========  ===========
 
-A dense tap costs about 600 cells, and the rest of the block (twelve windows,
-decoder, equalizer and control) about 72,000. Even at 24 taps the placed
-design, with scan, spares and timing repair, lands above 85,000, so
-DENSE_TAPS is 24 and the planned size is corrected to about 95,000 placed
-cells. At 96 taps the placed design would pass 140,000 cells, beyond what
-one sign-off run of the flat level holds on ASAP7. Function was neither cut
-nor padded to reach a size.
+A dense tap costs about 600 cells, and the rest of the block (twelve
+windows, decoder, equalizer and control) about 72,000. Even at 24 taps the
+placed design, with scan, spares and timing repair, lands above 85,000, so
+DENSE_TAPS is 24 and the planned size is corrected to about 120,000 placed
+cells (118,932 standard cells at the first placement, 122,305 after the
+clock tree and routing, with the FAx1 full adder barred for speed). At 96
+taps the placed design would pass 140,000 cells, beyond what one sign-off
+run of the flat level holds on ASAP7. Function was neither cut nor padded to
+reach a size.

@@ -83,7 +83,7 @@ def main():
         if master.startswith("fakeregfile"):
             top.shapes(macro).insert(box)
             continue
-        if "TAPCELL" in master or "TIE" in master:
+        if "TAPCELL" in master or "TIE" in master or "FILLER" in master:
             continue
         unit = unit_of(name)
         top.shapes(layers[unit] if unit else other).insert(box)

@@ -121,4 +121,8 @@ set route_adjustment 0.25
 set route_setup_allowance 5
 
 # fill
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# every Vt needs its own filler, whose implant matches the cells beside it
+set fill_cells {}
+foreach vt {L R SL} {
+    lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
