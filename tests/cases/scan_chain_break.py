@@ -1,8 +1,6 @@
-"""Break scan chain 4 in a copy of a netlist.
-
-The SI pin of the 500th flop of chain 4 moves to the QN net of the 500th
-flop of chain 5, so chain 4 loses its first half and chain 5 forks.
-"""
+"""Writes a copy of a netlist whose 500th flop of scan chain 4 takes SI from
+the QN net of the 500th flop of chain 5, so chain 4 loses its first half
+and chain 5 forks."""
 
 import pathlib
 import re
