@@ -41,7 +41,11 @@ set_timing_derate -late $macro_late -cell_delay $register_files
 # drivers and loads
 # Every port is driven by a BUFx4_ASAP7_75t_L of the neighbouring block, and
 # each output drives 4 fF (a BUFx4 input and about 20 um of wire).
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# A views session sets views_without_drivers and skips the drivers, since the
+# timing model would count the clock port's driver into every arc.
+if {![info exists ::views_without_drivers] || !$::views_without_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load -pin_load 4 [all_outputs]
 
 # port budgets, counted from the mean clock arrival at the registers
