@@ -145,18 +145,23 @@ elaborate-100:
 	verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module rxdsp -GDENSE_TAPS=100 \
 	  $(RTL_FILES) tb/models/*.sv tb/cells/asap7_cells.sv
 
-# negative placed slack must stand in signoff/pending, and the check must
-# catch an unlisted miss
-check-slack: $(BUILD)/reports/placed_timing.txt
-	python3 checks/placed_slack.py $(BUILD)/reports/placed_timing.txt signoff/pending
-	! python3 checks/placed_slack.py tests/cases/placed_timing_negative.txt tests/cases/pending_empty
-	! python3 checks/placed_slack.py tests/cases/placed_timing_truncated.txt tests/cases/pending_empty
+# negative slack and router violations must stand in signoff/pending, and
+# the check must catch an unlisted miss and a report it cannot read
+check-slack: $(BUILD)/reports/placed_timing.txt $(BUILD)/14_finish.odb
+	python3 checks/slack_check.py placed $(BUILD)/reports/placed_timing.txt signoff/pending
+	python3 checks/slack_check.py routed $(BUILD)/reports/14_finish.txt signoff/pending \
+	  $(BUILD)/reports/14_route_drc.rpt
+	! python3 checks/slack_check.py placed tests/cases/placed_timing_negative.txt tests/cases/pending_empty
+	! python3 checks/slack_check.py placed tests/cases/placed_timing_truncated.txt tests/cases/pending_empty
+	! python3 checks/slack_check.py routed $(BUILD)/reports/14_finish.txt tests/cases/pending_empty \
+	  tests/cases/router_drc_one.rpt
 
 early: $(BUILD)/8_detail_place.odb
 	$(SIGNOFF) run signoff/rxdsp.toml --early $(BUILD)/8_detail_place.def
 
-CI_STEPS := function-checks unit-checks elaborate-100 place check-floorplan check-floorplan-fault \
-            check-slack early
+CI_STEPS := function-checks unit-checks elaborate-100 route check-floorplan check-floorplan-fault \
+            check-slack early check-clock-tree check-clock-tree-fault check-scan check-reset-x \
+            views check-views check-views-fault check-equivalence check-equivalence-fault
 
 ci:
 	@passed=0; failed=0; \

@@ -186,7 +186,9 @@ Registers
 =========
 
 Unmapped addresses read zero, and writes to them are acknowledged and
-ignored. Unused bits read zero. Fields are unsigned unless stated.
+ignored. Unused bits read zero and are ignored on write, and no register
+is wider than 18 bits, so cfg_wdata bits 31:18 reach no register. Fields
+are unsigned unless stated.
 
 ===========  ==================  ====  ===========  ==============================================
 address      name                type  reset        content

@@ -139,3 +139,11 @@ sources.VSS = [
     ["M9", 21.96, 128.0], ["M9", 57.96, 128.0], ["M9", 93.96, 128.0], ["M9", 129.96, 128.0], ["M9", 165.96, 128.0], ["M9", 201.96, 128.0], ["M9", 237.96, 128.0], ["M9", 273.96, 128.0],
     ["M9", 21.96, 164.0], ["M9", 57.96, 164.0], ["M9", 93.96, 164.0], ["M9", 129.96, 164.0], ["M9", 165.96, 164.0], ["M9", 201.96, 164.0], ["M9", 237.96, 164.0], ["M9", 273.96, 164.0],
 ]
+
+# The widest register holds 18 bits (an echo accumulator), so the register
+# port's write data above bit 17 reaches no register. The port keeps its 32
+# bits, as the register protocol defines them.
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register is wider than 18 bits; the upper write-data bits of the 32-bit register port are ignored, as the interface states"
