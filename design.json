@@ -27,6 +27,7 @@
     "rtl/rxdsp_mse_monitor.sv",
     "rtl/rxdsp_regs.sv",
     "rtl/rxdsp_reset.sv",
+    "rtl/rxdsp_reset_select.sv",
     "rtl/rxdsp_rf32x46.sv",
     "rtl/rxdsp_rf64x64.sv",
     "rtl/rxdsp_sync2.sv",

@@ -38,7 +38,18 @@ module rxdsp_reset (
   );
 
   // scan bypass
-  assign cfg_reset = scan_mode ? !rst_cfg_n : !cfg_reset_n_sync;
-  assign dsp_reset = scan_mode ? !rst_dsp_n : !dsp_release_sync;
+  rxdsp_reset_select u_cfg_select (
+    .scan_mode    (scan_mode),
+    .pin_reset    (!rst_cfg_n),
+    .synced_reset (!cfg_reset_n_sync),
+    .reset        (cfg_reset)
+  );
+
+  rxdsp_reset_select u_dsp_select (
+    .scan_mode    (scan_mode),
+    .pin_reset    (!rst_dsp_n),
+    .synced_reset (!dsp_release_sync),
+    .reset        (dsp_reset)
+  );
 
 endmodule

@@ -112,14 +112,7 @@ reason = "asynchronous reset pins, each filtered and released through its own sy
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reset.dsp_release"]
-modes = ["func"]
-reason = "clk_dsp reset release, made in cfg_clk, through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_dsp_n", "rst_cfg_n"]
-modes = ["shift"]
-reason = "the tester holds both resets released during shift, and scan_mode bypasses the synchronizers"
+reason = "clk_dsp reset release, made in cfg_clk, through a two-flop synchronizer; in shift mode its output is not selected, but the chain stays"
 
 # Bumps on the M9 straps, 36 um apart each way: VDD straps are centred at
 # x = 3.96 + 7.2k um and VSS straps 3.6 um east of them, over the whole

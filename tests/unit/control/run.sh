@@ -42,7 +42,7 @@ extra=${PLUSARGS:-}
 run_bench equalizer "$bench/equalizer_tb.sv" "$rtl/rxdsp_ffe.sv" "$rtl/rxdsp_carry_save.sv" "$rtl/rxdsp_dfe.sv" \
   "$rtl/rxdsp_mse_monitor.sv" "$rtl/rxdsp_eco_gate.sv" "$cells"
 
-run_bench bridge "$bench/bridge_tb.sv" "$rtl/rxdsp_reset.sv" "$rtl/rxdsp_sync2.sv" \
+run_bench bridge "$bench/bridge_tb.sv" "$rtl/rxdsp_reset.sv" "$rtl/rxdsp_reset_select.sv" "$rtl/rxdsp_sync2.sv" \
   "$rtl/rxdsp_cfg_bridge_cfg.sv" "$rtl/rxdsp_cfg_bridge_dsp.sv" "$rtl/rxdsp_regs.sv" \
   "$rtl/rxdsp_ffe.sv" "$rtl/rxdsp_carry_save.sv" "$rtl/rxdsp_dfe.sv" "$rtl/rxdsp_eco_gate.sv" "$cells"
 
