@@ -12,3 +12,9 @@ proc build_clock_tree {buffers root_buffer skew_bound} {
 proc repair_missed_hold {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# slew, capacitance and fanout on every net, the nets of ports held by case
+# analysis (scan_en) included, which the plain repair leaves with all loads
+proc repair_electrical {} {
+    repair_design -case_ports
+}
