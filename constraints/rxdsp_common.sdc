@@ -90,13 +90,3 @@ set_input_delay {*}$cfg_outside -max 4500 [get_ports {cfg_req cfg_we cfg_addr* c
 set_input_delay {*}$cfg_outside -min 0 [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
 set_output_delay {*}$cfg_outside -max 4500 [get_ports {cfg_rdata* cfg_ack}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {cfg_rdata* cfg_ack}]
-
-# clock crossings
-# bridge words are held stable by the request and read behind two-flop synchronizers, so only the wire delay counts
-set_max_delay 711 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks cfg_clk]
-# requests, held words and the clk_dsp reset release enter clk_dsp through synchronizers, so only the wire delay counts
-set_max_delay 711 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk_dsp]
-# a synchronizer first stage needs no hold check against the other clock
-set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks cfg_clk]
-# a synchronizer first stage needs no hold check against the other clock
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk_dsp]

@@ -1,7 +1,10 @@
 # rxdsp scan shift mode; times in ps, capacitance in fF
 
 # clocks
-# both shift clocks come from the tester at 100 MHz
+# Both shift clocks come from the tester at 100 MHz from one source and in
+# phase, so paths between them are timed as synchronous here, with no
+# crossing bound: scan_en, which fans out to both domains, is timed against
+# each clock over the full shift period.
 create_clock -name clk_dsp -period 10000 [get_ports clk_dsp]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 

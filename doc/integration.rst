@@ -58,14 +58,14 @@ Power
 
 The supply pins are the M9 straps (Polaris-RXDSP physical plan, Power
 grid). The block's static drop is analysed with each rail fed at the bump
-landing points below, on a 36 um grid. The top places its bumps there, or
+landing points below, on a 36 um grid of 28 bumps a net. The top places its bumps there, or
 the block's drop is analysed again.
 
 =====  ============================  ===========================
 net    x (um)                        y (um)
 =====  ============================  ===========================
-VDD    18.36 + 36k, k = 0 to 5       20 + 36j, j = 0 to 3
-VSS    21.96 + 36k, k = 0 to 5       20 + 36j, j = 0 to 3
+VDD    11.16 + 36k, k = 0 to 6       20 + 36j, j = 0 to 3
+VSS    14.76 + 36k, k = 0 to 6       20 + 36j, j = 0 to 3
 =====  ============================  ===========================
 
 Hand-off views

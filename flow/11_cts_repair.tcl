@@ -3,6 +3,7 @@ source flow/post_tree.tcl
 load_fast_corner
 time_with_tree placement
 
+repair_electrical
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 

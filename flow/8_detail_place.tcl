@@ -2,9 +2,17 @@ source flow/load.tcl
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*}
 
-# scan_en is constant in the functional mode, so its tree needs -case_ports
+# port buffers
+# Every port that switches gets its own buffer. scan_en and scan_mode are
+# held by case analysis in function mode, which the port buffering passes
+# over, so they get theirs by name.
+buffer_ports -inputs -outputs
+foreach port {scan_en scan_mode} {
+    insert_buffer -buffer_cell $port_buffer -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
 estimate_parasitics -placement
-repair_design -case_ports
+repair_electrical
 
 detailed_placement
 check_placement

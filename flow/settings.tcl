@@ -75,6 +75,7 @@ set spare_vt L
 set spare_share 0.02
 
 # placement
+set port_buffer BUFx4_ASAP7_75t_R
 set place_density 0.68
 set place_seed 1
 

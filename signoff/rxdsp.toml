@@ -114,23 +114,21 @@ scheme = "synchroniser"
 from = ["u_reset.dsp_release"]
 reason = "clk_dsp reset release, made in cfg_clk, through a two-flop synchronizer; in shift mode its output is not selected, but the chain stays"
 
-# Bumps on the M9 straps, 36 um apart each way: VDD straps are centred at
-# x = 3.96 + 7.2k um and VSS straps 3.6 um east of them, over the whole
-# core height.
+# Bumps on the M9 straps, a 36 um grid over the 234.7 x 148.5 um die: VDD
+# at x = 11.16 + 36k um (k = 0 to 6), on its straps at 3.96 + 7.2n um, VSS
+# 3.6 um east of each, and y = 20 + 36j um (j = 0 to 3).
 [power]
 sources.VDD = [
-    ["M9", 18.36, 20.0], ["M9", 54.36, 20.0], ["M9", 90.36, 20.0], ["M9", 126.36, 20.0], ["M9", 162.36, 20.0], ["M9", 198.36, 20.0], ["M9", 234.36, 20.0], ["M9", 270.36, 20.0],
-    ["M9", 18.36, 56.0], ["M9", 54.36, 56.0], ["M9", 90.36, 56.0], ["M9", 126.36, 56.0], ["M9", 162.36, 56.0], ["M9", 198.36, 56.0], ["M9", 234.36, 56.0], ["M9", 270.36, 56.0],
-    ["M9", 18.36, 92.0], ["M9", 54.36, 92.0], ["M9", 90.36, 92.0], ["M9", 126.36, 92.0], ["M9", 162.36, 92.0], ["M9", 198.36, 92.0], ["M9", 234.36, 92.0], ["M9", 270.36, 92.0],
-    ["M9", 18.36, 128.0], ["M9", 54.36, 128.0], ["M9", 90.36, 128.0], ["M9", 126.36, 128.0], ["M9", 162.36, 128.0], ["M9", 198.36, 128.0], ["M9", 234.36, 128.0], ["M9", 270.36, 128.0],
-    ["M9", 18.36, 164.0], ["M9", 54.36, 164.0], ["M9", 90.36, 164.0], ["M9", 126.36, 164.0], ["M9", 162.36, 164.0], ["M9", 198.36, 164.0], ["M9", 234.36, 164.0], ["M9", 270.36, 164.0],
+    ["M9", 11.16, 20.0], ["M9", 47.16, 20.0], ["M9", 83.16, 20.0], ["M9", 119.16, 20.0], ["M9", 155.16, 20.0], ["M9", 191.16, 20.0], ["M9", 227.16, 20.0],
+    ["M9", 11.16, 56.0], ["M9", 47.16, 56.0], ["M9", 83.16, 56.0], ["M9", 119.16, 56.0], ["M9", 155.16, 56.0], ["M9", 191.16, 56.0], ["M9", 227.16, 56.0],
+    ["M9", 11.16, 92.0], ["M9", 47.16, 92.0], ["M9", 83.16, 92.0], ["M9", 119.16, 92.0], ["M9", 155.16, 92.0], ["M9", 191.16, 92.0], ["M9", 227.16, 92.0],
+    ["M9", 11.16, 128.0], ["M9", 47.16, 128.0], ["M9", 83.16, 128.0], ["M9", 119.16, 128.0], ["M9", 155.16, 128.0], ["M9", 191.16, 128.0], ["M9", 227.16, 128.0],
 ]
 sources.VSS = [
-    ["M9", 21.96, 20.0], ["M9", 57.96, 20.0], ["M9", 93.96, 20.0], ["M9", 129.96, 20.0], ["M9", 165.96, 20.0], ["M9", 201.96, 20.0], ["M9", 237.96, 20.0], ["M9", 273.96, 20.0],
-    ["M9", 21.96, 56.0], ["M9", 57.96, 56.0], ["M9", 93.96, 56.0], ["M9", 129.96, 56.0], ["M9", 165.96, 56.0], ["M9", 201.96, 56.0], ["M9", 237.96, 56.0], ["M9", 273.96, 56.0],
-    ["M9", 21.96, 92.0], ["M9", 57.96, 92.0], ["M9", 93.96, 92.0], ["M9", 129.96, 92.0], ["M9", 165.96, 92.0], ["M9", 201.96, 92.0], ["M9", 237.96, 92.0], ["M9", 273.96, 92.0],
-    ["M9", 21.96, 128.0], ["M9", 57.96, 128.0], ["M9", 93.96, 128.0], ["M9", 129.96, 128.0], ["M9", 165.96, 128.0], ["M9", 201.96, 128.0], ["M9", 237.96, 128.0], ["M9", 273.96, 128.0],
-    ["M9", 21.96, 164.0], ["M9", 57.96, 164.0], ["M9", 93.96, 164.0], ["M9", 129.96, 164.0], ["M9", 165.96, 164.0], ["M9", 201.96, 164.0], ["M9", 237.96, 164.0], ["M9", 273.96, 164.0],
+    ["M9", 14.76, 20.0], ["M9", 50.76, 20.0], ["M9", 86.76, 20.0], ["M9", 122.76, 20.0], ["M9", 158.76, 20.0], ["M9", 194.76, 20.0], ["M9", 230.76, 20.0],
+    ["M9", 14.76, 56.0], ["M9", 50.76, 56.0], ["M9", 86.76, 56.0], ["M9", 122.76, 56.0], ["M9", 158.76, 56.0], ["M9", 194.76, 56.0], ["M9", 230.76, 56.0],
+    ["M9", 14.76, 92.0], ["M9", 50.76, 92.0], ["M9", 86.76, 92.0], ["M9", 122.76, 92.0], ["M9", 158.76, 92.0], ["M9", 194.76, 92.0], ["M9", 230.76, 92.0],
+    ["M9", 14.76, 128.0], ["M9", 50.76, 128.0], ["M9", 86.76, 128.0], ["M9", 122.76, 128.0], ["M9", 158.76, 128.0], ["M9", 194.76, 128.0], ["M9", 230.76, 128.0],
 ]
 
 # The widest register holds 18 bits (an echo accumulator), so the register

@@ -28,14 +28,12 @@ module AND2x2_ASAP7_75t_L (
 
 endmodule
 
-module AO22x1_ASAP7_75t_L (
-  input  logic A1,
-  input  logic A2,
-  input  logic B1,
-  input  logic B2,
+module OR2x2_ASAP7_75t_L (
+  input  logic A,
+  input  logic B,
   output logic Y
 );
 
-  assign Y = (A1 & A2) | (B1 & B2);
+  assign Y = A | B;
 
 endmodule
