@@ -19,7 +19,7 @@ read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
 # the clock gates and the metal-respin gates that the RTL places stay as written
 set_dont_touch [get_cells -hierarchical *u_icg]
 set_dont_touch [get_cells -hierarchical *u_and]
-set_dont_touch [get_cells -hierarchical *u_reset_select]
+set_dont_touch [get_cells -hierarchical *u_reset_select_*]
 
 synthesize -stages $out/stages
 
