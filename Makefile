@@ -374,3 +374,46 @@ check-reset-x: design.json tests/reset_x/reset_x_tb.sv
 	grep -E '^(fail|RESET)' $(RESET_SIM)/skipped.log
 	grep -q '^fail: pcs_valid is x' $(RESET_SIM)/skipped.log
 	grep -q '^RESET X CHECK FAILED' $(RESET_SIM)/skipped.log
+
+# the project's equivalence check: the routed netlist against the rtl
+include tools/equivalence.mk
+
+.PHONY: check-equivalence check-equivalence-fault
+EQUIVALENCE_BUILD := build/equivalence
+EQUIVALENCE_REFERENCE := $(EQUIVALENCE_BUILD)/reference/rxdsp_ref.v
+EQUIVALENCE_NETLIST := $(EQUIVALENCE_BUILD)/netlist/rxdsp_net.v
+EQUIVALENCE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+equivalence_inputs = TOP=rxdsp DENSE_TAPS=$(DENSE_TAPS) RTL_FILES="$(EQUIVALENCE_RTL)" \
+	EQUIVALENCE_CELL_LIBS="$(CELL_LIBS)" EQUIVALENCE_MACROS="fakeregfile_32x46 fakeregfile_64x64" \
+	EQUIVALENCE_MACRO_MODELS="$(REGFILE_MODELS)" EQUIVALENCE_HINTS=$(SYNTH)/stages \
+	LAYOUT_DB=$(BUILD)/15_fill.odb
+
+$(EQUIVALENCE_REFERENCE): design.json $(EQUIVALENCE_RTL) $(REGFILE_MODELS) $(CELL_LIBS) \
+                          tools/equivalence.sh tools/equivalence.mk Makefile
+	$(equivalence_inputs) $(call equivalence,reference $(@D))
+
+$(EQUIVALENCE_NETLIST): $(BUILD)/15_fill.odb tools/equivalence.sh tools/equivalence.mk
+	$(equivalence_inputs) $(call equivalence,netlist $(@D))
+
+check-equivalence: $(EQUIVALENCE_REFERENCE) $(EQUIVALENCE_NETLIST) $(SYNTH)/rxdsp.v
+	$(equivalence_inputs) $(call equivalence,prove $(EQUIVALENCE_BUILD)/routed $(EQUIVALENCE_REFERENCE) \
+	  $(EQUIVALENCE_NETLIST)) > $(EQUIVALENCE_BUILD)/routed.log 2>&1; \
+	  status=$$?; cat $(EQUIVALENCE_BUILD)/routed.log; exit $$status
+
+# The check must find the netlist unequal where one gate before the write
+# data of the echo window memories has two inputs swapped.
+EQUIVALENCE_FAULT := $(EQUIVALENCE_BUILD)/fault
+EQUIVALENCE_FAULT_PIN := u_echo.u_tx_history.stage_data[0][0]$$_DFFE_PP_/D
+check-equivalence-fault: $(EQUIVALENCE_REFERENCE) $(EQUIVALENCE_NETLIST) $(SYNTH)/rxdsp.v
+	rm -rf $(EQUIVALENCE_FAULT)
+	@mkdir -p $(EQUIVALENCE_FAULT)
+	python3 tests/cases/equivalence_fault.py $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_FAULT)/rxdsp_net.v \
+	  '$(EQUIVALENCE_FAULT_PIN)'
+	$(equivalence_inputs) $(call equivalence,prove $(EQUIVALENCE_FAULT)/work $(EQUIVALENCE_REFERENCE) \
+	  $(EQUIVALENCE_FAULT)/rxdsp_net.v) > $(EQUIVALENCE_FAULT)/check.log 2>&1; \
+	  status=$$?; grep -E '^(verdict|difference|EQUIVALENCE)' $(EQUIVALENCE_FAULT)/check.log; \
+	  [ $$status -eq 1 ]
+	grep -q '^EQUIVALENCE FAILED: not equivalent' $(EQUIVALENCE_FAULT)/check.log
+	grep -Eq '^difference: .*u_echo\.g_window\[[0-9]+\]\.u_window\.u_(even|odd)\.u_macro\.wdata_in\[0\]' \
+	  $(EQUIVALENCE_FAULT)/check.log
