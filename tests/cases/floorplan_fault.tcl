@@ -23,9 +23,29 @@ foreach pin [[$block findBTerm pcs_valid] getBPins] {
     odb::dbBox_create $pin [[$block getTech] findLayer M5] [expr {$x - 12}] [expr {[$die yMax] - 48}] [expr {$x + 12}] [$die yMax]
 }
 
-set first [lindex [lmap pin [[[$block findBTerm scan_in\[4\]] getNet] getITerms] {
-    expr {[[$pin getMTerm] getName] eq "SI" ? [$pin getInst] : [continue]}
-}] 0]
+# the port reaches the chain's first flop through its port buffer
+set net [[$block findBTerm scan_in\[4\]] getNet]
+set first ""
+while {$first eq ""} {
+    set next ""
+    foreach pin [$net getITerms] {
+        if {[[$pin getMTerm] getName] eq "SI"} {
+            set first [$pin getInst]
+        } elseif {[$pin isInputSignal] && [[[$pin getInst] getMaster] getName] ne "" && $next eq ""} {
+            foreach output [[$pin getInst] getITerms] {
+                if {[$output isOutputSignal]} {
+                    set next [$output getNet]
+                }
+            }
+        }
+    }
+    if {$first eq ""} {
+        if {$next eq ""} {
+            error "no scan flop found behind scan_in\[4\]"
+        }
+        set net $next
+    }
+}
 foreach pin [[[$first findITerm QN] getNet] getITerms] {
     if {[[$pin getMTerm] getName] eq "SI"} {
         $pin disconnect
