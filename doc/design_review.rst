@@ -21,15 +21,15 @@ R1     Phases 2 and 3 need the next cycle's residuals as      serious  The adapt
        stage late and leaves no margin to 13 cycles.                   after the A1 stage of S1).
 R2     A slice's 3c adder, compression and add, and the       serious  Products as two operands, slices end in carry-     Placed timing at SS within 5% of the        closed P2
        24-input root, miss 690 ps at SS even all-SLVT.                 save, the root sums in two stages.                 period (runs/)
-R3     About 144 leaf clock gates under a placed trunk.       serious  Equal cell depth at every leaf, gated nets         The project's insertion and skew script     open
+R3     About 144 leaf clock gates under a placed trunk.       serious  Equal cell depth at every leaf, gated nets         The project's insertion and skew script     closed R2
        Gated branches are not balanced (84 ps seen).                   listed to the tree builder with a skew bound.      on every clock-tree run
 R4     A whole window's logic fills a 14 um channel to 93%,   serious  The channel holds only the macro interface. The    signoff placement (tap rule) and the        closed P2
        and the band's top rows lie over 30 um from a tap.              project's tap script covers every channel.         floorplan check in CI
-R5     M8 runs parallel to the rails, so via stacks at the    serious  Via stacks from every M9 strap to every rail it    signoff grid, and the flow's grid check     open
+R5     M8 runs parallel to the rails, so via stacks at the    serious  Via stacks from every M9 strap to every rail it    signoff grid, and the flow's grid check     closed SO2
        M8 pitch reach about 8% of the rails.                           crosses, and onto the macros' M4 pins.
-R6     A grid fed along every M9 strap reads a low drop.      serious  The analysis feeds each rail at bump points,       signoff ir with power sources at the        open
+R6     A grid fed along every M9 strap reads a low drop.      serious  The analysis feeds each rail at bump points,       signoff ir with power sources at the        open SO2
                                                                        stated in the integration notes.                   bump points
-R7     The macros' Liberty is typical only, and the 10%       minor    Macro arcs derated by the kit's TT-to-SS and       SS and FF timing of the window read stage   open
+R7     The macros' Liberty is typical only, and the 10%       minor    Macro arcs derated by the kit's TT-to-SS and       SS and FF timing of the window read stage   closed SO2
        sign-off derate undercounts the slow corner.                    TT-to-FF cell ratios. Figures marked estimates.    in every routed run
 R8     A smallest window delay fixed at 96 overlaps the       minor    The smallest delay follows DENSE_TAPS (see S6).    Bench run with windows at both ends of      closed B1
        dense span at 104 and 112 taps.                                                                                    the delay range
@@ -39,15 +39,15 @@ R10    A0 had no registered per-cycle update enable for the   serious  A registe
 R11    A clk_dsp reset during a write could let an            serious  Replaced by the synchronous scheme of S2.          Bench reset run at several phases of a      closed B1
        acknowledge through and make the write's outcome                                                                   write, with an access in the first cycle
        depend on sub-nanosecond timing.                                                                                   after the reset
-R12    An asynchronous reset assertion reaches synchronous    serious  Both edges of each reset are synchronized, and     Bench runs with each reset alone in         open
+R12    An asynchronous reset assertion reaches synchronous    serious  Both edges of each reset are synchronized, and     Bench runs with each reset alone in         closed SO2
        D pins at an arbitrary time.                                    the latencies are stated.                          mid-traffic, on RTL and both netlists
 R13    Adaptation and the monitor ran on invalid samples.     serious  Update enable and monitor term are low for         Bench run with long adc_valid gaps          closed B1
                                                                        invalid samples.
-R14    Windows read never-written words after reset.          serious  No contribution, adaptation or parity check        Gate simulation from all ones, the          open
+R14    Windows read never-written words after reset.          serious  No contribution, adaptation or parity check        Gate simulation from all ones, the          closed SO2
                                                                        until 64 words are written.                        four-state reset run, parity after reset
 R15    Scan ports without a budget are unconstrained in       minor    3 ns in and out in shift mode, scan_en timed.      signoff constrained in shift mode, early    closed P2
        shift mode.                                                                                                        check in CI
-R16    About 1,700 live macro inputs need about 30 ps of      minor    Hold delay once on the shared write bus and on     FF hold in every routed run                 open
+R16    About 1,700 live macro inputs need about 30 ps of      minor    Hold delay once on the shared write bus and on     FF hold in every routed run                 closed R2
        hold padding at FF.                                             each window's read address.
 =====  =====================================================  =======  =================================================  ==========================================  ===========
 
@@ -71,4 +71,29 @@ S5     An invalid ADC cycle could skip four symbol            serious  Invalid c
        positions and move every codeword boundary.                     stage advances.                                    continuing
 S6     At small DENSE_TAPS the shortest window delay reads    serious  D_MIN is the larger of 16+DENSE_TAPS and the       Bench run at D_MIN                          closed B1
        history that is not yet written.                                history path's own latency.
+=====  =====================================================  =======  =================================================  ==========================================  ===========
+
+Findings of the first sign-off runs
+===================================
+
+These came from runs SO1 and SO2 rather than from reading, and T1 changes
+the plan's power grid, so its fix goes through the same review before it
+is built.
+
+=====  =====================================================  =======  =================================================  ==========================================  ===========
+id     failing case                                           sev.     fix                                                covered by                                  status
+=====  =====================================================  =======  =================================================  ==========================================  ===========
+T1     At 264 mW on 0.0348 mm2 (7.6 W/mm2) the planned grid   serious  A mesh on M5 and M6 at a pitch of a few um, via    signoff ir with the bump points             open SO2
+       of rails, M9 straps and via stacks, with no straps on           arrays of more columns on every stack, and more
+       M3 to M7, drops about 43 mV at the median cell and up           cuts onto the register files' M4 pins. Not yet
+       to 400 mV at a window register file.                            reviewed or built.
+T2     Synthesis folded the reset's scan bypass into one      serious  The bypass is built from kept AND2 and OR2 cells.  signoff crossings                           closed SO2
+       redundant gate, so the raw rst_dsp_n reached 6,828
+       flops in function mode.
+T3     The 711 ps crossing bound applied to scan_en between   serious  The shift clocks are timed together in shift       signoff slack in shift mode                 closed SO2
+       the two shift clocks, so shift setup missed by 3.9              mode, as the tester's common source allows.
+       ns.
+T4     With the shift clocks timed together, the paths        minor    A hold repair with the shift constraints loaded.   signoff slack in shift mode                 open SO2
+       between the domains miss hold by up to 113 ps, since            Not yet built.
+       the flow repairs hold in function mode only.
 =====  =====================================================  =======  =================================================  ==========================================  ===========

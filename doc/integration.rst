@@ -14,8 +14,8 @@ Timing
 
 Port budgets count from the mean clk_dsp arrival at the block's port
 registers. The block's clk_dsp insertion from its port to its registers is
-227.4 ps at SS, 169.3 ps at TT and 136.4 ps at FF (mean over every sink,
-12.4 ps of skew at most, run R1), within the limit of 380 ps. The top
+230.0 ps at SS, 171.6 ps at TT and 138.6 ps at FF (mean over every sink,
+18.4 ps of skew at most, run R2), within the limit of 380 ps. The top
 balances the four ports, the AFE capture and the transmit DSP against these
 means. The block keeps 5 ps of hold margin at FF after routing.
 

@@ -11,8 +11,8 @@ and pin placement, the taps, the power grid, scan, spares and the clock
 plan, with the sizes derived from the measured design. The flow that builds
 them is in ``flow/`` and its settings in ``flow/settings.tcl``.
 
-Figures below come from the placed design at commit 8ab43b0 (runs table,
-run P2) unless stated.
+Figures below come from the routed design at commit a9b86ca (runs table,
+run R2) unless stated.
 
 Outline
 =======
@@ -25,12 +25,12 @@ reset synchronizers is swapped to SDFH after the floorplan.
 ===========================  ===========================
 item                         value
 ===========================  ===========================
-standard-cell area at start  16,509 um2
+standard-cell area at start  16,460 um2
 macro area                   3,388 um2 (24 x 102.1, 4 x 234.1)
-core area                    33,214 um2 (19,897 / 0.60)
-core                         230.364 x 144.180 um
+core area                    33,175 um2 (19,847 / 0.598)
+core                         230.094 x 144.180 um (1.596:1)
 core margin                  2.16 um
-die                          234.684 x 148.500 um, 34,851 um2
+die                          234.414 x 148.500 um, 34,810 um2
 ===========================  ===========================
 
 The outline becomes fixed at RTL freeze. Until then it follows the
@@ -58,7 +58,7 @@ The four codeword macros stand in two columns of two at the east edge, the
 east column flush with the core edge (R0, pins west) and the west column
 mirrored (MY, pins east), so both face the decoder logic between them. The
 channel between the columns is derived from the decoder's register area at
-60% utilization, 45.52 um. The flat netlist names only registers by their
+60% utilization, 45.58 um. The flat netlist names only registers by their
 hierarchy, so that area undercounts the decoder and its logic spills past
 the channel (listed in the README as open).
 
@@ -149,14 +149,14 @@ at double spacing and the least width. The kit allows M6 and M7 only at
 32 nm and from 160 nm up, so a double-width rule would be written as a
 taper at the least width and lose its extra spacing as well.
 
-Measured on the routed and extracted design (runs table, R1):
+Measured on the routed and extracted design (runs table, R2):
 
 ======  ====================  =========  ========
 corner  insertion (ps)        mean (ps)  skew (ps)
 ======  ====================  =========  ========
-SS      220.9 to 233.3        227.4      12.4
-TT      163.8 to 173.7        169.3      9.9
-FF      130.8 to 140.7        136.4      9.9
+SS      221.1 to 239.5        230.0      18.4
+TT      164.6 to 179.4        171.6      14.8
+FF      132.6 to 145.3        138.6      12.8
 ======  ====================  =========  ========
 
 The plan aimed at 300 ps at SS. No delay was added to reach it, because

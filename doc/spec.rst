@@ -629,3 +629,12 @@ clock tree and routing, with the FAx1 full adder barred for speed). At 96
 taps the placed design would pass 140,000 cells, beyond what one sign-off
 run of the flat level holds on ASAP7. Function was neither cut nor padded to
 reach a size.
+
+Outline at RTL freeze
+---------------------
+
+The RTL is frozen at commit a9b86ca. A 1.6:1 core at 60% starting
+utilization of its measured cells (16,460 um2 with scan flops counted) and
+macros (3,388 um2) gives a core of 230.094 x 144.180 um and, with a
+2.16 um margin, a die of 234.414 x 148.500 um (34,810 um2). That outline
+is now fixed.
