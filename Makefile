@@ -133,7 +133,7 @@ clean-layout:
 SIGNOFF ?= signoff
 
 function-checks:
-	$(SIGNOFF) run signoff/rxdsp.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/rxdsp.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 unit-checks:
 	tests/unit/decoder/run.sh
@@ -157,7 +157,7 @@ check-slack: $(BUILD)/reports/placed_timing.txt $(BUILD)/14_finish.odb
 	  tests/cases/router_drc_one.rpt
 
 early: $(BUILD)/8_detail_place.odb
-	$(SIGNOFF) run signoff/rxdsp.toml --early $(BUILD)/8_detail_place.def
+	$(SIGNOFF) run signoff/rxdsp.toml --early $(BUILD)/8_detail_place.def --out build/signoff/early
 
 CI_STEPS := function-checks unit-checks elaborate-100 route check-floorplan check-floorplan-fault \
             check-slack early check-clock-tree check-clock-tree-fault check-scan check-reset-x \
