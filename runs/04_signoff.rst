@@ -52,6 +52,11 @@ coverage       pass     90% of lines and branches reached
 structure      pass     14 unread write-data inputs, listed
 crossings      pass     reset chains, bridge synchronizers and held words
 equiv          pass     compared with scan_en = 0
+rtl            pass     .
+gatesim        pass     twelve runs on both netlists, random and all-ones
+                        starts
+mutants        pass     .
+drc            pass     the kit's deck, no marker
 placement      pass     .
 macros, grid   pass     .
 routing        pass     0 router violations, no open or short
@@ -74,7 +79,13 @@ ir             fail     63% on VDD and 59% on VSS at the window register
 
 Every other check of SO2 failed only because the pending list still named
 it: the list is read at the start of a run, and it held the rows that SO1
-had left open. The list now names only what SO2 found.
+had left open. The list now names only what SO2 found. SO2 took 61
+minutes on 4 cores, with drc (57 minutes) and mutants the longest::
+
+    SIGNOFF FAIL rxdsp (not signed off): 10 passed; failed: gatesim, equiv,
+    rtl, structure, crossings, placement, macros, grid, routing, antenna,
+    power, drc, lvs, corners, parasitics, clocks, electrical, record; open:
+    ir, slack; not applicable: frozen, rebuilt, levels, faults
 
 Hold in shift mode
 ------------------
