@@ -161,7 +161,8 @@ early: $(BUILD)/8_detail_place.odb
 
 CI_STEPS := function-checks unit-checks elaborate-100 route check-floorplan check-floorplan-fault \
             check-slack early check-clock-tree check-clock-tree-fault check-scan check-reset-x \
-            views check-views check-views-fault check-equivalence check-equivalence-fault
+            views check-views check-views-fault check-equivalence check-equivalence-fault \
+            check-targets check-targets-fault
 
 ci:
 	@passed=0; failed=0; \
@@ -417,3 +418,25 @@ check-equivalence-fault: $(EQUIVALENCE_REFERENCE) $(EQUIVALENCE_NETLIST) $(SYNTH
 	grep -q '^EQUIVALENCE FAILED: not equivalent' $(EQUIVALENCE_FAULT)/check.log
 	grep -Eq '^difference: .*u_echo\.g_window\[[0-9]+\]\.u_window\.u_(even|odd)\.u_macro\.wdata_in\[0\]' \
 	  $(EQUIVALENCE_FAULT)/check.log
+
+# targets the sign-off command does not measure: SLVT share, spares' share
+# and reach, core aspect; the fault case holds the same layout to limits it
+# cannot meet
+.PHONY: check-targets check-targets-fault signoff
+TARGET_LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+               $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeregfile_32x46.lef \
+               $(PLATFORM)/lef/fakeregfile_64x64.lef
+check-targets: $(BUILD)/15_fill.odb
+	python3 checks/targets.py $(BUILD)/15_fill.def $(TARGET_LEFS)
+
+check-targets-fault: $(BUILD)/15_fill.odb
+	! python3 checks/targets.py $(BUILD)/15_fill.def $(TARGET_LEFS) --slvt-share 1 --spare-reach 5 > $(BUILD)/logs/targets_fault.log
+	grep -q '^fail: SLVT share' $(BUILD)/logs/targets_fault.log
+	grep -q '^fail: every core point within 5.0 um' $(BUILD)/logs/targets_fault.log
+
+# the whole sign-off: every level from a clean checkout to GDS and views,
+# the sign-off command, then the project's own checks
+signoff: gds views
+	$(SIGNOFF) run signoff/rxdsp.toml
+	$(MAKE) --no-print-directory check-floorplan check-slack check-clock-tree check-scan check-reset-x \
+	  check-views check-equivalence check-targets
