@@ -1,5 +1,5 @@
 # Polaris-RXDSP implementation: synthesis, floorplan and placement.
-# The tool commands are in tools/tools.mk; tools/README.rst lists the tools.
+# The tool commands are in tools/tools.mk; the tool notes in tools/ list the tools.
 
 include tools/tools.mk
 
