@@ -119,3 +119,13 @@ and M6 (as the stock grid has) at a pitch of a few um, via arrays of more
 columns on every stack, and more cuts onto the register files' pins are the
 next changes; they change the plan's power section and its review finding
 R5, so they go through the review first. Open.
+
+SO3
+---
+
+SO3 ran the whole sign-off again on the layout of R2 with the pending list
+cut to what SO2 found, and recorded its figures in ``runs/signoff.csv``. It
+took 69 minutes on 4 cores and ended::
+
+    SIGNOFF OPEN rxdsp (not signed off): 26 passed; open: ir, slack; not
+    applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -22,4 +22,5 @@ R1   5ec8dbd   route      13.9      0         5.2        3 (adj.)   0    17,671 
 SO1  a5d868c   sign-off   .         .         .          .          .    .           04_signoff.rst
 R2   a9b86ca   route      8.2       0         5.2        12 (adj.)  0    17,603      04_signoff.rst
 SO2  a9b86ca   sign-off   .         .         .          .          .    .           04_signoff.rst
+SO3  30efaf7   sign-off   .         .         .          .          .    .           04_signoff.rst
 ===  ========  =========  ========  ========  =========  =========  ===  ==========  ===========================
