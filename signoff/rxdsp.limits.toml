@@ -90,3 +90,10 @@ output_ns = [0.0, 4.5]
 [[goal]]
 figure = "bench_payload_gbps"
 min = 10.18
+
+# outline fixed at RTL freeze: a 1.6:1 rectangle at 60% starting utilization,
+# 234.414 x 148.500 um
+[[goal]]
+figure = "die_area_um2"
+min = 34805
+max = 34815
