@@ -122,6 +122,7 @@ check-floorplan-fault: $(BUILD)/8_detail_place.odb
 	  $(call run_layout,tests/cases/floorplan_fault.tcl,$(BUILD)/fault/damage.log)
 	! { $(call check_floorplan,placed,$(BUILD)/fault/placed.odb,$(BUILD)/fault/check.log); }
 	grep -q '^fail: window 3 odd macro is R0' $(BUILD)/fault/check.log
+	grep -q '^fail: every register file supply stripe has 8 or more V4 cuts' $(BUILD)/fault/check.log
 	grep -q '^fail: every signal pin on its side' $(BUILD)/fault/check.log
 	grep -q '^fail: chain 4 runs from scan_in to scan_out' $(BUILD)/fault/check.log
 

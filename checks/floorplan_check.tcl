@@ -78,6 +78,28 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
+# outline held at the figures fixed at RTL freeze
+judge {abs([microns [$die dx]] - $die_width) < 1e-6 && abs([microns [$die dy]] - $die_height) < 1e-6} \
+    [format "die %.3f x %.3f um as frozen" [microns [$die dx]] [microns [$die dy]]]
+judge {abs([microns [$core xMin]] - $core_margin) < 1e-6 && abs([microns [$core yMin]] - $core_margin) < 1e-6
+       && abs([microns [expr {[$die xMax] - [$core xMax]}]] - $core_margin) < 1e-6
+       && abs([microns [expr {[$die yMax] - [$core yMax]}]] - $core_margin) < 1e-6} \
+    [format "core %.3f x %.3f um, %.2f um inside the die" [microns [$core dx]] [microns [$core dy]] $core_margin]
+
+# power grid counts
+if {$part eq "placed"} {
+    source flow/grid_count.tcl
+    set grid_report [file rootname $::env(CHECK_DB)]_grid_count.txt
+    grid_count $grid_report
+    foreach net {VDD VSS} {
+        judge {$grid_fewest_stacks($net) >= 1} "every $net rail piece has a stack to M9 (fewest $grid_fewest_stacks($net))"
+    }
+    judge {$grid_least_stripe_cuts >= 8} \
+        "every register file supply stripe has 8 or more V4 cuts (least $grid_least_stripe_cuts)"
+    judge {$grid_least_straps_under_bump >= 1} \
+        "every bump is centred on a strap of its net ($grid_least_straps_under_bump straps under the worst pad)"
+}
+
 # macros
 set windows {}
 set buffers {}

@@ -68,21 +68,10 @@ foreach lib [$db getLibs] {
 }
 set site_width [microns [$site_master getWidth]]
 set row_height [microns [$site_master getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area * $width_over_height)}]
-set band_width [expr {$window_columns * ($tile_width + 2 * $macro_halo)}]
-if {$core_width < $band_width} {
-    puts "core widened from [format %.1f $core_width] um to the window band's [format %.1f $band_width] um"
-    set core_width $band_width
-}
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
-if {$rows % 2} {
-    incr rows
-}
 puts [format "start area: cells %.1f um2, macros %.1f um2, decoder %.1f um2" $cell_area $macro_area $decoder_area]
 
-initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $tracks_script
 align_tracks
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -116,6 +105,55 @@ proc place_fixed {inst x y orientation top right} {
     error "[$inst getName] does not fit below $top and left of $right"
 }
 
+# supply straps over the register files
+# Each register file must lie under a whole M9 strap of each net, so that
+# the via arrays cover every M4 supply stripe. VDD straps are centred on the
+# VDD bump columns and VSS straps half a pitch east of them (Power grid).
+proc supply_span {master} {
+    set left inf
+    set right -inf
+    foreach net {VDD VSS} {
+        foreach mpin [[$master findMTerm $net] getMPins] {
+            foreach box [$mpin getGeometry] {
+                set left [expr {min($left, [microns [$box xMin]])}]
+                set right [expr {max($right, [microns [$box xMax]])}]
+            }
+        }
+    }
+    list $left $right
+}
+
+proc whole_straps {left right} {
+    set half [expr {$::m9_strap_pitch / 2}]
+    set origin [lindex $::vdd_bump_origin 0]
+    set found {}
+    set first [expr {int(ceil(($left + $::m9_strap_width / 2 - $origin) / $half))}]
+    for {set k $first} {$origin + $k * $half + $::m9_strap_width / 2 <= $right + 1e-9} {incr k} {
+        lappend found [expr {$k % 2 == 0 ? "VDD" : "VSS"}]
+    }
+    return $found
+}
+
+# The margin covers the snap of place_macro to the routing tracks.
+set strap_margin 0.1
+
+# The smallest shift in sites that puts a whole strap of each net over the
+# supply stripes of a register file whose left edge would be at x.
+proc strap_aligned {x master} {
+    lassign [supply_span $master] left right
+    for {set step 0} {$step < 100} {incr step} {
+        foreach shift [list $step [expr {-$step}]] {
+            set candidate [expr {$x + $shift * $::site_width}]
+            set straps [whole_straps [expr {$candidate + $left + $::strap_margin}] \
+                [expr {$candidate + $right - $::strap_margin}]]
+            if {"VDD" in $straps && "VSS" in $straps} {
+                return $candidate
+            }
+        }
+    }
+    error "no place near $x puts a whole strap of each net over [$master getName]"
+}
+
 # window band, north
 # Window w takes row w / 6 from the north and column w % 6 from the west.
 # Each tile is an even macro mirrored so its pins face east, the channel,
@@ -134,6 +172,7 @@ for {set row 0} {$row < $window_rows} {incr row} {
         set tile_left [expr {$core_left + $tile_gap / 2 + $column * ($tile_width + $tile_gap)}]
         set tile_left [expr {$core_left + round(($tile_left - $core_left) / $site_width) * $site_width}]
         set x [expr {$side eq "even" ? $tile_left : $tile_left + $window_width + $window_channel}]
+        set x [strap_aligned $x [$inst getMaster]]
         place_fixed $inst $x [expr {$row_top - $window_height}] [expr {$side eq "even" ? "MY" : "R0"}] \
             $row_top $core_right
         set row_bottom [expr {min($row_bottom, [microns [[$inst getBBox] yMin]])}]
@@ -158,9 +197,9 @@ foreach entry $buffers {
     set y [expr {$stack_bottom + ($buffer % 2 == 0 ? $buffer_height + 2 * $macro_halo : 0.0)}]
     set top [expr {$y + $buffer_height}]
     if {$buffer < 2} {
-        place_fixed $inst $west_x $y MY $top $core_right
+        place_fixed $inst [strap_aligned $west_x [$inst getMaster]] $y MY $top $core_right
     } else {
-        place_fixed $inst $east_x $y R0 $top $core_right
+        place_fixed $inst [strap_aligned $east_x [$inst getMaster]] $y R0 $top $core_right
     }
 }
 puts [format "decoder channel %.2f um, buffer stack from y %.2f to %.2f um" \
@@ -170,7 +209,7 @@ puts [format "decoder channel %.2f um, buffer stack from y %.2f to %.2f um" \
 # A row piece narrower than an M9 strap pitch may miss the straps of one
 # net, which leaves its rails unfed: such pieces are dropped.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo \
-    -row_min_width [expr {$m9_strap_pitch + $strap_width}]
+    -row_min_width [expr {$m9_strap_pitch + $m9_strap_width}]
 
 # pins
 # Clocks sit together at the south centre; the register port, resets and

@@ -5,32 +5,68 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid: rails on M1 and M2, M9 straps, and a via stack from every M9
-# strap to every rail it crosses
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+
+# M9 strap positions
+# VDD straps are centred on the VDD bump columns, VSS straps half a pitch
+# east. The first strap in the core is the first whose edge clears it.
+set half_pitch [expr {$m9_strap_pitch / 2}]
+set first_centre [expr {[lindex $vdd_bump_origin 0] \
+    - floor(([lindex $vdd_bump_origin 0] - $core_left - $m9_strap_width / 2) / $half_pitch) * $half_pitch}]
+set first_is_vdd [expr {int(round(([lindex $vdd_bump_origin 0] - $first_centre) / $half_pitch)) % 2 == 0}]
+# the offset places the strap centre
+set m9_offset [expr {$first_centre - $core_left}]
+
+# core grid
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $m9_strap_pitch \
-    -offset [expr {$m9_strap_pitch / 4}] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch \
+    -offset $m9_offset -starts_with [expr {$first_is_vdd ? "POWER" : "GROUND"}]
 add_pdn_connect -grid core -layers {M1 M2}
-# Two cuts a level keep each stack narrow, so that it blocks few M3 to M7 tracks.
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
+# The kit's M5 to M6 via rule fits one cut into a stack's pads, so V5 has
+# one cut a stack and the other levels three.
+add_pdn_connect -grid core -layers {M2 M9} -max_columns $rail_stack_columns -cut_pitch 0.114
 
-# window band: M8 straps over each register file, tied to the M9 straps
-# An M8 strap over the rows would cover the rails of the other net and cut
-# their stacks, so the horizontal straps stay over the macros.
-define_pdn_grid -name window_files -macro -cells $window_master -halo 0
-add_pdn_stripe -grid window_files -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch \
-    -offset $m8_strap_offset -starts_with POWER
-add_pdn_connect -grid window_files -layers {M4 M9} -max_columns 2 -cut_pitch 0.114
-# Wider spacing of the V8 cuts than pdngen's default passes the layout rules.
-add_pdn_connect -grid window_files -layers {M8 M9} -cut_pitch 0.114
-
-# codeword buffers: their M4 supply pins join the M9 straps that cross them
-define_pdn_grid -name buffer_files -macro -cells $buffer_master -halo 0
-add_pdn_connect -grid buffer_files -layers {M4 M9} -max_columns 2 -cut_pitch 0.114
+# register files
+# stacks onto every M4 supply stripe under an M9 strap of its net
+foreach {grid master} [list window_files $window_master buffer_files $buffer_master] {
+    define_pdn_grid -name $grid -macro -cells $master -halo 0
+    add_pdn_connect -grid $grid -layers {M4 M9} -cut_pitch 0.114
+}
 
 pdngen
+
+# core M8
+# An M8 strap over every rail, of the rail's net, is passed by each stack
+# from that rail, whose V8 cuts tie it to the M9 strap above. The straps
+# follow the rail pieces, so they stop at the halo of every register file.
+set m8 [[ord::get_db_tech] findLayer M8]
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set rails {}
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M2"} {
+                lappend rails [list [$sbox xMin] [$sbox xMax] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
+            }
+        }
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set half [expr {[ord::microns_to_dbu $m8_strap_width] / 2}]
+    foreach rail $rails {
+        lassign $rail left right y
+        odb::dbSBox_create $swire $m8 $left [expr {$y - $half}] $right [expr {$y + $half}] STRIPE
+    }
+    puts "$net_name: [llength $rails] M8 straps over its rails"
+}
+
+source flow/grid_count.tcl
+grid_count $build/reports/grid_count.txt
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 save_stage

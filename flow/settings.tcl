@@ -16,11 +16,15 @@ set tracks_script $platform/openRoad/make_tracks.tcl
 set site asap7sc7p5t
 set netlist build/synth/rxdsp.v
 set func_sdc constraints/rxdsp_func.sdc
+set shift_sdc constraints/rxdsp_shift.sdc
 set build build/rxdsp
 
 # floorplan
+# The outline was fixed at RTL freeze: a 1.6:1 core sized for 60% start
+# utilization of cells and macros (physical plan, Outline).
 set utilization 0.60
-set width_over_height 1.6
+set die_width 234.414
+set die_height 148.500
 set core_margin 2.16
 set macro_halo 2.0
 set window_channel 14.0
@@ -46,19 +50,26 @@ set tap_reach 30.0
 set tap_pitch 40.0
 
 # power grid
-# The IR budget of 12.6 mV (2% of 0.63 V) asks for M9 straps at a 20 um
-# pitch over the logic and 10 um over the window band. The M9 pitch is
-# tighter still, 7.2 um a net, so that a VDD and a VSS strap cross every
-# 6.08 um wide register file wherever it lands. Each window macro gets
-# M8 straps of 0.4 um, five a net, for its 1.2 mW. They run midway between
-# its M4 supply pins (0.768 um apart), so that the stacks down to the pins
-# pass beside them.
+# The budget and the geometry are derived in the physical plan (Power grid).
+# Bumps of each net sit on a 36 um grid, VSS 18 um east and north of VDD,
+# each landing a 12 um pad on the M9 straps of its net beneath it.
+set bump_pitch 36.0
+set bump_pad 12.0
+set vdd_bump_origin {18.0 11.0}
+set vss_bump_offset {18.0 18.0}
+set bump_columns 6
+set bump_rows 4
 set rail_width 0.018
-set strap_width 1.6
-set m8_strap_width 0.4
-set m8_strap_pitch 3.072
-set m8_strap_offset 1.248
-set m9_strap_pitch 7.2
+# M8 over every rail of its own net ties the M9 straps together. Its gap of
+# 0.05 um to the next strap keeps to the narrow-metal spacing.
+set m8_strap_width 0.22
+# M9 at 36/7 um a net puts every bump of either net on a strap of its own
+# net, and 1.56 um straps leave 1.01 um between nets, above the 1.0 um that
+# wide M9 needs.
+set m9_strap_width 1.56
+set m9_strap_pitch [expr {$bump_pitch / 7}]
+# cuts of the stacks from the rails, per level
+set rail_stack_columns 3
 
 # scan
 set scan_en_port scan_en

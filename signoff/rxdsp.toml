@@ -1,11 +1,16 @@
-include = "signoff/rxdsp.limits.toml"
+include = ["signoff/rxdsp.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 # a flat block of about 120,000 cells: every tool gets three times its time-out
 patience = 3
 
+# a grid or placement is judged on an earlier stage's database with
+# -D layout=8_detail_place
+[vars]
+layout = "15_fill"
+
 [files]
 synth = "build/synth/rxdsp.v"
-def = "build/rxdsp/15_fill.def"
+def = "build/rxdsp/$layout.def"
 gds = "build/rxdsp/rxdsp.gds"
 
 [[mode]]
@@ -113,23 +118,6 @@ reason = "asynchronous reset pins, each filtered and released through its own sy
 scheme = "synchroniser"
 from = ["u_reset.dsp_release"]
 reason = "clk_dsp reset release, made in cfg_clk, through a two-flop synchronizer; in shift mode its output is not selected, but the chain stays"
-
-# Bumps on the M9 straps, a 36 um grid over the 234.7 x 148.5 um die: VDD
-# at x = 11.16 + 36k um (k = 0 to 6), on its straps at 3.96 + 7.2n um, VSS
-# 3.6 um east of each, and y = 20 + 36j um (j = 0 to 3).
-[power]
-sources.VDD = [
-    ["M9", 11.16, 20.0], ["M9", 47.16, 20.0], ["M9", 83.16, 20.0], ["M9", 119.16, 20.0], ["M9", 155.16, 20.0], ["M9", 191.16, 20.0], ["M9", 227.16, 20.0],
-    ["M9", 11.16, 56.0], ["M9", 47.16, 56.0], ["M9", 83.16, 56.0], ["M9", 119.16, 56.0], ["M9", 155.16, 56.0], ["M9", 191.16, 56.0], ["M9", 227.16, 56.0],
-    ["M9", 11.16, 92.0], ["M9", 47.16, 92.0], ["M9", 83.16, 92.0], ["M9", 119.16, 92.0], ["M9", 155.16, 92.0], ["M9", 191.16, 92.0], ["M9", 227.16, 92.0],
-    ["M9", 11.16, 128.0], ["M9", 47.16, 128.0], ["M9", 83.16, 128.0], ["M9", 119.16, 128.0], ["M9", 155.16, 128.0], ["M9", 191.16, 128.0], ["M9", 227.16, 128.0],
-]
-sources.VSS = [
-    ["M9", 14.76, 20.0], ["M9", 50.76, 20.0], ["M9", 86.76, 20.0], ["M9", 122.76, 20.0], ["M9", 158.76, 20.0], ["M9", 194.76, 20.0], ["M9", 230.76, 20.0],
-    ["M9", 14.76, 56.0], ["M9", 50.76, 56.0], ["M9", 86.76, 56.0], ["M9", 122.76, 56.0], ["M9", 158.76, 56.0], ["M9", 194.76, 56.0], ["M9", 230.76, 56.0],
-    ["M9", 14.76, 92.0], ["M9", 50.76, 92.0], ["M9", 86.76, 92.0], ["M9", 122.76, 92.0], ["M9", 158.76, 92.0], ["M9", 194.76, 92.0], ["M9", 230.76, 92.0],
-    ["M9", 14.76, 128.0], ["M9", 50.76, 128.0], ["M9", 86.76, 128.0], ["M9", 122.76, 128.0], ["M9", 158.76, 128.0], ["M9", 194.76, 128.0], ["M9", 230.76, 128.0],
-]
 
 # The widest register holds 18 bits (an echo accumulator), so the register
 # port's write data above bit 17 reaches no register. The port keeps its 32

@@ -1,6 +1,7 @@
 # Damages a copy of the placed rxdsp for the floorplan check's own test:
-# window 3's odd macro mirrored, pcs_valid moved to the north edge and
-# chain 4 cut after its first flop.
+# window 3's odd macro mirrored, the via arrays onto window 5's odd macro
+# removed, pcs_valid moved to the north edge and chain 4 cut after its
+# first flop.
 source flow/load.tcl
 set block [ord::get_db_block]
 
@@ -9,6 +10,22 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
         $inst setOrient MY
         $inst setPlacementStatus FIRM
+    }
+}
+
+foreach inst [$block getInsts] {
+    if {[string match {u_echo.g_window?\[5?\].u_window.u_odd.u_macro} [$inst getName]]} {
+        set macro [$inst getBBox]
+    }
+}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] && [$sbox xMin] < [$macro xMax] && [$sbox xMax] > [$macro xMin]
+                && [$sbox yMin] < [$macro yMax] && [$sbox yMax] > [$macro yMin]} {
+                odb::dbSBox_destroy $sbox
+            }
+        }
     }
 }
 
