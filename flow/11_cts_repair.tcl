@@ -1,6 +1,6 @@
 source flow/load.tcl
 source flow/post_tree.tcl
-load_fast_corner
+load_scenes
 time_with_tree placement
 
 repair_electrical

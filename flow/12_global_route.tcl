@@ -1,6 +1,6 @@
 source flow/load.tcl
 source flow/post_tree.tcl
-load_fast_corner
+load_scenes
 
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/12_congestion.rpt -verbose

@@ -1,6 +1,6 @@
 source flow/load.tcl
 source flow/post_tree.tcl
-load_fast_corner
+load_scenes
 
 detailed_route -output_drc $build/reports/13_route_drc.rpt -verbose 1
 check_antennas -report_file $build/reports/13_antennas.rpt

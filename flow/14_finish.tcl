@@ -1,6 +1,6 @@
 source flow/load.tcl
 source flow/post_tree.tcl
-load_fast_corner
+load_scenes
 
 # hold on the extracted wires
 # The routed clock wires move the registers at the ADC port against the
