@@ -195,8 +195,9 @@ address      name                type  reset        content
 ===========  ==================  ====  ===========  ==============================================
 0x000        ID                  RO    0x52584430   identification
 0x001        STATUS              RO    0            bit 0 WINDOWS_READY (64 history words written)
-0x010        ECHO_CTRL           RW    0x00000050   bit 0 ADAPT_EN, bits 6:4 STEP, bits 11:8
-                                                    reserved for the A1 error threshold (read 0)
+0x010        ECHO_CTRL in A0     RW    0x00000050   bit 0 ADAPT_EN, bits 6:4 STEP, bits 11:8
+                                                    read 0
+0x010        ECHO_CTRL in A1     RW    0x00000F50   as in A0, with bits 11:8 ERR_THRESHOLD
 0x011        WINDOW_ENABLE       RW    0x00000FFF   bit w enables window w
 0x040 + w    WINDOW_DELAY[w]     RW    see spec     bits 10:0 delay ``d_w`` in symbols, clamped
 0x100 + k    DENSE_COEF[k]       RW    0            bits 17:0 accumulator ``A_k``, signed,
@@ -208,8 +209,8 @@ address      name                type  reset        content
 0x340        MON_CTRL            RW    0            bits 3:0 WINDOW, ``2^(8+WINDOW)`` cycles
 0x341        MON_SUM             RO    0            sum of ``emag`` over the last window
 0x342        MON_COUNT           RO    0            valid cycles in the last window
-0x400        DEC_CTRL            RW    0            bit 0 SLIP (write 1, reads 0), bit 4
-                                                    reserved for the A1 correction limit
+0x400        DEC_CTRL in A0      RW    0            bit 0 SLIP (write 1, reads 0), bit 4 reads 0
+0x400        DEC_CTRL in A1      RW    0            as in A0, with bit 4 LIMIT15
 0x401        DEC_CW_COUNT        RC    0            codewords output, saturating
 0x402        DEC_CORR_COUNT      RC    0            symbols corrected, saturating
 0x403        DEC_UNCORR_COUNT    RC    0            uncorrectable codewords, saturating
@@ -222,3 +223,37 @@ address      name                type  reset        content
 
 RC registers are cleared by a write of any value. W1C bits are cleared by
 writing 1. PARITY_INJECT exists to test the parity checks in the field.
+
+Fields of the respin A1
+-----------------------
+
+The respin A1 adds two fields (specification, Respin A1). At their reset
+values A1 behaves as A0 at every port, and only ECHO_CTRL reads
+differently.
+
+=============  ===============  =====  =====  ==========================================
+field          bits             A0     A1     behaviour in A1
+=============  ===============  =====  =====  ==========================================
+ERR_THRESHOLD  ECHO_CTRL[11:8]  0      0xF    the adaptation update of a cycle is skipped
+                                              when ``floor(emag / 16)`` of its adapting
+                                              sample exceeds ERR_THRESHOLD
+LIMIT15        DEC_CTRL[4]      0      0      while set, a codeword of locator degree 16
+                                              or 17 is uncorrectable
+=============  ===============  =====  =====  ==========================================
+
+The A0 and A1 columns give the reset value, which is also what A0 reads
+at all times. An update is skipped only when the upper four bits of the
+8-bit error magnitude are greater than ERR_THRESHOLD, not when they are
+equal, so 0xF never skips and 0 skips every update whose error magnitude is
+16 or more. A0 ignores the field on write, so software that runs on both
+writes 0xF there unless it means to set a threshold. A write of DEC_CTRL
+with bit 0 clear sets or clears LIMIT15 without a slip.
+
+A write of ERR_THRESHOLD judges whole cycles: every update is judged
+against either the old or the new value (specification, Echo canceller,
+Registers). LIMIT15 is applied as each codeword is output, not when it is
+received, so a codeword already in the decoder at the write is judged by
+the new value. A write during the output of a codeword of degree 16 or 17
+splits that codeword's flag and corrections (specification, Decoder,
+Output), and a write between two outputs takes effect from the next
+codeword.

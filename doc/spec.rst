@@ -101,8 +101,8 @@ The update of cycle ``n`` is enabled when all of these hold:
 
 * ``adc_valid`` was high at edge ``n``;
 * ECHO_CTRL.ADAPT_EN is set;
-* (A1 only) the error magnitude ``emag[4n]`` does not exceed
-  ECHO_CTRL.ERR_THRESHOLD.
+* (A1 only) the upper four bits of the error magnitude do not exceed
+  ECHO_CTRL.ERR_THRESHOLD, that is ``floor(emag[4n] / 16) <= ERR_THRESHOLD``.
 
 An enabled update moves dense tap ``k`` for every ``k`` with
 ``k mod 8 = n mod 8``, and window tap ``j`` of every window that is ready and
@@ -117,12 +117,13 @@ with ``step = 2^ECHO_CTRL.STEP`` accumulator LSBs. A register write to an
 accumulator in the same cycle as its update wins, and the update is lost.
 
 The update of cycle ``n`` lands in the accumulators at edge ``n+8`` and uses
-STEP as it stands after edge ``n+6``. The token counts edges from edge 0, so
-the taps that move at edge ``n+8`` are fixed by ``n`` alone, whatever the
-ADC or the register bus did. For a window, ``q`` is the sign of the symbol
-that the window multiplied for sample ``4n``, so it is taken with the delay
-that served the samples of edge ``n``. A window adapts in cycle ``n`` only if
-it takes part in the samples of edge ``n`` (window history below).
+STEP as it stands after edge ``n+6``. In A1 it is judged against ERR_THRESHOLD
+as it stands after edge ``n+5``. The token counts edges from edge 0, so the
+taps that move at edge ``n+8`` are fixed by ``n`` alone, whatever the ADC or
+the register bus did. For a window, ``q`` is the sign of the symbol that the
+window multiplied for sample ``4n``, so it is taken with the delay that served
+the samples of edge ``n``. A window adapts in cycle ``n`` only if it takes
+part in the samples of edge ``n`` (window history below).
 
 Stage timing
 ------------
@@ -153,6 +154,16 @@ edge ``t+1``, where ``t`` is the first edge that samples ``reg_addr``, and
 ``reg_rdata`` holds that value from edge ``t+2`` while ``reg_addr`` stays. Dense addresses at or above
 ``0x100+N``, and every address outside the unit's ranges, read 0 and ignore
 writes. ECHO_CTRL bits 11:8 read 0 in A0.
+
+In A1 those bits hold ERR_THRESHOLD, which resets to 0xF and, like every
+register of the unit, is in the register at edge ``t+1``. The first update
+judged against the new value is that of cycle ``t-4``, whose enable loads at
+edge ``t+2`` and which lands at edge ``t+4``. Earlier cycles keep the old
+value. Each cycle is judged once, at one edge, so a write never splits an
+update. A skipped update changes no accumulator, the decisions and the error
+monitor are not affected, and ``emag[4n]`` of that cycle still counts in
+MON_SUM. At 0xF no update is ever skipped, because ``emag[4n]`` is at most
+255.
 
 Equalizer and decisions
 =======================
@@ -358,6 +369,49 @@ second input is tied high in A0. Its output alone sets
 ``pcs_uncorrectable``, lets the read-out apply the error values, and picks
 the counter. A1 drives that input with ``not (LIMIT15 and L[4])`` from the
 registered locator degree, which the corrected-symbol count also uses.
+
+In A1, LIMIT15 loads at the edge ``t`` that samples the write of DEC_CTRL
+and reads back as bit 4. Degrees above 17 are uncorrectable already, so
+with the bit set the codewords of degree 16 and 17 become uncorrectable and
+the limit is 15. The limit acts at the read-out, not when the codeword is
+received or decoded. The symbols loaded into ``pcs_data`` from edge ``t+1``
+on, with their flag and their correction, use the new value, and so does a
+count at an edge from ``t+1`` on that loads ``pcs_cw_start``.
+
+A write that changes LIMIT15 while a codeword of degree 16 or 17 is being
+output splits that codeword. It is counted by the value at its
+``pcs_cw_start``, and its symbols from edge ``t+1`` on carry the new flag.
+When the write clears the bit, the corrections of that codeword resume only
+if none of its error positions passed while the bit was set, and otherwise
+the rest of it is passed on uncorrected. Codewords of other degrees are not
+affected.
+
+Respin A1
+=========
+
+A1 is A0 with two register fields added by metal changes to the routed A0
+database. Each change drives input ``b`` of a kept AND gate that is tied in
+A0, and each is built from spare cells, so the RTL of A1 is the frozen RTL
+with one patch for each change (folder ``eco``).
+
+=============  ===============  =====  ===========================================  ==============
+field          bits             reset  kept gate and its input ``b`` in A1          first effect
+=============  ===============  =====  ===========================================  ==============
+ERR_THRESHOLD  ECHO_CTRL[11:8]  0xF    ``u_dfe.u_update_gate``,                     cycle ``t-4``,
+                                       ``emag[4n][7:4] <= ERR_THRESHOLD``           edge ``t+2``
+LIMIT15        DEC_CTRL[4]      0      ``u_decoder.u_readout.u_correctable_gate``,  outputs loaded
+                                       ``not (LIMIT15 and L[4])``                   at ``t+1``
+=============  ===============  =====  ===========================================  ==============
+
+Here ``t`` is the edge that samples the register write (Echo canceller,
+Registers, and Decoder, Output). ERR_THRESHOLD is held in
+``u_echo.err_threshold`` and reaches the DFE through the top level,
+LIMIT15 in ``u_decoder.limit15``. Both read back through the kept gates
+``u_echo.g_threshold[0..3].u_eco_threshold`` and
+``u_decoder.u_limit_readback``.
+
+At the reset values A1 is A0 bit for bit at every output. Only the read of
+ECHO_CTRL differs, with bits 11:8 at 0xF.
 
 Pipeline
 ========
