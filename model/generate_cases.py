@@ -11,8 +11,8 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from rxdsp_model import (  # noqa: E402
     CYCLES_PER_CODEWORD, LEVEL_OF_CODE, MESSAGE_LENGTH, POSITIONS_PER_CODEWORD, WINDOWS,
-    DataPath, Geometry, Write, coefficient_read, counter_values, decode_stream, is_mapped,
-    reset_value, rs_encode, to_signed, word_to_codes, written_value,
+    DataPath, Geometry, Write, coefficient_read, correction_limit, counter_values, decode_stream,
+    is_mapped, reset_value, rs_encode, to_signed, word_to_codes, written_value,
 )
 
 MAGIC = 0x52584443
@@ -191,6 +191,7 @@ class Channel:
         self.gaps = []
         self.echo_onset = None
         self.tx_quiet = False
+        self.spikes = {}
 
     def build(self):
         rng = np.random.default_rng(self.seed)
@@ -242,6 +243,8 @@ class Channel:
         for start, length in self.gaps:
             valid[start:start + length] = 0
         adc = adc.reshape(self.cycles, 4)
+        for cycle, value in self.spikes.items():
+            adc[cycle, 0] = value
         garbage = rng.integers(-128, 128, (self.cycles, 4))
         adc = np.where(valid[:, None] == 1, adc, garbage)
         quiet = np.ones(self.cycles, dtype=bool)
@@ -274,6 +277,8 @@ class Case:
         self.quiet_counts_exact = True
         self.counter_base = False
         self.preset = 0
+        self.a1 = False
+        self.limits = {}
 
     def configure(self, writes):
         for address, value in writes:
@@ -282,32 +287,37 @@ class Case:
             self.script.write(address, value)
         self.channel.delays = list(self.delays)
 
+    def timed_writes(self, variant):
+        """The script's configuration writes, landing early (0), late (1) or in between (2)."""
+        writes = self.script.model_writes
+        count = len(writes)
+        timed = []
+        for index, (edge, address, value) in enumerate(writes):
+            if variant == 0:
+                cycle = edge + 10
+            elif variant == 1:
+                cycle = edge + ACCESS_EDGES - 5
+            else:
+                cycle = edge + 10 + (index * 37) % (ACCESS_EDGES - 20)
+            # a write may land in the traffic only inside a pause of adc_valid, where nothing adapts
+            quiet = not self.channel.valid[max(cycle - 8, 0):cycle + 9].any()
+            if cycle >= self.t0 - 8 and not quiet:
+                raise ValueError(f"{self.name}: configuration write {index} of {count} reaches the traffic")
+            timed.append(Write(cycle, address, value))
+        return timed
+
+    def run_model(self, timed, a1=None):
+        return DataPath(self.geometry, self.a1 if a1 is None else a1).run(
+            self.channel.valid, self.channel.adc.reshape(-1), self.channel.tx.reshape(-1), timed)
+
     def simulate(self, variants=3):
         """Runs the model with the configuration landing early, late and in between."""
         self.channel.build()
-        writes = self.script.model_writes
-        results = []
-        count = len(writes)
-        for variant in range(variants):
-            timed = []
-            for index, (edge, address, value) in enumerate(writes):
-                if variant == 0:
-                    cycle = edge + 10
-                elif variant == 1:
-                    cycle = edge + ACCESS_EDGES - 5
-                else:
-                    cycle = edge + 10 + (index * 37) % (ACCESS_EDGES - 20)
-                # a write may land in the traffic only inside a pause of adc_valid, where nothing adapts
-                quiet = not self.channel.valid[max(cycle - 8, 0):cycle + 9].any()
-                if cycle >= self.t0 - 8 and not quiet:
-                    raise ValueError(f"{self.name}: configuration write {index} of {count} reaches the traffic")
-                timed.append(Write(cycle, address, value))
-            result = DataPath(self.geometry).run(
-                self.channel.valid, self.channel.adc.reshape(-1), self.channel.tx.reshape(-1), timed)
-            results.append(result)
+        results = [self.run_model(self.timed_writes(variant)) for variant in range(variants)]
         base = results[0]
         self.result = base
-        self.codewords = {offset: decode_stream(base.decisions, offset) for offset, _, _ in self.offsets}
+        self.codewords = {offset: decode_stream(base.decisions, offset, limits=self.limits)
+                          for offset, _, _ in self.offsets}
         for other in results[1:]:
             start = 4 * self.t0
             if not np.array_equal(other.decisions[start:], base.decisions[start:]):
@@ -318,7 +328,7 @@ class Case:
             if other.monitor != base.monitor:
                 raise ValueError(f"{self.name}: monitor depends on the configuration timing")
             for offset, _, _ in self.offsets:
-                words = decode_stream(other.decisions, offset)
+                words = decode_stream(other.decisions, offset, limits=self.limits)
                 for mine, theirs in zip(self.codewords[offset], words):
                     if (mine.uncorrectable, mine.degree) != (theirs.uncorrectable, theirs.degree):
                         if mine.index >= self.first:
@@ -912,6 +922,132 @@ def case_steps():
     return case
 
 
+# A1 cases: the ECHO_CTRL write keeps ERR_THRESHOLD at its reset value 0xF unless the case is about it
+
+A1_BASE_CONFIG = [(ECHO_CTRL, 0xF51), (SLICER_LEVEL, 20), (DFE_TAP, 4)]
+
+
+def same_trace(one, other):
+    return (np.array_equal(one.decisions, other.decisions) and np.array_equal(one.error, other.error)
+            and np.array_equal(one.emag, other.emag) and one.monitor == other.monitor
+            and np.array_equal(one.dense_acc, other.dense_acc)
+            and np.array_equal(one.window_acc, other.window_acc))
+
+
+def codeword_outputs(case):
+    offset, first, count = case.offsets[0]
+    return [(c.output, c.uncorrectable) for c in case.codewords[offset][first:first + count]]
+
+
+def case_a1_threshold():
+    case = Case("a1_threshold", 23, 600, 6)
+    case.a1 = True
+    script = case.script
+    threshold = 2
+
+    # two single samples replaced after convergence: the first gives an error whose upper bits equal the
+    # threshold, the second one above it
+    level_spike, high_spike = 2903, 3305
+    case.channel.spikes = {level_spike: 100, high_spike: 127}
+    window_taps = [(w, high_spike % 4) for w in range(WINDOWS)]
+    window_taps += [(w, j) for w in (0, 11) for j in range(4) if j != high_spike % 4]
+
+    def segment(echo_ctrl):
+        script.read(ECHO_CTRL, reset_value(ECHO_CTRL, case.geometry, a1=True))
+        case.configure([(ECHO_CTRL, echo_ctrl)] + A1_BASE_CONFIG[1:])
+        script.traffic(1)
+        case.simulate()
+        monitor_reads(case, [level_spike // 256, high_spike // 256])
+        end_reads(case, range(case.geometry.dense_taps), window_taps)
+        script.read(ECHO_CTRL, written_value(ECHO_CTRL, echo_ctrl, case.geometry, a1=True))
+
+    # reset values: the trace of A0, and the second sample adapts
+    segment(0xF51)
+    if case.result.skipped or not same_trace(case.result, case.run_model(case.timed_writes(0), a1=False)):
+        raise ValueError("a1_threshold: A1 at the reset threshold differs from A0")
+    reset_outputs = codeword_outputs(case)
+
+    # threshold 2: only the update of the second sample is skipped
+    script.reset_dsp()
+    script.model_writes = []
+    segment(0x051 | threshold << 8)
+    result = case.result
+    if result.skipped != [high_spike]:
+        raise ValueError(f"a1_threshold: updates skipped at {result.skipped}, not at {high_spike} alone")
+    if int(result.emag[level_spike]) >> 4 != threshold:
+        raise ValueError(f"a1_threshold: the error at {level_spike} is not at the threshold")
+    a0 = case.run_model(case.timed_writes(0), a1=False)
+    if np.array_equal(a0.dense_acc, result.dense_acc) or np.array_equal(a0.window_acc, result.window_acc):
+        raise ValueError("a1_threshold: the skipped update leaves no trace in the accumulators")
+    if codeword_outputs(case) != reset_outputs:
+        raise ValueError("a1_threshold: the skipped update changes the codewords")
+
+    # stored bits of ECHO_CTRL
+    for value in (0xFFFFFFFF, 0x00000A00, 0xFFFFF0FF):
+        script.write(ECHO_CTRL, value, model=False)
+        script.read(ECHO_CTRL, written_value(ECHO_CTRL, value, case.geometry, a1=True))
+    return case
+
+
+def output_edge(index):
+    """Edge estimate of the first symbol of codeword index, as the script's own."""
+    return FIRST_OUTPUT_EDGE + CYCLES_PER_CODEWORD * index
+
+
+def case_a1_limit():
+    case = Case("a1_limit", 24, 600, 10)
+    case.a1 = True
+    first_clean = case.first + 3
+    patterns = [15, 16, 17, 15, 16, 17, 16]
+    set_after = first_clean + 2
+    clear_after = first_clean + 5
+    rng = np.random.default_rng(98)
+    errors = {}
+    for offset, count in enumerate(patterns):
+        positions = [int(p) for p in rng.choice(360, count, replace=False)]
+        errors[first_clean + offset] = {p: int(rng.integers(1, 1024)) for p in positions}
+    case.channel.errors = errors
+    case.limits = {index: correction_limit(True) for index in range(set_after + 1, clear_after + 1)}
+    script = case.script
+    script.read(DEC_CTRL, 0)
+    case.configure(A1_BASE_CONFIG)
+    script.traffic(1)
+    case.simulate()
+    for offset, count in enumerate(patterns):
+        index = first_clean + offset
+        codeword = case.codewords[0][index]
+        expect_uncorrectable = count > correction_limit(set_after < index <= clear_after)
+        if codeword.uncorrectable != expect_uncorrectable or (not expect_uncorrectable and codeword.degree != count):
+            raise ValueError(f"a1_limit: codeword {index} does not carry its {count} errors alone")
+
+    # LIMIT15 is written in the gap after a codeword's output, so that it holds for whole codewords
+    def deltas(index):
+        before = case.counters(first_clean - 1)
+        after = case.counters(index)
+        script.read(DEC_CW_COUNT, after[0])
+        script.read_delta(DEC_CORR_COUNT, after[1] - before[1], 0)
+        script.read_delta(DEC_UNCORR_COUNT, after[2] - before[2], 1)
+
+    script.wait_cw(first_clean - 1)
+    script.snap(DEC_CORR_COUNT, 0)
+    script.snap(DEC_UNCORR_COUNT, 1)
+    script.wait_cw(set_after)
+    deltas(set_after)
+    script.wait_edge(output_edge(set_after) + 330)
+    script.write(DEC_CTRL, 0xFFFFFFFE, model=False)
+    script.wait_cw(set_after + 1)
+    script.read(DEC_CTRL, written_value(DEC_CTRL, 0xFFFFFFFE, case.geometry, a1=True))
+    script.wait_cw(clear_after)
+    deltas(clear_after)
+    script.wait_edge(output_edge(clear_after) + 330)
+    script.write(DEC_CTRL, 0, model=False)
+    script.wait_cw(clear_after + 1)
+    script.read(DEC_CTRL, 0)
+    deltas(clear_after + 1)
+    end_reads(case, range(0, case.geometry.dense_taps, 4))
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "converge": case_converge,
@@ -925,6 +1061,8 @@ CASES = {
     "saturate": case_saturate,
     "bounds": case_bounds,
     "steps": case_steps,
+    "a1_threshold": case_a1_threshold,
+    "a1_limit": case_a1_limit,
 }
 
 

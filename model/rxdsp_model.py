@@ -1,4 +1,7 @@
-"""Bit-exact model of Polaris-RXDSP at its ports, in the edge numbering of the specification."""
+"""Bit-exact model of Polaris-RXDSP at its ports, in the edge numbering of the specification.
+
+A0 by default, the respin A1 where a1 is set.
+"""
 
 from dataclasses import dataclass, field
 
@@ -10,6 +13,7 @@ CODE_LENGTH = 360
 MESSAGE_LENGTH = 326
 PARITY_LENGTH = 34
 CORRECTION_LIMIT = 17
+LIMIT15_CORRECTION_LIMIT = 15
 POSITIONS_PER_CODEWORD = 1800
 CYCLES_PER_CODEWORD = 450
 WINDOWS = 12
@@ -251,6 +255,7 @@ class Settings:
     slicer: int = 64
     monitor_window: int = 0
     parity_inject: int = 0
+    err_threshold: int = 15
 
 
 @dataclass
@@ -275,10 +280,12 @@ class Geometry:
         return [self.delay_min + window * spacing for window in range(WINDOWS)]
 
 
-def register_mask(address, geometry):
+def register_mask(address, geometry, a1=False):
     """Read mask of the stored bits of a register, or None when unmapped."""
     if address == 0x010:
-        return 0x71
+        return 0xF71 if a1 else 0x71
+    if address == 0x400 and a1:
+        return 0x10
     if address == 0x011:
         return 0xFFF
     if 0x040 <= address < 0x040 + WINDOWS:
@@ -301,24 +308,24 @@ def is_mapped(address, geometry):
         register_mask(address, geometry) is not None
 
 
-def written_value(address, data, geometry):
+def written_value(address, data, geometry, a1=False):
     """Value that a read returns after a write of data to a RW register."""
     data &= 0xFFFFFFFF
     if 0x040 <= address < 0x040 + WINDOWS:
         return geometry.clamp_delay(data)
     if 0x100 <= address < 0x100 + geometry.dense_taps or 0x200 <= address < 0x200 + WINDOWS * WINDOW_TAPS:
         return to_signed(data, 18) & 0xFFFFFFFF
-    mask = register_mask(address, geometry)
-    if mask is None or address == 0x400:
+    mask = register_mask(address, geometry, a1)
+    if mask is None or (address == 0x400 and not a1):
         return 0
     return data & mask
 
 
-def reset_value(address, geometry):
+def reset_value(address, geometry, a1=False):
     if address == 0x000:
         return ID_VALUE
     if address == 0x010:
-        return 0x50
+        return 0xF50 if a1 else 0x50
     if address == 0x011:
         return 0xFFF
     if 0x040 <= address < 0x040 + WINDOWS:
@@ -362,13 +369,16 @@ class Result:
     delays: list
     settings: Settings
     geometry: Geometry
+    # cycles whose update the A1 error threshold skipped
+    skipped: list = field(default_factory=list)
 
 
 class DataPath:
     """Echo canceller, equalizer and slicer, one clk_dsp cycle at a time."""
 
-    def __init__(self, geometry=None):
+    def __init__(self, geometry=None, a1=False):
         self.geometry = geometry or Geometry()
+        self.a1 = a1
 
     def run(self, valid, adc, tx, writes=()):
         geometry = self.geometry
@@ -402,6 +412,7 @@ class DataPath:
         zero_state = (dense_acc.copy(), window_acc.copy())
         history = [zero_state] * (COEF_DELAY + 1)
 
+        skipped = []
         monitor = []
         monitor_sum = 0
         monitor_count = 0
@@ -464,7 +475,11 @@ class DataPath:
                     emag[n] = min(abs(e), 255)
 
             # adaptation
-            if valid[n] and settings.adapt_enable:
+            enabled = bool(valid[n] and settings.adapt_enable)
+            if enabled and self.a1 and (int(emag[n]) >> 4) > settings.err_threshold:
+                skipped.append(n)
+                enabled = False
+            if enabled:
                 step = 1 << settings.step
                 sign = 1 if error[n] < 0 else 0
                 for k in range(n % 8, taps, 8):
@@ -495,7 +510,7 @@ class DataPath:
                 monitor_count = 0
 
         return Result(cycles, decisions, error, emag, monitor, dense_acc, window_acc,
-                      list(settings.delays), settings, geometry)
+                      list(settings.delays), settings, geometry, skipped)
 
     def _apply_write(self, item, settings, coef_writes, delay_cleared):
         geometry = self.geometry
@@ -504,6 +519,8 @@ class DataPath:
         if address == 0x010:
             settings.adapt_enable = data & 1
             settings.step = (data >> 4) & 7
+            if self.a1:
+                settings.err_threshold = (data >> 8) & 0xF
         elif address == 0x011:
             settings.window_enable = data & 0xFFF
         elif 0x040 <= address < 0x040 + WINDOWS:
@@ -528,8 +545,18 @@ class DataPath:
 
 # decoder
 
-def decode_stream(decisions, offset=0, limit=CORRECTION_LIMIT):
-    """Codewords of a decision stream whose boundaries sit at offset mod 1800."""
+def correction_limit(limit15):
+    """Correction limit of A1 with DEC_CTRL.LIMIT15 as given; A0 is A1 with the bit clear."""
+    return LIMIT15_CORRECTION_LIMIT if limit15 else CORRECTION_LIMIT
+
+
+def decode_stream(decisions, offset=0, limit=CORRECTION_LIMIT, limits=None):
+    """Codewords of a decision stream whose boundaries sit at offset mod 1800.
+
+    limits maps a codeword index to the correction limit in force when that
+    codeword is output, for codewords that differ from limit.
+    """
+    limits = limits or {}
     codewords = []
     index = 0
     while True:
@@ -538,7 +565,7 @@ def decode_stream(decisions, offset=0, limit=CORRECTION_LIMIT):
             break
         chunk = decisions[start:start + POSITIONS_PER_CODEWORD]
         received = [codes_to_symbol(chunk[5 * s:5 * s + 5]) for s in range(CODE_LENGTH)]
-        result = rs_decode(received, limit)
+        result = rs_decode(received, limits.get(index, limit))
         output = (received if result.uncorrectable else result.word)[:MESSAGE_LENGTH]
         codewords.append(Codeword(index, start, received, output, result.uncorrectable,
                                   result.degree, result.degree_ambiguous))
