@@ -235,59 +235,116 @@ route: $(BUILD)/15_fill.odb
 # hand-off views of the routed block
 # One session a corner, one at a time: with several corners loaded the fast
 # model takes the slow clock-to-output. The SS session also writes the
-# abstract, the netlist and the users' constraints.
-.PHONY: views check-views check-views-fault
-VIEWS := $(BUILD)/views
-VIEW_SOURCE := $(BUILD)/15_fill.odb
-VIEW_FILES := $(foreach corner,ss tt ff,$(VIEWS)/rxdsp_$(corner).lib $(VIEWS)/rxdsp_$(corner).spef) \
-              $(VIEWS)/rxdsp.lef $(VIEWS)/rxdsp.v $(VIEWS)/rxdsp.sdc $(VIEWS)/rxdsp.gds
-$(eval $(call stamp,16_views,flow/16_views.tcl flow/settings.tcl $(VIEW_SOURCE) $(SDC_FILES) $(CELL_LIBS) $(MACRO_LIBS) $(CORNER_LIBS),THREADS=$(THREADS)))
+# abstract, the netlist and the function mode's constraints, and the shift
+# mode's constraints get a session of their own. The same rules build A0
+# and A1, each from the routed database, GDS and folder named below.
+.PHONY: views views-a0 views-a1 views-update views-update-a0 views-update-a1 check-views check-views-fault
+VIEW_THREADS ?= 2
+VIEW_A0_SOURCE ?= $(BUILD)/15_fill.odb
+VIEW_A0_GDS ?= $(BUILD)/rxdsp.gds
+VIEW_A0_DIR ?= $(BUILD)/views
+VIEW_A1_LAYOUT ?= build/rxdsp_a1
+VIEW_A1_SOURCE ?= $(VIEW_A1_LAYOUT)/15_fill.odb
+VIEW_A1_GDS ?= $(VIEW_A1_LAYOUT)/rxdsp.gds
+VIEW_A1_DIR ?= $(VIEW_A1_LAYOUT)/views
 
-# corner, files it writes, session before
-define view_corner
-$(VIEWS)/rxdsp_$(1).lib $(VIEWS)/rxdsp_$(1).spef $(2) &: $(STAMPS)/16_views.sum | $(3)
-	@mkdir -p $(VIEWS) $(BUILD)/logs
-	STAGE=16_views PREVIOUS=$(VIEW_SOURCE) LAYOUT_BUILD=$(BUILD) VIEWS_DIR=$(VIEWS) \
-	  VIEW_CORNER=$(shell echo $(1) | tr a-z A-Z) \
-	  $$(call run_layout,flow/16_views.tcl,$(BUILD)/logs/16_views_$(1).log) \
-	  || { tail -30 $(BUILD)/logs/16_views_$(1).log; exit 1; }
+# The SPEF files are too large to commit. The GDS and the netlist are
+# committed packed.
+VIEW_NAMES := rxdsp.lef rxdsp.v rxdsp.gds rxdsp_func.sdc rxdsp_shift.sdc \
+              $(foreach corner,ss tt ff,rxdsp_$(corner).lib rxdsp_$(corner).spef)
+VIEW_PACKED := rxdsp.v.gz rxdsp.gds.gz
+VIEW_COMMITTED := rxdsp.lef rxdsp_func.sdc rxdsp_shift.sdc $(foreach corner,ss tt ff,rxdsp_$(corner).lib) \
+                  $(VIEW_PACKED)
+
+# views folder, routed database, log name, corner, mode
+define view_session
+@mkdir -p $(1) $(dir $(1))logs
+	STAGE=16_views PREVIOUS=$(2) LAYOUT_BUILD=$(BUILD) VIEWS_DIR=$(1) VIEW_CORNER=$(4) VIEW_MODE=$(5) \
+	  $(let THREADS,$(VIEW_THREADS),$(call run_layout,flow/16_views.tcl,$(dir $(1))logs/16_views_$(3).log)) \
+	  || { tail -30 $(dir $(1))logs/16_views_$(3).log; exit 1; }
 endef
-$(eval $(call view_corner,ss,$(VIEWS)/rxdsp.lef $(VIEWS)/rxdsp.v $(VIEWS)/rxdsp.sdc,))
-$(eval $(call view_corner,tt,,$(VIEWS)/rxdsp_ss.lib))
-$(eval $(call view_corner,ff,,$(VIEWS)/rxdsp_tt.lib))
 
-$(VIEWS)/rxdsp.gds: $(BUILD)/rxdsp.gds
-	@mkdir -p $(@D)
-	cp $< $@
+# The GDS writer stamps the time into every file. The view is streamed
+# again without time stamps to give the same bytes on every rebuild.
+GDS_WITHOUT_TIME := import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	options = db.SaveLayoutOptions(); options.gds2_write_timestamps = False; options.gds2_libname = "rxdsp"; \
+	layout.write(sys.argv[2], options)
 
-views: $(VIEW_FILES)
+# revision, routed database, GDS, views folder, committed folder
+# LAYOUT_BUILD stays on A0's folder for both revisions, because the
+# typical and fast Liberty files are unpacked there.
+define view_revision
+$(eval $(call stamp,16_views_$(1),flow/16_views.tcl flow/settings.tcl $(2) $(SDC_FILES) $(CELL_LIBS) $(MACRO_LIBS) $(CORNER_LIBS),THREADS=$(VIEW_THREADS)))
 
-check-views: $(VIEW_FILES)
-	python3 checks/views.py $(VIEWS)
+$(4)/rxdsp_ss.lib $(4)/rxdsp_ss.spef $(4)/rxdsp.lef $(4)/rxdsp.v $(4)/rxdsp_func.sdc &: $(STAMPS)/16_views_$(1).sum
+	$(call view_session,$(4),$(2),ss,SS,func)
+$(4)/rxdsp_tt.lib $(4)/rxdsp_tt.spef &: $(STAMPS)/16_views_$(1).sum | $(4)/rxdsp_ss.lib
+	$(call view_session,$(4),$(2),tt,TT,func)
+$(4)/rxdsp_ff.lib $(4)/rxdsp_ff.spef &: $(STAMPS)/16_views_$(1).sum | $(4)/rxdsp_tt.lib
+	$(call view_session,$(4),$(2),ff,FF,func)
+$(4)/rxdsp_shift.sdc: $(STAMPS)/16_views_$(1).sum | $(4)/rxdsp_ff.lib
+	$(call view_session,$(4),$(2),shift,SS,shift)
 
-# The check must fail on a copy with a pin lost from the abstract, the SS
-# model in place of the FF one, the clock flag taken off the TT one, another
-# design's name in the TT parasitics and an empty GDS.
+$(4)/rxdsp.gds: $(3)
+	@mkdir -p $(4)
+	$(PYTHON_EXE) -c '$(GDS_WITHOUT_TIME)' $(3) $(4)/rxdsp.gds.new
+	mv $(4)/rxdsp.gds.new $(4)/rxdsp.gds
+
+$(addprefix $(4)/,$(VIEW_PACKED)): $(4)/%.gz: $(4)/%
+	gzip -9 -n -c $$< > $$@.new
+	mv $$@.new $$@
+
+views-$(1): $(addprefix $(4)/,$(VIEW_NAMES) $(VIEW_PACKED))
+
+views-update-$(1): views-$(1)
+	@mkdir -p $(5)
+	cp $(addprefix $(4)/,$(VIEW_COMMITTED)) $(5)/
+endef
+$(eval $(call view_revision,a0,$(VIEW_A0_SOURCE),$(VIEW_A0_GDS),$(VIEW_A0_DIR),views/rxdsp))
+$(eval $(call view_revision,a1,$(VIEW_A1_SOURCE),$(VIEW_A1_GDS),$(VIEW_A1_DIR),views/rxdsp_a1))
+
+views: views-a0 views-a1
+
+# copies the views that are committed into views/, to be committed by hand
+views-update: views-update-a0 views-update-a1
+
+# A1 must fit A0's place at the top unchanged.
+check-views: views
+	python3 checks/views.py $(VIEW_A0_DIR)
+	python3 checks/views.py $(VIEW_A1_DIR) --footprint $(VIEW_A0_DIR)
+
+# The check must fail on a copy of A0's views with a pin lost from the
+# abstract and another moved, the SS model in place of the FF one, the clock
+# flag taken off the TT one, another design's name in the TT parasitics, the
+# function mode's constraints in place of the shift mode's, an empty GDS and
+# a packed netlist cut short.
 VIEW_FAULT := $(BUILD)/fault/views
-check-views-fault: $(VIEW_FILES)
+check-views-fault: views-a0
 	rm -rf $(VIEW_FAULT)
 	@mkdir -p $(VIEW_FAULT)
-	for view in rxdsp.v rxdsp.sdc rxdsp_ss.lib rxdsp_ss.spef rxdsp_ff.spef; do \
-	  ln -s $(abspath $(VIEWS))/$$view $(VIEW_FAULT)/$$view || exit 1; done
-	sed '/^  PIN pcs_valid$$/,/^  END pcs_valid$$/d' $(VIEWS)/rxdsp.lef > $(VIEW_FAULT)/rxdsp.lef
-	cp $(VIEWS)/rxdsp_ss.lib $(VIEW_FAULT)/rxdsp_ff.lib
-	sed 's/clock : true;/clock : false;/' $(VIEWS)/rxdsp_tt.lib > $(VIEW_FAULT)/rxdsp_tt.lib
-	sed '1,5s/^\*DESIGN "rxdsp"/*DESIGN "rxdsp_shift"/' $(VIEWS)/rxdsp_tt.spef > $(VIEW_FAULT)/rxdsp_tt.spef
+	for view in rxdsp.v rxdsp_func.sdc rxdsp_ss.lib rxdsp_ss.spef rxdsp_ff.spef rxdsp.gds.gz; do \
+	  ln -s $(abspath $(VIEW_A0_DIR))/$$view $(VIEW_FAULT)/$$view || exit 1; done
+	sed -e '/^  PIN pcs_valid$$/,/^  END pcs_valid$$/d' \
+	  -e '/^  PIN adc_valid$$/,/^  END adc_valid$$/s/RECT  0 /RECT  0.5 /' $(VIEW_A0_DIR)/rxdsp.lef > $(VIEW_FAULT)/rxdsp.lef
+	cp $(VIEW_A0_DIR)/rxdsp_ss.lib $(VIEW_FAULT)/rxdsp_ff.lib
+	sed 's/clock : true;/clock : false;/' $(VIEW_A0_DIR)/rxdsp_tt.lib > $(VIEW_FAULT)/rxdsp_tt.lib
+	sed '1,5s/^\*DESIGN "rxdsp"/*DESIGN "rxdsp_shift"/' $(VIEW_A0_DIR)/rxdsp_tt.spef > $(VIEW_FAULT)/rxdsp_tt.spef
+	cp $(VIEW_A0_DIR)/rxdsp_func.sdc $(VIEW_FAULT)/rxdsp_shift.sdc
 	touch $(VIEW_FAULT)/rxdsp.gds
-	! python3 checks/views.py $(VIEW_FAULT) > $(VIEW_FAULT)/check.log
+	head -c 100000 $(VIEW_A0_DIR)/rxdsp.v.gz > $(VIEW_FAULT)/rxdsp.v.gz
+	! python3 checks/views.py $(VIEW_FAULT) --footprint $(VIEW_A0_DIR) > $(VIEW_FAULT)/check.log
 	grep -E '^(fail|VIEWS)' $(VIEW_FAULT)/check.log
 	grep -q '^fail: rxdsp.gds exists and is not empty' $(VIEW_FAULT)/check.log
+	grep -q '^fail: rxdsp.gds.gz unpacks to rxdsp.gds' $(VIEW_FAULT)/check.log
+	grep -q '^fail: rxdsp.v.gz unpacks to rxdsp.v' $(VIEW_FAULT)/check.log
 	grep -q '^fail: abstract pins equal the netlist ports' $(VIEW_FAULT)/check.log
+	grep -q '^fail: rxdsp_shift.sdc holds scan_mode at 1' $(VIEW_FAULT)/check.log
 	grep -q '^fail: rxdsp_tt.lib has the clock pin clk_dsp' $(VIEW_FAULT)/check.log
 	grep -q '^fail: the three Liberty files differ' $(VIEW_FAULT)/check.log
 	grep -q '^fail: FF clock-to-output is smaller than SS' $(VIEW_FAULT)/check.log
 	grep -q '^fail: rxdsp_tt.spef names the design rxdsp' $(VIEW_FAULT)/check.log
-	test "$$(grep -c '^fail' $(VIEW_FAULT)/check.log)" -eq 6
+	grep -q "^fail: pins, layers and shapes equal the reference's (differ \['adc_valid', 'pcs_valid'\])" $(VIEW_FAULT)/check.log
+	test "$$(grep -c '^fail' $(VIEW_FAULT)/check.log)" -eq 10
 	grep -q '^VIEWS CHECK FAILED' $(VIEW_FAULT)/check.log
 
 # the project's clock tree check: insertion and skew of clk_dsp at SS, TT

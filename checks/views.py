@@ -1,10 +1,13 @@
 """Fails when a hand-off view of the routed block is missing, empty or
-at odds with the others.
+at odds with the others, or, given the views of another revision, when the
+two differ in outline, pins or ports.
 
-usage: views.py VIEWS_FOLDER
+usage: views.py VIEWS_FOLDER [--footprint REFERENCE_FOLDER]
 """
 
+import gzip
 import re
+import struct
 import sys
 from pathlib import Path
 
@@ -14,6 +17,11 @@ CORNERS = ("ss", "tt", "ff")
 OUTPUT_BUS = "pcs_data"
 SUPPLY_LAYER = "M9"
 PHYSICAL_ONLY = ("TAPCELL_", "FILLER")
+MODES = ("func", "shift")
+PACKED = ("rxdsp.v", "rxdsp.gds")
+MODE_CLOCKS = ("clk_dsp", "cfg_clk")
+# scan_mode is held at 0 in function mode and at 1 in shift mode
+MODE_SELECT = ("scan_mode", {"func": "0", "shift": "1"})
 
 failures = 0
 
@@ -79,33 +87,42 @@ def lef_view(path):
     pins = {}
     obstructions = set()
     macros = []
+    size = None
     pin = None
+    layer = None
     in_obstruction = False
     with open(path) as lef:
         for line in lef:
             words = line.split()
-            if not words:
+            if not words or words[0].startswith("#"):
                 continue
             if words[0] == "MACRO":
                 macros.append(words[1])
+            elif words[0] == "SIZE":
+                size = " ".join(words[1:]).rstrip(" ;")
             elif words[0] == "PIN":
                 pin = words[1]
-                pins[pin] = {"use": "SIGNAL", "layers": set()}
+                pins[pin] = {"use": "SIGNAL", "direction": None, "layers": set(), "shapes": []}
             elif words[0] == "OBS":
                 in_obstruction = True
             elif words[0] == "USE" and pin:
                 pins[pin]["use"] = words[1].rstrip(";")
+            elif words[0] == "DIRECTION" and pin:
+                pins[pin]["direction"] = words[1].rstrip(";")
             elif words[0] == "LAYER":
                 layer = words[1].rstrip(";")
                 if in_obstruction:
                     obstructions.add(layer)
                 elif pin:
                     pins[pin]["layers"].add(layer)
+            elif words[0] == "RECT" and pin and not in_obstruction:
+                pins[pin]["shapes"].append((layer, tuple(float(word) for word in words[1:5])))
             elif words[0] == "END" and len(words) == 2 and words[1] == pin:
+                pins[pin]["shapes"].sort()
                 pin = None
             elif words[0] == "END" and len(words) == 1 and in_obstruction:
                 in_obstruction = False
-    return macros, pins, obstructions
+    return macros, size, pins, obstructions
 
 
 # Liberty
@@ -218,6 +235,86 @@ def clock_to_output(pins, bus):
     return worst
 
 
+# constraints
+
+def sdc_view(path):
+    text = path.read_text().replace("\\\n", " ")
+    clocks = dict(re.findall(r"create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)", text))
+    cases = {}
+    for value, group in re.findall(r"set_case_analysis\s+(\S+)\s+\[get_ports\s+\{([^}]*)\}\]", text):
+        for port in group.split():
+            cases[port] = value
+    delays = {}
+    for kind, line in re.findall(r"^(set_input_delay|set_output_delay)\s+(.*)$", text, re.M):
+        bound = "max" if " -max" in line else "min" if " -min" in line else "both"
+        for group in re.findall(r"get_ports\s+\{([^}]*)\}", line):
+            for port in group.split():
+                for side in (("max", "min") if bound == "both" else (bound,)):
+                    delays.setdefault((kind, side), set()).add(port)
+    bounded = set()
+    for line in re.findall(r"^set_max_delay\s+(.*)$", text, re.M):
+        for group in re.findall(r"get_ports\s+\{([^}]*)\}", line):
+            bounded.update(group.split())
+    named = set()
+    for group in re.findall(r"get_ports\s+\{([^}]*)\}", text):
+        named.update(group.split())
+    return text, clocks, cases, delays, bounded, named
+
+
+def judge_constraints(folder, mode, ports):
+    name = f"rxdsp_{mode}.sdc"
+    text, clocks, cases, delays, bounded, named = sdc_view(folder / name)
+    judge(all(clock in clocks for clock in MODE_CLOCKS),
+          f"{name} creates {' and '.join(MODE_CLOCKS)} ({' '.join(sorted(clocks))})")
+    judge("set_driving_cell" not in text, f"{name} sets no driving cell")
+    select, values = MODE_SELECT
+    judge(cases.get(select) == values[mode], f"{name} holds {select} at {values[mode]} ({cases.get(select)})")
+    if not ports:
+        return
+    unknown = sorted(named - set(ports))
+    judge(named and not unknown, f"{name} names only netlist ports (unknown {unknown[:5]})")
+    # Clocks, ports held by case analysis and the asynchronous resets, which
+    # have a maximum delay in place of a budget, need no port delay.
+    inputs = {port for port, direction in ports.items() if direction == "input"}
+    inputs -= set(MODE_CLOCKS) | set(cases) | bounded
+    outputs = {port for port, direction in ports.items() if direction == "output"}
+    for kind, wanted in (("set_input_delay", inputs), ("set_output_delay", outputs)):
+        for side in ("max", "min"):
+            missing = sorted(wanted - delays.get((kind, side), set()))
+            judge(not missing, f"{name} gives every port a {side} {kind.split('_')[1]} delay (missing {missing[:5]})")
+
+
+# layout
+
+GDS_HEADER = 0x0002
+GDS_ENDLIB = 0x0400
+GDS_STRNAME = 0x0606
+GDS_SNAME = 0x1206
+
+
+def gds_structures(path):
+    data = Path(path).read_bytes()
+    names = []
+    referenced = set()
+    at = 0
+    last = None
+    while at + 4 <= len(data):
+        length, kind = struct.unpack_from(">HH", data, at)
+        if length < 4 or at + length > len(data):
+            raise ValueError(f"{path}: record at byte {at} runs past the end")
+        if kind == GDS_STRNAME:
+            names.append(data[at + 4:at + length].rstrip(b"\0").decode())
+        elif kind == GDS_SNAME:
+            referenced.add(data[at + 4:at + length].rstrip(b"\0").decode())
+        last = kind
+        at += length
+    if not data or struct.unpack_from(">HH", data, 0)[1] != GDS_HEADER:
+        raise ValueError(f"{path}: no header record")
+    if last != GDS_ENDLIB:
+        raise ValueError(f"{path}: no closing library record")
+    return names, [name for name in names if name not in referenced]
+
+
 # parasitics
 
 def spef_header(path):
@@ -247,15 +344,43 @@ def spef_header(path):
     return design, ports, nets
 
 
-def main(folder):
+def compare_footprint(folder, reference):
+    _, size, pins, _ = lef_view(folder / "rxdsp.lef")
+    _, reference_size, reference_pins, _ = lef_view(reference / "rxdsp.lef")
+    judge(size == reference_size, f"outline equals the reference's ({size}, {reference_size})")
+    differ = set(pins) ^ set(reference_pins)
+    differ |= {name for name in set(pins) & set(reference_pins) if pins[name] != reference_pins[name]}
+    differ = sorted(differ)
+    judge(not differ, f"pins, layers and shapes equal the reference's (differ {differ[:5]})")
+    ports = netlist_ports(folder / "rxdsp.v")
+    reference_ports = netlist_ports(reference / "rxdsp.v")
+    differ = sorted(set(ports.items()) ^ set(reference_ports.items()))
+    judge(not differ, f"netlist ports equal the reference's (differ {differ[:5]})")
+
+
+def main(folder, reference=None):
     folder = Path(folder)
-    files = ["rxdsp.lef", "rxdsp.v", "rxdsp.sdc", "rxdsp.gds"]
+    files = ["rxdsp.lef", "rxdsp.v", "rxdsp.gds"]
+    files += [f"rxdsp_{mode}.sdc" for mode in MODES]
     files += [f"rxdsp_{corner}.lib" for corner in CORNERS]
     files += [f"rxdsp_{corner}.spef" for corner in CORNERS]
     present = {}
     for name in files:
         path = folder / name
         present[name] = judge(path.is_file() and path.stat().st_size > 0, f"{name} exists and is not empty")
+
+    # packed copies, which are the ones committed
+    for name in PACKED:
+        path = folder / (name + ".gz")
+        if not judge(path.is_file(), f"{name}.gz exists"):
+            continue
+        try:
+            with gzip.open(path) as packed:
+                same = present[name] and packed.read() == (folder / name).read_bytes()
+        except (OSError, EOFError) as error:
+            same = False
+            print(f"{path}: {error}")
+        judge(same, f"{name}.gz unpacks to {name}")
 
     ports = {}
     if present["rxdsp.v"]:
@@ -269,7 +394,7 @@ def main(folder):
         judge(count == 0, f"netlist holds no tap or fill cell ({count})")
 
     if present["rxdsp.lef"]:
-        macros, pins, obstructions = lef_view(folder / "rxdsp.lef")
+        macros, _, pins, obstructions = lef_view(folder / "rxdsp.lef")
         judge(macros == [DESIGN], f"abstract holds the one macro {DESIGN} ({' '.join(macros)})")
         signals = {name for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
         supplies = {name: pin for name, pin in pins.items() if pin["use"] in ("POWER", "GROUND")}
@@ -284,21 +409,17 @@ def main(folder):
               f"supply pins on {SUPPLY_LAYER} alone")
         judge(SUPPLY_LAYER not in obstructions and obstructions, f"obstructions stop below {SUPPLY_LAYER} ({' '.join(sorted(obstructions))})")
 
-    if present["rxdsp.sdc"]:
-        text = (folder / "rxdsp.sdc").read_text()
-        judge(re.search(rf"create_clock\s+-name\s+{CLOCK}\b", text) is not None, f"constraints create {CLOCK}")
-        judge("set_driving_cell" not in text, "constraints set no driving cell")
-        if ports:
-            named = set()
-            for group in re.findall(r"get_ports\s+\{([^}]*)\}", text):
-                named.update(group.split())
-            unknown = sorted(named - set(ports))
-            judge(named and not unknown, f"constraints name only netlist ports (unknown {unknown[:5]})")
+    for mode in MODES:
+        if present[f"rxdsp_{mode}.sdc"]:
+            judge_constraints(folder, mode, ports)
 
     if present["rxdsp.gds"]:
-        with open(folder / "rxdsp.gds", "rb") as gds:
-            head = gds.read(4)
-        judge(head == b"\x00\x06\x00\x02", "GDS starts with a header record")
+        try:
+            names, tops = gds_structures(folder / "rxdsp.gds")
+            judge(tops == [DESIGN], f"GDS has the one top structure {DESIGN} ({' '.join(tops[:5])})")
+            print(f"GDS holds {len(names)} structures")
+        except ValueError as error:
+            judge(False, f"GDS reads to its end ({error})")
 
     figures = {}
     for corner in CORNERS:
@@ -345,11 +466,20 @@ def main(folder):
         if ports:
             judge(spef_ports == set(ports), f"{name} ports equal the netlist ports")
 
+    if reference is not None:
+        reference = Path(reference)
+        if judge(all((reference / name).is_file() for name in ("rxdsp.lef", "rxdsp.v")),
+                 f"reference views in {reference}") and present["rxdsp.lef"] and present["rxdsp.v"]:
+            compare_footprint(folder, reference)
+
     print("VIEWS CHECK " + ("PASSED" if failures == 0 else "FAILED"))
     return 1 if failures else 0
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 2:
+    arguments = sys.argv[1:]
+    if len(arguments) == 3 and arguments[1] == "--footprint":
+        sys.exit(main(arguments[0], arguments[2]))
+    if len(arguments) != 1:
         sys.exit(__doc__)
-    sys.exit(main(sys.argv[1]))
+    sys.exit(main(arguments[0]))
