@@ -56,6 +56,22 @@ module tb_decoder;
   int parity_first;
   int parity_last;
   int first_last_block;
+  bit counter_preset;
+  logic [31:0] want_codeword_count;
+  logic [31:0] want_corrected_count;
+  logic [31:0] want_uncorrectable_count;
+
+  // counter presets: DEC_CW_COUNT saturates, DEC_CORR_COUNT carries into bit 23 and
+  // DEC_UNCORR_COUNT into bit 31
+  localparam logic [31:0] CODEWORD_PRESET = 32'hffff_fff4;
+  localparam logic [31:0] CORRECTED_PRESET = 32'h007f_fff8;
+  localparam logic [31:0] UNCORRECTABLE_PRESET = 32'h7fff_ffff;
+
+  function automatic logic [31:0] saturated_sum(input logic [31:0] preset, input int count);
+    logic [32:0] sum;
+    sum = {1'b0, preset} + 33'(count);
+    return sum[32] ? 32'hffff_ffff : sum[31:0];
+  endfunction
 
   int errors = 0;
   int edge_index = 0;
@@ -189,28 +205,46 @@ module tb_decoder;
     parity_first = cases[7];
     parity_last = cases[8];
     first_last_block = cases[9];
+    counter_preset = $test$plusargs("counter_preset");
+    want_codeword_count = expect_codeword_count;
+    want_corrected_count = expect_corrected_count;
+    want_uncorrectable_count = expect_uncorrectable_count;
+    if (counter_preset) begin
+      want_codeword_count = saturated_sum(CODEWORD_PRESET, expect_codeword_count);
+      want_corrected_count = saturated_sum(CORRECTED_PRESET, expect_corrected_count);
+      want_uncorrectable_count = saturated_sum(UNCORRECTABLE_PRESET, expect_uncorrectable_count);
+    end
     if (cases[0] == 32'hdead_beef || cases[HEADER_WORDS + cycles + codewords * SYMBOLS + codewords - 1] == 32'hdead_beef)
       $fatal(1, "case file %s is short", path);
 
     repeat (4) @(negedge clk);
     rst <= 1'b0;
     @(negedge clk);
+
+    // No register write reaches these counts in a short run, so they are forced over one rising edge,
+    // which also loads the registered next values from them.
+    if (counter_preset) begin
+      force dut.counter = {UNCORRECTABLE_PRESET, CORRECTED_PRESET, CODEWORD_PRESET};
+      @(negedge clk);
+      release dut.counter;
+      @(negedge clk);
+    end
     feeding <= 1'b1;
 
     wait (codeword_seen == codewords || block_index > cycles);
     done = 1'b1;
 
     // counters, read before the padding codewords leave
-    check_register(12'h401, expect_codeword_count, "DEC_CW_COUNT");
-    check_register(12'h402, expect_corrected_count, "DEC_CORR_COUNT");
-    check_register(12'h403, expect_uncorrectable_count, "DEC_UNCORR_COUNT");
+    check_register(12'h401, want_codeword_count, "DEC_CW_COUNT");
+    check_register(12'h402, want_corrected_count, "DEC_CORR_COUNT");
+    check_register(12'h403, want_uncorrectable_count, "DEC_UNCORR_COUNT");
     check_register(12'h400, 32'h0, "DEC_CTRL");
     check_register(12'h404, 32'h0, "0x404");
     check_register(12'h41f, 32'h0, "0x41f");
     check_register(12'h000, 32'h0, "0x000");
     bus_write(12'h401, 32'hffff_ffff);
     check_register(12'h401, 32'h0, "DEC_CW_COUNT after clear");
-    check_register(12'h402, expect_corrected_count, "DEC_CORR_COUNT after clearing another");
+    check_register(12'h402, want_corrected_count, "DEC_CORR_COUNT after clearing another");
     bus_write(12'h402, 32'h0);
     bus_write(12'h403, 32'h0);
     check_register(12'h402, 32'h0, "DEC_CORR_COUNT after clear");
