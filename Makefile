@@ -244,8 +244,8 @@ VIEW_A0_SOURCE ?= $(BUILD)/15_fill.odb
 VIEW_A0_GDS ?= $(BUILD)/rxdsp.gds
 VIEW_A0_DIR ?= $(BUILD)/views
 VIEW_A1_LAYOUT ?= build/rxdsp_a1
-VIEW_A1_SOURCE ?= $(VIEW_A1_LAYOUT)/15_fill.odb
-VIEW_A1_GDS ?= $(VIEW_A1_LAYOUT)/rxdsp.gds
+VIEW_A1_SOURCE ?= $(VIEW_A1_LAYOUT)/rxdsp_a1.odb
+VIEW_A1_GDS ?= $(VIEW_A1_LAYOUT)/rxdsp_a1.gds
 VIEW_A1_DIR ?= $(VIEW_A1_LAYOUT)/views
 
 # The SPEF files are too large to commit. The GDS and the netlist are
@@ -256,10 +256,10 @@ VIEW_PACKED := rxdsp.v.gz rxdsp.gds.gz
 VIEW_COMMITTED := rxdsp.lef rxdsp_func.sdc rxdsp_shift.sdc $(foreach corner,ss tt ff,rxdsp_$(corner).lib) \
                   $(VIEW_PACKED)
 
-# views folder, routed database, log name, corner, mode
+# views folder, routed database, log name, corner, mode, revision
 define view_session
 @mkdir -p $(1) $(dir $(1))logs
-	STAGE=16_views PREVIOUS=$(2) LAYOUT_BUILD=$(BUILD) VIEWS_DIR=$(1) VIEW_CORNER=$(4) VIEW_MODE=$(5) \
+	STAGE=16_views PREVIOUS=$(2) LAYOUT_BUILD=$(BUILD) VIEWS_DIR=$(1) VIEW_CORNER=$(4) VIEW_MODE=$(5) VIEW_REVISION=$(6) \
 	  $(let THREADS,$(VIEW_THREADS),$(call run_layout,flow/16_views.tcl,$(dir $(1))logs/16_views_$(3).log)) \
 	  || { tail -30 $(dir $(1))logs/16_views_$(3).log; exit 1; }
 endef
@@ -277,13 +277,13 @@ define view_revision
 $(eval $(call stamp,16_views_$(1),flow/16_views.tcl flow/settings.tcl $(2) $(SDC_FILES) $(CELL_LIBS) $(MACRO_LIBS) $(CORNER_LIBS),THREADS=$(VIEW_THREADS)))
 
 $(4)/rxdsp_ss.lib $(4)/rxdsp_ss.spef $(4)/rxdsp.lef $(4)/rxdsp.v $(4)/rxdsp_func.sdc &: $(STAMPS)/16_views_$(1).sum
-	$(call view_session,$(4),$(2),ss,SS,func)
+	$(call view_session,$(4),$(2),ss,SS,func,$(1))
 $(4)/rxdsp_tt.lib $(4)/rxdsp_tt.spef &: $(STAMPS)/16_views_$(1).sum | $(4)/rxdsp_ss.lib
-	$(call view_session,$(4),$(2),tt,TT,func)
+	$(call view_session,$(4),$(2),tt,TT,func,$(1))
 $(4)/rxdsp_ff.lib $(4)/rxdsp_ff.spef &: $(STAMPS)/16_views_$(1).sum | $(4)/rxdsp_tt.lib
-	$(call view_session,$(4),$(2),ff,FF,func)
+	$(call view_session,$(4),$(2),ff,FF,func,$(1))
 $(4)/rxdsp_shift.sdc: $(STAMPS)/16_views_$(1).sum | $(4)/rxdsp_ff.lib
-	$(call view_session,$(4),$(2),shift,SS,shift)
+	$(call view_session,$(4),$(2),shift,SS,shift,$(1))
 
 $(4)/rxdsp.gds: $(3)
 	@mkdir -p $(4)
