@@ -5,23 +5,100 @@ Polaris-RXDSP integration
 The chip carries four ``rxdsp`` instances, one per camera port. Each abuts
 its AFE on the west edge, takes transmit symbols from its transmit DSP on
 the north edge and hands decoded symbols to its PCS on the east edge. The
-register port, resets, scan and clocks enter on the south edge. Port
-budgets and the register protocol are in the interface document
-(Polaris-RXDSP interface, Ports and Register port).
+register port, resets, scan and clocks enter on the south edge (Polaris-RXDSP
+physical plan, Pins). The port list and the register protocol are in the
+interface document (Polaris-RXDSP interface, Ports and Register port).
 
-Timing
-======
+Two revisions are delivered. A0 is the routed block, and A1 is the
+metal-only respin of the same database, which adds the register fields
+ERR_THRESHOLD and LIMIT15 (Polaris-RXDSP specification, Respin A1). A1 has
+A0's outline, pins and ports, so it takes A0's place at the top unchanged,
+and at its reset values it behaves as A0 at every port.
 
-Port budgets count from the mean clk_dsp arrival at the block's port
-registers. The block's clk_dsp insertion from its port to its registers is
-230.0 ps at SS, 171.6 ps at TT and 138.6 ps at FF (mean over every sink,
-18.4 ps of skew at most, run R2), within the limit of 380 ps. The top
-balances the four ports, the AFE capture and the transmit DSP against these
-means. The block keeps 5 ps of hold margin at FF after routing.
+Port timing
+===========
 
-The block is timed with every input driven by a BUFx4_ASAP7_75t_L and every
-output loaded with 4 fF (a BUFx4 input and about 20 um of wire). A
-neighbour that drives or loads a port harder must tell the block's owner.
+Every budget counts from the mean clk_dsp or cfg_clk arrival at the block's
+own registers. An input budget is the latest arrival at the port after that
+edge, and an output budget is the time left to the receiving register
+outside. The earliest input arrival and the earliest output requirement are
+both 0 ps, so an input may change from the moment that the clock edge
+reaches the block's registers, and the block holds an output until that
+moment. Setup is timed with 21 ps of uncertainty and hold with 8 ps, both
+with 5% on-chip variation.
+
+Function mode
+-------------
+
+clk_dsp runs at 711 ps and cfg_clk at 10 ns, asynchronous to each other.
+
+====================================================  =====  =======  ======  ======
+ports                                                 edge   clock    input   output
+====================================================  =====  =======  ======  ======
+adc_data, adc_valid                                   west   clk_dsp  250 ps  .
+tx_sym                                                north  clk_dsp  320 ps  .
+pcs_data, pcs_valid, pcs_cw_start, pcs_uncorrectable  east   clk_dsp  .       280 ps
+cfg_req, cfg_we, cfg_addr, cfg_wdata                  south  cfg_clk  4.5 ns  .
+cfg_rdata, cfg_ack                                    south  cfg_clk  .       4.5 ns
+====================================================  =====  =======  ======  ======
+
+``scan_en`` and ``scan_mode`` are held at 0. The scan ports are tied off or
+unread in this mode and have 100 ps in and out against the clock of their
+chain, which only keeps them timed. ``rst_dsp_n`` and ``rst_cfg_n`` are
+asynchronous. Each must reach the registers that sample it within 711 ps
+of the port, and has no hold requirement.
+
+Shift mode
+----------
+
+Both clocks run at 10 ns from the tester, in phase and from one source, and
+are timed together. ``scan_in`` and ``scan_out`` have 3 ns in and out
+against the clock of their chain (Scan), and ``scan_en`` has 3 ns against
+both clocks. ``scan_mode`` and both resets are held at 1. Every other port
+keeps its function mode budget.
+
+Drivers and loads
+-----------------
+
+The block is timed with every input, the clocks included, driven by a
+BUFx4_ASAP7_75t_L and every output loaded with 4 fF (a BUFx4 input and
+about 20 um of wire). Every port but the two clocks has a buffer of its
+own next to its pin. A neighbour that drives or loads a port harder must
+tell the block's owner. The Liberty models are written without the input
+drivers, so the top's own driver and wire count in its timing, and their
+pin capacitances are the loads that the top sees.
+
+Clock insertion and skew
+------------------------
+
+The top balances the four ports, the AFE capture and the transmit DSP
+against the block's mean clk_dsp insertion below. Insertion and skew take
+each register midway between its early and late arrival, as the project's
+clock tree check measures them, and must stay within 380 ps and 60 ps. The
+Liberty models carry the insertion inside their arcs, so a top that times
+with them sees it without a latency of its own.
+
+=========================  ======  ==============  =========  =========
+layout                     corner  insertion (ps)  mean (ps)  skew (ps)
+=========================  ======  ==============  =========  =========
+A0, run R2 (a9b86ca)       SS      221.1 to 239.5  230.0      18.4
+A0, run R2 (a9b86ca)       TT      164.6 to 179.4  171.6      14.8
+A0, run R2 (a9b86ca)       FF      132.6 to 145.3  138.6      12.8
+A0, closing run            SS      .               .          .
+A0, closing run            TT      .               .          .
+A0, closing run            FF      .               .          .
+A1, closing run            SS      .               .          .
+A1, closing run            TT      .               .          .
+A1, closing run            FF      .               .          .
+=========================  ======  ==============  =========  =========
+
+Run R2 is the last layout whose tree was measured. The grid of the closing
+A0 layout differs from R2's, and A1 may reroute clock nets, so the empty
+rows are to be filled from each revision's closing run. The top must be
+balanced against those figures and not against R2's.
+
+Flat timing at a top read hold 4 to 6 ps worse than the block timed alone,
+so the block keeps 5 ps of hold margin at FF after routing.
 
 The macros' Liberty is typical only. The block's constraints derate the
 macro arcs by the kit's own cell ratios (1.41 from TT to SS, 0.75 from TT to
@@ -31,9 +108,56 @@ Echo lag
 ========
 
 The echo of a transmit symbol must reach ``adc_data`` at least 16 symbol
-periods (four clk_dsp cycles) after that symbol is on ``tx_sym``. Echo at a
-shorter lag is not cancelled. The transmit DSP and the AFE together own
+periods (four clk_dsp cycles) after that symbol is on ``tx_sym``. Echo at
+a shorter lag is not cancelled. The lag counts everything between the two
+ports, which is the transmit DSP after ``tx_sym``, the line driver, the
+hybrid, the line and the AFE. The transmit DSP and the AFE together own
 this lag.
+
+With DENSE_TAPS = 24 the canceller covers these lags, in symbols of
+177.75 ps (Polaris-RXDSP specification, Echo canceller and Memories).
+
+============  =================  ======================================
+lags          time               cancelled by
+============  =================  ======================================
+0 to 15       0 to 2.67 ns       nothing
+16 to 39      2.84 to 6.93 ns    the dense canceller, one tap a lag
+40 to 77      7.11 to 13.69 ns   nothing
+78 to 1308    13.86 to 232.5 ns  twelve windows of four taps, each at
+                                 a programmable delay
+============  =================  ======================================
+
+No window can serve the lags 40 to 77, because the history path sets the
+shortest window delay at 78. The neighbouring blocks and the system must
+therefore assume the following.
+
+* The near-end echo through the hybrid starts at lag 16 or later and has
+  decayed by lag 39. With its start at lag ``L0``, that leaves 40 - ``L0``
+  symbols for its whole response.
+* A reflection whose round trip adds between 40 - ``L0`` and 77 - ``L0``
+  symbols to the near-end lag lands where no tap is, and so does the tail
+  of the near-end echo past lag 39. Such echo reaches the slicer unchanged.
+* Past lag 77 only the four lags of each window are cancelled, so at most
+  twelve reflections are served, each within four symbols. Software sets
+  each window's delay on its reflection (Polaris-RXDSP interface,
+  Registers).
+* The echo left at lags 40 to 77 is kept at or below 1 ADC LSB rms at
+  ``adc_data``, that is ``sqrt(5 * sum(h_L^2)) <= 1`` over those lags,
+  where ``h_L`` is the echo at lag ``L`` in LSB per PAM4 level unit and 5
+  is the mean square level of random PAM4 symbols. The block's verification
+  puts no echo at those lags and 1 LSB rms of noise on the line, with a
+  far-end main cursor of 20 LSB per level unit (Polaris-RXDSP verification
+  plan, Cases and traces), so this level adds at most that much noise
+  again. The level follows from the conditions under which the block was
+  verified and is not derived from a link budget. A larger residual is
+  allowed only where the system's link budget carries it as noise at the
+  slicer.
+
+With scrambled transmit symbols the residual at those lags is uncorrelated
+with the symbols at the tapped lags, so it does not bias the coefficients,
+but it adds to the slicer error whose sign drives them. In A1 it also
+raises the error magnitude that ERR_THRESHOLD is compared with, so a low
+threshold skips more updates.
 
 Resets and clocks
 =================
@@ -46,12 +170,21 @@ resets are held low with both clocks running.
 Scan
 ====
 
-Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 on
-clk_dsp and chain 15 on cfg_clk, both clocks at 10 ns in shift, with 3 ns of
-input and output delay. Every stage of a chain inverts (SDFH has only QN),
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14
+on clk_dsp and chain 15 on cfg_clk. Every stage of a chain inverts (SDFH has only QN),
 so a chain inverts its data when its length is odd. ``scan_mode`` high
 bypasses the reset synchronizers. In shift mode the tester holds both
 resets released.
+
+Registers of the respin
+=======================
+
+A1 adds ERR_THRESHOLD in ECHO_CTRL bits 11:8 and LIMIT15 in DEC_CTRL bit 4
+(Polaris-RXDSP interface, Registers). In A0 both fields read 0 and ignore
+writes. ECHO_CTRL resets to 0x00000050 in A0 and to 0x00000F50 in A1, so
+software tells the revisions apart by reading ECHO_CTRL after reset. A0
+ignores ERR_THRESHOLD, so software that runs on both writes 0xF there
+unless it means to set a threshold.
 
 Power
 =====
@@ -71,6 +204,78 @@ VSS    14.76 + 36k, k = 0 to 6       20 + 36j, j = 0 to 3
 Hand-off views
 ==============
 
-The Makefile builds the block's views for integration: GDS, LEF, Liberty
-for each corner (each written in a session with that corner alone),
-netlist, SPEF and SDC. The routed views do not exist yet (README, Status).
+``make views`` builds the views of both revisions from their routed
+layouts, A0's into ``build/rxdsp/views`` and A1's into
+``build/rxdsp_a1/views``. Each Liberty model is written by a run of the
+layout tool that loads its corner alone, because with several corners
+loaded the fast model took the slow corner's clock-to-output.
+``make check-views`` checks the views of each revision against each other
+and A1's outline, pins and ports against A0's.
+
+=============  ======================  ========================================  =====================
+view           file                    content                                   committed
+=============  ======================  ========================================  =====================
+abstract       rxdsp.lef               outline, signal pins on M4 (west and      as built
+                                       east) and M5 (north and south), supply
+                                       pins on the M9 straps, M1 to M8 blocked
+Liberty        rxdsp_ss.lib,           function mode timing model of one         as built
+               rxdsp_tt.lib,           corner, clock insertion included
+               rxdsp_ff.lib
+netlist        rxdsp.v                 routed netlist without taps and fill      packed, rxdsp.v.gz
+constraints    rxdsp_func.sdc,         the block's constraints of each mode,     as built
+               rxdsp_shift.sdc         written out without input drivers
+parasitics     rxdsp_ss.spef,          extracted from the routed layout          no
+               rxdsp_tt.spef,
+               rxdsp_ff.spef
+layout         rxdsp.gds               the sign-off GDS with the kit's cell      packed, rxdsp.gds.gz
+                                       layouts, streamed again without time
+                                       stamps, top structure ``rxdsp``
+=============  ======================  ========================================  =====================
+
+The committed views of A0 are in ``views/rxdsp`` and those of A1 in
+``views/rxdsp_a1``. Each text view starts with a line that names the
+routed database that it was made from, and ``make views-update`` copies a
+new build into these folders. The sign-off's rebuilt check compares every
+committed view with a fresh build (Liberty within 1% or 0.5 ps, the others
+byte for byte), so a layout that changes fails it until the views are
+copied and committed again.
+
+The sizes decide what is committed. For A0 the GDS is about 169 MB
+(24 MB packed), each SPEF about 117 MB (31 MB packed), the netlist 15 MB
+(2 MB packed), each Liberty model about 420 kB and the abstract and each
+constraints file under 40 kB. The SPEF files are not committed, so no
+sign-off check compares them with a fresh build. They must be made with
+``make views`` from the committed flow. The three carry the same
+parasitics (the kit has one extraction rule set), so a top that times at
+several corners can read any of them.
+
+======================  =====================================  =========================================
+revision                routed database                        committed views
+======================  =====================================  =========================================
+A0                      ``build/rxdsp/15_fill.odb``            abstract, Liberty for SS, TT and FF,
+                                                               both constraints, packed netlist and GDS
+A1                      ``build/rxdsp_a1/rxdsp_a1.odb``        none yet
+======================  =====================================  =========================================
+
+Known limitations
+=================
+
+* The block is not signed off. The open items stand in
+  ``signoff/pending`` with their figures.
+* The committed A0 views come from a routed layout made before the
+  closing run, and must be built and committed again from that run.
+* A1's views cannot be built until A1's routed layout exists, and until
+  then ``make views`` and ``make check-views`` stop at A1.
+* The GDS holds the register files as their abstracts, because the kit has
+  no layout for them.
+* The Liberty models cover function mode only. Shift mode at the top is
+  timed with the netlist, the SPEF and ``rxdsp_shift.sdc``.
+* The Liberty models leave out the crossing bounds between clk_dsp and
+  cfg_clk and their hold exceptions, so an arc that crosses the two clocks
+  is tighter in a model than in the block.
+* Both constraints files carry the slow corner's derates on the register
+  files. A top that reads them at TT or FF sets its own.
+* The abstract blocks M1 to M8 over the whole outline, so top-level signals
+  cannot cross the block. Only M9 is open between the supply straps.
+* Echo at lags below 16 and from 40 to 77 symbols is not cancelled (Echo
+  lag).
