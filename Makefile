@@ -233,10 +233,10 @@ cts: $(BUILD)/11_cts_repair.odb
 route: $(BUILD)/15_fill.odb
 
 # hand-off views of the routed block
-# One session a corner, one at a time: with several corners loaded the fast
-# model takes the slow clock-to-output. The SS session also writes the
+# One run a corner, one at a time: with several corners loaded the fast
+# model takes the slow clock-to-output. The SS run also writes the
 # abstract, the netlist and the function mode's constraints, and the shift
-# mode's constraints get a session of their own. The same rules build A0
+# mode's constraints get a run of their own. The same rules build A0
 # and A1, each from the routed database, GDS and folder named below.
 .PHONY: views views-a0 views-a1 views-update views-update-a0 views-update-a1 check-views check-views-fault
 VIEW_THREADS ?= 2
@@ -257,7 +257,7 @@ VIEW_COMMITTED := rxdsp.lef rxdsp_func.sdc rxdsp_shift.sdc $(foreach corner,ss t
                   $(VIEW_PACKED)
 
 # views folder, routed database, log name, corner, mode, revision
-define view_session
+define view_run
 @mkdir -p $(1) $(dir $(1))logs
 	STAGE=16_views PREVIOUS=$(2) LAYOUT_BUILD=$(BUILD) VIEWS_DIR=$(1) VIEW_CORNER=$(4) VIEW_MODE=$(5) VIEW_REVISION=$(6) \
 	  $(let THREADS,$(VIEW_THREADS),$(call run_layout,flow/16_views.tcl,$(dir $(1))logs/16_views_$(3).log)) \
@@ -277,13 +277,13 @@ define view_revision
 $(eval $(call stamp,16_views_$(1),flow/16_views.tcl flow/settings.tcl $(2) $(SDC_FILES) $(CELL_LIBS) $(MACRO_LIBS) $(CORNER_LIBS),THREADS=$(VIEW_THREADS)))
 
 $(4)/rxdsp_ss.lib $(4)/rxdsp_ss.spef $(4)/rxdsp.lef $(4)/rxdsp.v $(4)/rxdsp_func.sdc &: $(STAMPS)/16_views_$(1).sum
-	$(call view_session,$(4),$(2),ss,SS,func,$(1))
+	$(call view_run,$(4),$(2),ss,SS,func,$(1))
 $(4)/rxdsp_tt.lib $(4)/rxdsp_tt.spef &: $(STAMPS)/16_views_$(1).sum | $(4)/rxdsp_ss.lib
-	$(call view_session,$(4),$(2),tt,TT,func,$(1))
+	$(call view_run,$(4),$(2),tt,TT,func,$(1))
 $(4)/rxdsp_ff.lib $(4)/rxdsp_ff.spef &: $(STAMPS)/16_views_$(1).sum | $(4)/rxdsp_tt.lib
-	$(call view_session,$(4),$(2),ff,FF,func,$(1))
+	$(call view_run,$(4),$(2),ff,FF,func,$(1))
 $(4)/rxdsp_shift.sdc: $(STAMPS)/16_views_$(1).sum | $(4)/rxdsp_ff.lib
-	$(call view_session,$(4),$(2),shift,SS,shift,$(1))
+	$(call view_run,$(4),$(2),shift,SS,shift,$(1))
 
 $(4)/rxdsp.gds: $(3)
 	@mkdir -p $(4)

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-# One corner a session: with several corners loaded, the fast model takes
+# One corner a run: with several corners loaded, the fast model takes
 # the slow corner's clock-to-output.
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS_DIR)
@@ -63,8 +63,8 @@ set ::env(SIGNOFF_ROLE) $role
 set ::views_without_drivers 1
 
 # shift mode constraints
-# The shift mode gets a session of its own, because the function mode's case
-# analysis on scan_en would stay set in a session that read both files.
+# The shift mode gets a run of its own, because the function mode's case
+# analysis on scan_en would stay set in a run that read both files.
 if {$mode eq "shift"} {
     read_sdc constraints/rxdsp_shift.sdc
     write_sdc $views/rxdsp_shift.sdc
