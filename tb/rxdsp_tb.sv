@@ -54,6 +54,11 @@ module rxdsp_tb;
   localparam logic [11:0] ADDR_MON_SUM = 12'h341;
   localparam logic [11:0] ADDR_MON_COUNT = 12'h342;
   localparam logic [11:0] ADDR_DEC_CTRL = 12'h400;
+  localparam logic [11:0] ADDR_ECHO_CTRL = 12'h010;
+
+  // fields that A1 adds to registers of A0
+  localparam logic [31:0] ERR_THRESHOLD_FIELD = 32'h0000_0f00;
+  localparam logic [31:0] LIMIT15_FIELD = 32'h0000_0010;
 
   logic        clk_dsp = 1'b0;
   logic        cfg_clk = 1'b0;
@@ -547,6 +552,24 @@ module rxdsp_tb;
       converged_edge = 256 * (window + 1);
   endtask
 
+  // An A0 case on the A1 RTL keeps ERR_THRESHOLD at 0xF and LIMIT15 at 0, their reset values, so that
+  // every trace must equal A0's. Only the read-back of ERR_THRESHOLD differs.
+  bit hold_a1_fields = 1'b0;
+
+  function automatic logic [31:0] held_write(input logic [11:0] address, input logic [31:0] data);
+    if (hold_a1_fields && address == ADDR_ECHO_CTRL)
+      return data | ERR_THRESHOLD_FIELD;
+    if (hold_a1_fields && address == ADDR_DEC_CTRL)
+      return data & ~LIMIT15_FIELD;
+    return data;
+  endfunction
+
+  function automatic logic [31:0] held_read(input logic [11:0] address, input logic [31:0] data);
+    if (hold_a1_fields && address == ADDR_ECHO_CTRL)
+      return data | ERR_THRESHOLD_FIELD;
+    return data;
+  endfunction
+
   // script
   task automatic run_entry(input int index);
     logic [7:0]  op;
@@ -554,22 +577,24 @@ module rxdsp_tb;
     logic [31:0] value;
     logic [31:0] aux;
     logic [31:0] data;
+    logic [31:0] want;
     longint bound;
     longint distance;
     {op, address, value, aux} = script[index];
     case (op)
       OP_END: ;
-      OP_WRITE: reg_write(address, value);
+      OP_WRITE: reg_write(address, held_write(address, value));
       OP_WRITE_HELD: begin
         hold_request = 1'b1;
-        reg_write(address, value);
+        reg_write(address, held_write(address, value));
       end
       OP_READ, OP_READ_HELD: begin
         hold_request = op == OP_READ_HELD;
         reg_read(address, data);
-        if ((data & aux) != value)
+        want = value | (held_read(address, value) & aux);
+        if ((data & aux) != want)
           fail($sformatf("entry %0d: 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)",
-                         index, address, data, value, aux));
+                         index, address, data, want, aux));
       end
       OP_WAIT_EDGE: begin
         if (edge_now > int'(value))
@@ -603,9 +628,10 @@ module rxdsp_tb;
           fail($sformatf("entry %0d: 0x%03h reads %0d, expected %0d within %0d", index, address,
                          $signed(data), $signed(value), bound));
       end
-      OP_RESET_CFG: cfg_reset_during_write(address, value, int'(aux[7:0]));
+      OP_RESET_CFG: cfg_reset_during_write(address, held_write(address, value), int'(aux[7:0]));
       OP_RESET_DSP_WRITE:
-        dsp_reset_during_write(address, value, int'($signed(aux[31:24])), {8'h00, aux[23:0]});
+        dsp_reset_during_write(address, held_write(address, value), int'($signed(aux[31:24])),
+                               held_read(address, {8'h00, aux[23:0]}));
       OP_RESET_DSP: dsp_reset(int'(aux));
       OP_TRAFFIC: begin
         traffic_mode = int'(value);
@@ -643,6 +669,12 @@ module rxdsp_tb;
     int length;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    hold_a1_fields = $test$plusargs("hold_a1_fields");
+    if (hold_a1_fields && test_name.substr(0, 2) == "a1_") begin
+      fail("an A1 case runs with its own field values, not with +hold_a1_fields");
+      $display("BENCH FAIL");
+      $finish;
+    end
     stem = {"tests/cases/", test_name};
     for (int i = 0; i < META_WORDS; i++)
       meta[i] = '0;
