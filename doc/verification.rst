@@ -185,6 +185,72 @@ with ``--binary --timing``), each between 0.3 and 2.2 s. They also pass from
 a random start of every register and from all ones (``--x-initial unique``,
 ``+verilator+rand+reset+2`` and ``+1``).
 
+Runs on A1
+==========
+
+The RTL of A1 is the frozen RTL with the two patches of the respin applied
+(Polaris-RXDSP specification, Respin A1), built by make into
+``build/a1/rtl``. The same testbench runs on it. A case whose name begins
+with ``a1_`` is written for A1 and runs as it stands. An A0 case runs on A1
+with the plusarg ``+hold_a1_fields``. Every write of ECHO_CTRL then carries
+0xF in bits 11:8 and every write of DEC_CTRL carries 0 in bit 4, the reset
+values of ERR_THRESHOLD and LIMIT15, and every read of ECHO_CTRL expects 0xF
+in bits 11:8. All other expected values are those of A0, so each such run
+checks that A1 at its reset values equals A0 at every port. The bench
+refuses the plusarg with an A1 case.
+
+=============  ==============================================================  ======
+run            content                                                         cycles
+=============  ==============================================================  ======
+a1_threshold   one stimulus twice: at the reset threshold, where the           17,018
+               generator requires the trace of A0, and after a clk_dsp reset
+               at ERR_THRESHOLD 2, where only the update of one sample is
+               skipped; one far-end sample is replaced so that the upper bits
+               of its error equal the threshold and a later one so that they
+               exceed it; the monitor windows of both, every dense
+               accumulator, every window accumulator of the skipped sample's
+               phase and all of windows 0 and 11, the reset value and stored
+               bits of ECHO_CTRL
+a1_limit       codewords of 15, 16 and 17 symbol errors with LIMIT15 clear,    7,693
+               again with it set, then 16 with it clear; flags, uncorrected
+               symbols passed on, counter deltas after each part, DEC_CTRL
+               read-back, LIMIT15 written between two codewords' outputs
+=============  ==============================================================  ======
+
+The A1 set is these two runs and the twelve A0 cases with the fields held.
+Together they took about 11 s in Verilator, a1_threshold 0.9 s and a1_limit
+0.4 s. A bench of the sign-off command has twelve runs at most, so its A1
+configuration lists the two A1 runs and ten held A0 cases in the A1 design
+file, and ``converge`` and ``collide`` as a second bench, which counts for
+coverage and mutants but not for the bench check.
+
+Every new check failed once on a bad input. ``tb/run_a1.sh`` runs the
+fourteen runs on A1 and then the first seven cases of the table, and fails
+unless each reports its miss. The last two were run once by hand on
+scratch copies. The script is not yet called by ``make ci``.
+
+====================  ==============================================  =============================================
+check                 bad input                                       first miss
+====================  ==============================================  =============================================
+A1 equals A0 at       ``registers`` held, on A0                       entry 6, ECHO_CTRL reads 0x00000050 for
+reset values                                                          0x00000f50
+A1 equals A0 at       ``workload`` on A1 without the hold, so that    monitor window 4, MON_SUM 2557 for 1768,
+reset values          ECHO_CTRL 0x51 sets ERR_THRESHOLD to 0          then flagged codewords
+hold refused          ``a1_limit`` with ``+hold_a1_fields``           refused before the first reset
+ECHO_CTRL read-back   ``a1_threshold`` on A0                          entry 0, ECHO_CTRL reads 0x00000050 for
+                                                                      0x00000f50
+DEC_CTRL read-back    ``a1_limit`` on A0                              entry 15, DEC_CTRL reads 0 for 0x00000010
+skip of one update    ``a1_threshold`` on A1 with input ``b`` of      monitor window 12, then 38 accumulator reads
+                      ``u_dfe.u_update_gate`` tied high again         (dense tap 0 0x580 for 0x600)
+flags, pass-through,  ``a1_limit`` on A1 with input ``b`` of          codewords 9 and 10 not flagged (652 symbol
+counters              ``u_correctable_gate`` tied high again          misses), DEC_CORR_COUNT moved by 96 for 63,
+                                                                      DEC_UNCORR_COUNT by 0 for 2
+skip only above the   ``a1_threshold`` on A1 skipping also at         monitor window 11, then the accumulators
+threshold             equality
+limit from degree 16  ``a1_limit`` on A1 limiting from degree 15      codeword 8, of 15 errors, flagged,
+                                                                      DEC_CORR_COUNT 15 short
+====================  ==============================================  =============================================
+
 Running
 =======
 
@@ -202,21 +268,101 @@ The bench runs from the project root, one run for each ``+test=NAME``::
 A run ends with ``BENCH PASS`` only when no check failed. Each miss is an
 ``$error`` with the run, the time, the edge, and the expected and seen values.
 
+The runs on A1 and their fault cases need the patched RTL first::
+
+    make -f Makefile -f eco/a1.mk a1-rtl
+    tb/run_a1.sh build/a1/rtl build/bench_a1
+
+Mutation check
+==============
+
+The sign-off command draws 30 mutants over all modules and 20 more in
+control logic, and the bench must catch 26 and 14 of them. On A0 the twelve
+runs catch 27 of 30 and 20 of 20. The three survivors below stay listed.
+Each now has a test that kills it, and an argument for why no run of the
+A0 bench can.
+
+========  ============================================================  ===================================
+survivor  mutant                                                        killed by
+========  ============================================================  ===================================
+9         ``u_decoder.counter`` bit 55, which is bit 23 of              decoder unit bench, counter presets
+          DEC_CORR_COUNT, stuck at 0
+25        ``u_decoder.u_readout.read_enable[0]`` stuck at 1 at pin      buffer unit bench
+          ``ren_in`` of the macro of buffer 0
+26        input ``a`` of ``u_echo.g_threshold[0].u_eco_threshold``      a1_threshold on A1
+          stuck at 0
+========  ============================================================  ===================================
+
+DEC_CORR_COUNT adds the locator degree of each corrected codeword, at most
+17 every 450 cycles, so its bit 23 is first set after about 2.2e8 cycles,
+over three hours of the bench at about 18,000 cycles/s. A register write can
+only clear a counter. The decoder unit bench therefore runs a second time
+with the three counters forced over one rising edge to 0xFFFFFFF4,
+0x007FFFF8 and 0x7FFFFFFF. After its sixteen codewords DEC_CW_COUNT must
+read 0xFFFFFFFF (saturated), DEC_CORR_COUNT 0x00800049 and DEC_UNCORR_COUNT
+0x80000004. The top-level bench may not reach into the design, so the
+mutant survives there.
+
+The read-out sets ``read_address`` at the same edge as the read enable of
+one buffer and keeps it for six cycles. The word that the macro reads at the
+next edge is captured one edge later in the register of that buffer, and
+the captured word is used only while the buffer's ``data_held`` bit is high.
+With the enable stuck at 1 the macro also reads at every other edge, but at
+the one edge whose output is captured it reads the same address as before,
+and a write in that cycle is seen by neither read. The two differ only on
+``read_data`` while nothing uses it, also with ``scan_en`` high, where the
+capture register loads at every edge but is still used only while
+``data_held`` is high. No test at the ports can tell them apart, and the
+mutant costs only read power. The buffer unit bench checks the macro's own
+contract instead: read data hold between reads while the address moves and
+the word is rewritten.
+
+Input ``b`` of every read-back gate is tied to 0 in A0, so the gate's
+output is 0 whatever input ``a`` does, and no test at the ports of A0 can
+tell the mutant apart. On A1, ``b`` carries bit 0 of ERR_THRESHOLD, and
+a1_threshold catches the mutant at its first read of ECHO_CTRL (0x00000e50
+for 0x00000f50). The same reads cover input ``a`` of the other three gates
+of ECHO_CTRL, and the DEC_CTRL read with LIMIT15 set in a1_limit covers
+``u_decoder.u_limit_readback``.
+
+On the RTL of A1 the same draw, with the A1 runs above, catches 29 of 30
+and 20 of 20. The counter mutant is replaced in the draw by
+``u_decoder.limit15`` stuck at 1, which a1_limit catches, and mutant 26 is
+caught by a read of ECHO_CTRL in ``resets`` with the fields held.
+Only the read enable survives, as on A0. The two A1 runs and the ten held
+A0 cases of the A1 design file catch 29 of 30 and 20 of 20 on their own.
+
+Each kill was shown on a copy of the RTL with the mutant planted, where
+the test fails, while it passes on the RTL itself. ``tests/unit/decoder/run.sh``
+plants the first two each time it runs and fails unless both are caught
+(``DEC_CORR_COUNT (402) reads 00000049, want 00800049`` and ``read data
+after the address moved without a read``). The third was planted in a
+copy of the A1 RTL by hand.
+
 Limits
 ======
 
-* Counter saturation is not reached, and neither are the upper bits of the
-  decoder's 32-bit counters: at one codeword every 450 cycles they need far
-  longer runs than the budget allows.
+* Counter saturation is not reached in the top-level bench, and neither
+  are the upper bits of the decoder's 32-bit counters: at one codeword every
+  450 cycles they need far longer runs than the budget allows. The decoder
+  unit bench reaches them from forced presets.
 * In saturate each window tap meets only the limit that it starts at.
 * The read enables of the codeword buffers and the A1 inputs of the kept
-  gates cannot be seen at the ports of A0.
+  gates cannot be seen at the ports of A0 (Mutation check).
 * A cfg_clk reset is applied during a write, and the access after it is
   raised one cycle after the reset ends. A cfg_clk reset that ends while
   an abandoned acknowledge is still high, followed by a read in the first
   cycle the bridge allows, is not run. The held accesses in registers reach
   the same guard in normal operation.
-* The A1 features (error threshold, LIMIT15) are not modelled.
+* The threshold compare of A1 is run at ERR_THRESHOLD 0xF and 2 only, with
+  errors whose upper bits are at most 5. A copy of A1 whose compare sees
+  bit 0 of the threshold stuck at 1 passed every run, and from the same
+  values a compare that drops bit 4, 5 or 7 of emag would pass too. A run
+  at threshold 0 with one error of 128 would catch them.
+* On A1, ERR_THRESHOLD is written only before the traffic and LIMIT15 only
+  between two codewords' outputs. A write of ERR_THRESHOLD during
+  adaptation and a write of LIMIT15 during the output of a codeword of
+  degree 16 or 17, which splits that codeword, are not run.
 * The effect of a register write during traffic is checked as an outcome
   (a bound on the accumulator, a cleared window, a frozen coefficient), not
   bit for bit, and a collision of a write with an update is reached only by
