@@ -222,7 +222,8 @@ Together they took about 11 s in Verilator, a1_threshold 0.9 s and a1_limit
 0.4 s. A bench of the sign-off command has twelve runs at most, so its A1
 configuration lists the two A1 runs and ten held A0 cases in the A1 design
 file, and ``converge`` and ``collide`` as a second bench, which counts for
-coverage and mutants but not for the bench check.
+coverage and mutants but not for the bench check. On the A1 RTL the
+design file's runs alone reach 100% of the lines and 98.7% of the branches.
 
 Every new check failed once on a bad input. ``tb/run_a1.sh`` runs the
 fourteen runs on A1 and then the first seven cases of the table, and fails
