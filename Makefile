@@ -71,7 +71,7 @@ $(SYNTH)/rxdsp.v: $(STAMPS)/synth.sum
 	cat $(SYNTH)/reports/summary.txt
 
 # layout stages, each from the database of the one before
-LAYOUT_INPUTS := flow/settings.tcl flow/load.tcl tools/layout_hooks.tcl $(SDC_FILES) $(CELL_LIBS) $(MACRO_LIBS)
+LAYOUT_INPUTS := flow/settings.tcl flow/load.tcl flow/grid_count.tcl flow/register_file_m8.tcl tools/layout_hooks.tcl $(SDC_FILES) $(CELL_LIBS) $(MACRO_LIBS)
 
 # stage script previous-database
 define stage
@@ -122,7 +122,7 @@ check-floorplan-fault: $(BUILD)/8_detail_place.odb
 	  $(call run_layout,tests/cases/floorplan_fault.tcl,$(BUILD)/fault/damage.log)
 	! { $(call check_floorplan,placed,$(BUILD)/fault/placed.odb,$(BUILD)/fault/check.log); }
 	grep -q '^fail: window 3 odd macro is R0' $(BUILD)/fault/check.log
-	grep -q '^fail: every register file supply stripe has 8 or more V4 cuts' $(BUILD)/fault/check.log
+	grep -q '^fail: every register file supply stripe has 8 or more cuts on V4 and on V5' $(BUILD)/fault/check.log
 	grep -q '^fail: every signal pin on its side' $(BUILD)/fault/check.log
 	grep -q '^fail: chain 4 runs from scan_in to scan_out' $(BUILD)/fault/check.log
 

@@ -95,9 +95,9 @@ if {$part eq "placed"} {
         judge {$grid_fewest_stacks($net) >= 1} "every $net rail piece has a stack to M9 (fewest $grid_fewest_stacks($net))"
     }
     judge {$grid_least_stripe_cuts >= 8} \
-        "every register file supply stripe has 8 or more V4 cuts (least $grid_least_stripe_cuts)"
-    judge {$grid_least_straps_under_bump >= 1} \
-        "every bump is centred on a strap of its net ($grid_least_straps_under_bump straps under the worst pad)"
+        "every register file supply stripe has 8 or more cuts on V4 and on V5 (least $grid_least_stripe_cuts)"
+    judge {$grid_least_straps_under_bump >= 2} \
+        "every bump's pad covers two or more whole straps of its net (least $grid_least_straps_under_bump)"
 }
 
 # macros

@@ -40,6 +40,77 @@ foreach {grid master} [list window_files $window_master buffer_files $buffer_mas
 
 pdngen
 
+# V5 arrays onto the register files
+# The grid generator gives V5 one cut a stack, which would carry a window
+# file's whole current through eleven cuts. Each register-file stack gets a
+# single-cut V5 under every cut of its V6 array instead, from the same via.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+proc over_macro {x y} {
+    foreach box $::macro_boxes {
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+# cuts keep the via rule's pitch to every other V5 cut
+set v5_pitch [ord::microns_to_dbu 0.114]
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set v5_via ""
+    set v5_at {}
+    set v6_arrays {}
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] || [set via [$sbox getBlockVia]] eq "NULL"} {
+                continue
+            }
+            lassign [$sbox getViaXY] x y
+            if {![over_macro $x $y]} {
+                continue
+            }
+            set layers [lmap box [$via getBoxes] {[$box getTechLayer] getName}]
+            if {"V5" in $layers} {
+                set v5_via $via
+                dict lappend v5_at $y $x
+            } elseif {"V6" in $layers} {
+                lappend v6_arrays [list $x $y $via $swire]
+            }
+        }
+    }
+    set added 0
+    foreach array $v6_arrays {
+        lassign $array x y via swire
+        foreach box [$via getBoxes] {
+            if {[[$box getTechLayer] getName] ne "V6"} {
+                continue
+            }
+            set cut_x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+            set clear 1
+            if {[dict exists $v5_at $y]} {
+                foreach other [dict get $v5_at $y] {
+                    if {abs($other - $cut_x) < $v5_pitch} {
+                        set clear 0
+                    }
+                }
+            }
+            if {$clear} {
+                odb::dbSBox_create $swire $v5_via $cut_x $y STRIPE
+                dict lappend v5_at $y $cut_x
+                incr added
+            }
+        }
+    }
+    puts "$net_name: $added V5 cuts added onto register file stacks"
+}
+
+source flow/register_file_m8.tcl
+
 # core M8
 # An M8 strap over every rail, of the rail's net, is passed by each stack
 # from that rail, whose V8 cuts tie it to the M9 strap above. The straps

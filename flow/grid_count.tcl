@@ -107,8 +107,8 @@ proc grid_count {report} {
         set ::grid_straps($net_name) $straps
     }
 
-    # cuts on each supply stripe of each register file
-    set fewest inf
+    # cuts on each supply stripe of each register file, on V4 and V5
+    set ::grid_least_stripe_cuts inf
     set fewest_where ""
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} {
@@ -121,38 +121,39 @@ proc grid_count {report} {
                     set rect [odb::Rect]
                     $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
                     $transform apply $rect
-                    set cuts 0
+                    set cuts {V4 0 V5 0}
                     foreach via $::grid_macro_vias($net_name) {
                         lassign $via x0 y0 x1 y1 counts
-                        if {[dict exists $counts V4] && $x0 < [$rect xMax] && $x1 > [$rect xMin]
-                            && $y0 < [$rect yMax] && $y1 > [$rect yMin]} {
-                            incr cuts [dict get $counts V4]
+                        if {$x0 < [$rect xMax] && $x1 > [$rect xMin] && $y0 < [$rect yMax] && $y1 > [$rect yMin]} {
+                            foreach layer {V4 V5} {
+                                if {[dict exists $counts $layer]} {
+                                    dict incr cuts $layer [dict get $counts $layer]
+                                }
+                            }
                         }
                     }
-                    if {$cuts < $fewest} {
-                        set fewest $cuts
-                        set fewest_where "[$inst getName] $net_name at y [ord::dbu_to_microns [$rect yMin]]"
+                    set least [expr {min([dict get $cuts V4], [dict get $cuts V5])}]
+                    if {$least < $::grid_least_stripe_cuts} {
+                        set ::grid_least_stripe_cuts $least
+                        set fewest_where "[$inst getName] $net_name at y [ord::dbu_to_microns [$rect yMin]], $cuts"
                     }
                 }
             }
         }
     }
-    puts $out "register files: least V4 cuts on a supply stripe $fewest ($fewest_where)"
-    set ::grid_least_stripe_cuts $fewest
+    puts $out "register files: least cuts on a supply stripe, V4 or V5, $::grid_least_stripe_cuts ($fewest_where)"
 
-    # M9 straps of its own net under each bump's pad
+    # M9 straps of its own net wholly under each bump's pad
     set half [expr {$::bump_pad / 2}]
     set fewest_under inf
     foreach net_name {VDD VSS} {
         lassign $::vdd_bump_origin x0 y0
         if {$net_name eq "VSS"} {
             set x0 [expr {$x0 + [lindex $::vss_bump_offset 0]}]
-            set y0 [expr {$y0 + [lindex $::vss_bump_offset 1]}]
         }
         for {set column 0} {$column < $::bump_columns} {incr column} {
             set x [expr {$x0 + $column * $::bump_pitch}]
             set under 0
-            set centred 0
             foreach strap $::grid_straps($net_name) {
                 lassign $strap left right
                 set left [ord::dbu_to_microns $left]
@@ -160,16 +161,9 @@ proc grid_count {report} {
                 if {$left >= $x - $half - 1e-6 && $right <= $x + $half + 1e-6} {
                     incr under
                 }
-                if {$left <= $x && $right >= $x} {
-                    set centred 1
-                }
-            }
-            if {!$centred} {
-                set under 0
             }
             set fewest_under [expr {min($fewest_under, $under)}]
-            puts $out [format "%s bump column at x %.2f: %d whole straps under the pad, centre on a strap %s" \
-                $net_name $x $under [expr {$centred ? "yes" : "no"}]]
+            puts $out [format "%s bump column at x %.2f: %d whole straps of its net under the pad" $net_name $x $under]
         }
     }
     set ::grid_least_straps_under_bump $fewest_under

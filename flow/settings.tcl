@@ -51,25 +51,29 @@ set tap_pitch 40.0
 
 # power grid
 # The budget and the geometry are derived in the physical plan (Power grid).
-# Bumps of each net sit on a 36 um grid, VSS 18 um east and north of VDD,
-# each landing a 12 um pad on the M9 straps of its net beneath it.
+# Bumps of each net sit on a 36 um grid in seven columns over the die's
+# width, VSS 18 um north of VDD, each landing a 12 um pad on the M9 straps
+# of its net beneath it.
 set bump_pitch 36.0
 set bump_pad 12.0
-set vdd_bump_origin {18.0 11.0}
-set vss_bump_offset {18.0 18.0}
-set bump_columns 6
+set vdd_bump_origin {9.2 11.0}
+set vss_bump_offset {0.0 18.0}
+set bump_columns 7
 set bump_rows 4
 set rail_width 0.018
 # M8 over every rail of its own net ties the M9 straps together. Its gap of
 # 0.05 um to the next strap keeps to the narrow-metal spacing.
 set m8_strap_width 0.22
-# M9 at 36/7 um a net puts every bump of either net on a strap of its own
-# net, and 1.56 um straps leave 1.01 um between nets, above the 1.0 um that
+# M9 at 36/7 um a net, VDD straps centred on the bump columns, puts three
+# whole VDD straps under a VDD pad and two whole VSS straps under a VSS
+# pad. 1.56 um straps leave 1.01 um between the nets, above the 1.0 um that
 # wide M9 needs.
 set m9_strap_width 1.56
 set m9_strap_pitch [expr {$bump_pitch / 7}]
 # cuts of the stacks from the rails, per level
 set rail_stack_columns 3
+# M8 over each register file, between its supply stripes (0.768 um apart)
+set register_file_m8_width 0.3
 
 # scan
 set scan_en_port scan_en
