@@ -66,11 +66,24 @@ $(A1_SYNTH)/rxdsp.v: $(A1_STAMPS)/synth.sum
 
 a1-synth: $(A1_SYNTH)/rxdsp.v
 
-# design file of A1: design.json with the patched sources
+# design file of A1: design.json with the patched sources, and a bench of
+# the two A1 runs and ten A0 cases with the new fields held at their reset
+# values. A bench takes twelve runs at most, so converge and collide run as
+# a second bench in the A1 configuration.
+A1_RUNS := +test=a1_threshold +test=a1_limit
+A1_HELD_CASES := workload delays decoder gaps slip resets registers saturate bounds steps
 $(A1)/design.json: design.json eco/a1.mk $(A1)/patched
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 	  design["files"] = [sys.argv[2] + "/" + name if name.startswith("rtl/") else name for name in design["files"]]; \
-	  print(json.dumps(design, indent=2))' design.json $(A1) > $@.new
+	  design["bench"]["plusargs"] = sys.argv[3].split() + ["+test=" + case + " +hold_a1_fields" for case in sys.argv[4].split()]; \
+	  print(json.dumps(design, indent=2))' design.json $(A1) "$(A1_RUNS)" "$(A1_HELD_CASES)" > $@.new
 	mv $@.new $@
 
 a1-design: $(A1)/design.json
+
+# the bench on the patched RTL: the A1 runs, the A0 cases with the fields
+# held, and the fault cases of the A1 checks
+.PHONY: a1-bench
+a1-bench: $(A1)/patched
+	tb/run_a1.sh $(A1)/rtl $(A1)/bench > $(A1)/bench.log 2>&1 || { tail -30 $(A1)/bench.log; exit 1; }
+	tail -5 $(A1)/bench.log
