@@ -83,17 +83,48 @@ is built.
 =====  =====================================================  =======  =================================================  ==========================================  ===========
 id     failing case                                           sev.     fix                                                covered by                                  status
 =====  =====================================================  =======  =================================================  ==========================================  ===========
-T1     At 264 mW on 0.0348 mm2 (7.6 W/mm2) the planned grid   serious  A mesh on M5 and M6 at a pitch of a few um, via    signoff ir with the bump points             open SO2
-       of rails, M9 straps and via stacks, with no straps on           arrays of more columns on every stack, and more
-       M3 to M7, drops about 43 mV at the median cell and up           cuts onto the register files' M4 pins. Not yet
-       to 400 mV at a window register file.                            reviewed or built.
+T1     At 300.7 mW on 0.0348 mm2 the planned grid of          serious  M8 straps over every rail of its own net across    signoff ir with the bump landings; the      see G1-G5
+       rails, M9 straps and via stacks, with no straps on              the core, tied to M9 by the rail stacks; denser    flow's grid counts
+       M3 to M7, drops about 43 mV at the median cell and up           M9; more cuts onto the register files. No power
+       to 400 mV at a window register file.                            strap on M3 to M7, which carry signal (G1 to G5).
 T2     Synthesis folded the reset's scan bypass into one      serious  The bypass is built from kept AND2 and OR2 cells.  signoff crossings                           closed SO2
        redundant gate, so the raw rst_dsp_n reached 6,828
        flops in function mode.
 T3     The 711 ps crossing bound applied to scan_en between   serious  The shift clocks are timed together in shift       signoff slack in shift mode                 closed SO2
        the two shift clocks, so shift setup missed by 3.9              mode, as the tester's common source allows.
        ns.
-T4     With the shift clocks timed together, the paths        minor    A hold repair with the shift constraints loaded.   signoff slack in shift mode                 open SO2
-       between the domains miss hold by up to 113 ps, since            Not yet built.
-       the flow repairs hold in function mode only.
+T4     With the shift clocks timed together, the paths        minor    Timing repair after the tree loads both modes at   signoff slack in shift mode; the flow's     open
+       between the domains miss hold by up to 113 ps, since            SS and FF, so hold between the shift clocks is     stage reports list every scene
+       the flow repairs hold in function mode only.                    repaired with the function mode's crossing
+                                                                       bound timed.
+=====  =====================================================  =======  =================================================  ==========================================  ===========
+
+Power grid review
+=================
+
+The grid that replaces T1's was reviewed again against the drop budget of
+the physical plan (Power grid) before it was built.
+
+=====  =====================================================  =======  =================================================  ==========================================  ===========
+id     failing case                                           sev.     fix                                                covered by                                  status
+=====  =====================================================  =======  =================================================  ==========================================  ===========
+G1     Each bump fed as one point on one strap puts about     serious  Each bump is modelled as its pad's landing on      signoff ir with the landing points; the     open
+       18.7 mA into one node, and spreading through the mesh           every M9 strap of its net under it, with the pad   integration notes' bump table
+       to the 36 um cell edge takes 9 to 10 mV of the 12.6             size and grid stated in the integration notes.
+       mV whatever the strap width.                                    The spreading share is set first in the budget.
+G2     M9 straps of 1.0 um or more need 1.0 um to their       serious  1.56 um straps at 36/7 um a net (1.01 um between   The floorplan check: every bump centred     open
+       neighbours, so wide M9 covers at most about two                 nets), VDD straps on the VDD bump columns, so      on a strap of its net; signoff grid and
+       thirds of the layer, and a pitch that puts a VSS bump           every bump lands on straps of its own net.         drc
+       on a VDD strap leaves that bump unconnected.
+G3     M8 parallel to the rails cannot be tied down to them   serious  Rails reach M9 through stacks at the M9            The grid counts in every flow run, judged   open
+       without a row-long bar on every layer from M3 to M7,            crossings, passing through an M8 strap of the      by the floorplan check in CI; signoff grid
+       and M8 in the rail pattern over a register file                 same net (0.22 um over every rail). Core M8
+       covers half of its M4 stripes with the other net.               stops at each register file's halo.
+G4     Four cuts a level at 0.114 um in stack columns 2.6 um  serious  Three cuts a level at 0.114 um, V5 one cut a       Global route overflow and routed timing     open
+       apart block 15 to 18% of the M3, M5 and M7 tracks;              stack (the kit's M5 to M6 via rule), counted       of each grid, in the run records
+       the M5 to M6 via rule may give V5 only one cut.                 after the grid is built; judged at global route.
+G5     A window file gets a whole strap of each net over its  serious  The floorplan moves each register file by a few    signoff ir at the register files; the       open
+       5.9 um pin span at only about 60% of the positions,             sites so that a whole M9 strap of each net lies    floorplan check: 8 or more cuts on V4 and
+       and no stack is made where the overlap is partial.              over its stripes; every stripe gets 13 or more     V5 on every supply stripe, with a fault
+                                                                       cuts on V4 to V8, V5 added under each V6 cut.      case
 =====  =====================================================  =======  =================================================  ==========================================  ===========

@@ -189,17 +189,30 @@ unless it means to set a threshold.
 Power
 =====
 
-The supply pins are the M9 straps (Polaris-RXDSP physical plan, Power
-grid). The block's static drop is analysed with each rail fed at the bump
-landing points below, on a 36 um grid of 28 bumps a net. The top places its bumps there, or
-the block's drop is analysed again.
+The supply pins are the M9 straps: VDD straps 1.56 um wide centred at x =
+9.2 + 5.143k um and VSS straps half a pitch (2.571 um) east of them, over
+the whole core height (Polaris-RXDSP physical plan, Power grid). M8 and M9
+carry no signal, and the block's top layer for signal is M7.
 
-=====  ============================  ===========================
-net    x (um)                        y (um)
-=====  ============================  ===========================
-VDD    11.16 + 36k, k = 0 to 6       20 + 36j, j = 0 to 3
-VSS    14.76 + 36k, k = 0 to 6       20 + 36j, j = 0 to 3
-=====  ============================  ===========================
+The chip's top must place the supply bumps as below, each with a pad of at
+least 12 um that lands through V9 on every M9 strap of its net under it (a
+VDD pad covers three VDD straps, a VSS pad two VSS straps). The block's
+static drop is analysed with each net fed on those landings, so another
+bump plan needs the drop analysed again.
+
+=====  ==========================  ==========================  =======
+net    x (um)                      y (um)                      bumps
+=====  ==========================  ==========================  =======
+VDD    9.2 + 36i, i = 0 to 6       11 + 36j, j = 0 to 3        28
+VSS    9.2 + 36i, i = 0 to 6       29 + 36j, j = 0 to 3        28
+=====  ==========================  ==========================  =======
+
+The block draws 300.7 mW at SS on the sign-off workload, of which the
+analysis gives the 28 register files 252 mW, because it adds their stated
+1.2 and 2.0 mW to the 7.7 mW each that the kit's register-file Liberty
+gives. At that power the static drop is over the 2% limit at the window
+register files and at some cells in the window band (README, Status). The
+top must not count on a drop budget from the block below that figure.
 
 Hand-off views
 ==============

@@ -33,8 +33,10 @@ core margin                  2.16 um
 die                          234.414 x 148.500 um, 34,810 um2
 ===========================  ===========================
 
-The outline becomes fixed at RTL freeze. Until then it follows the
-synthesized area at every run.
+The outline was fixed at RTL freeze (commit a9b86ca) with the figures
+above. The floorplan holds the die and core as settings and prints the start
+utilization of the netlist it reads, which the floorplan check holds at 60%
+within one point.
 
 Macros
 ======
@@ -66,7 +68,7 @@ Keep-outs
 ---------
 
 Every macro has a 2 um halo. Row pieces narrower than one M9 strap pitch
-plus a strap (8.8 um) are cut, because such a piece can miss the straps of
+plus a strap (6.70 um) are cut, because such a piece can miss the straps of
 one net and leave its rails unfed.
 
 Pins
@@ -95,19 +97,113 @@ kit's 30 um. The placed design has 3,442 taps in 1,432 row pieces.
 Power grid
 ==========
 
-The grid has M1 and M2 rails under every row, vertical M9 straps 1.6 um
-wide at 7.2 um per net (VDD at x = 3.96 + 7.2k um, VSS 3.6 um east of it),
-and horizontal M8 straps 0.4 um wide at a 3.072 um pitch over each window
-macro. M8 runs parallel to the rails, so every M9 strap drops a via stack to
-every rail that it crosses, and onto the macros' M4 supply pins. No power
-strap runs on M3 to M7. The supply pins of the block are the M9 straps.
+Signal routing uses M1 to M7 and the grid uses M8 and M9, as the
+requirements fix. M3 to M7 carry only the via stacks and their landing
+pads. The supply pins of the block are the M9 straps.
 
-The M9 pitch is set by the macros rather than by the drop: at 7.2 um a net,
-a VDD and a VSS strap cross every 6.08 um wide register file wherever it
-lands. The static drop limit is 2% of 0.63 V at SS (12.6 mV) on each rail,
-with 1.2 mW for each 32x46 macro and 2.0 mW for each 64x64 macro. The drop
-has not been analysed yet. The analysis feeds each rail at the planned bump
-points of the integration notes (Polaris-RXDSP integration, Power).
+Budget
+------
+
+The static drop limit is 2% of 0.63 V at SS, 12.6 mV on each net. The
+sign-off power of the workload at SS is 300.7 mW, about 477 mA a net (runs
+table, SO3). Of that, 252 mW is drawn by the 28 register files, because the
+analysis adds the stated 1.2 and 2.0 mW of each file to the 7.7 mW that the
+kit's register-file Liberty gives each from its clock-pin energy, so a
+window file draws 8.9 mW (14.1 mA) and the window band carries about 44
+uA/um2 against about 3 uA/um2 over the logic. The requirements state 1.2 and
+2.0 mW for the files, about 85 mW for the block. The analysis uses the
+kit's resistances: M1 and M2 rails of 18 nm at 70.4 and 46.2 ohm/um, M8 and
+M9 at 0.40 ohm a square, 17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2
+on V6 and V7 and 6.3 on V8.
+
+The 12.6 mV of each net is shared out as below, with the file currents of
+the requirements (1.9 mA a window file). The cells draw through the mesh,
+the rail stacks and the rails, and the register files through the mesh and
+their own stacks, so each path adds up to under the limit.
+
+================================  ==========  ==============================================
+part                              budget      estimate of the built grid
+================================  ==========  ==============================================
+M8 and M9 mesh from the bumps     6.0 mV      about 3 mV inside the bump grid, more at the
+                                              die edges (17 mA a bump, 1.14 ohm a square,
+                                              fed over a 10 um by 10 um landing)
+rail stacks, M2 to M9             1.5 mV      0.7 mV (20 uA a stack, 35 ohm)
+M1 and M2 rails between stacks    1.0 mV      0.4 mV (3.9 uA/um, 5.14 um between stacks)
+register file connection          3.0 mV      1 to 2 mV (1.9 mA a window file into 11
+                                              stripes, each under 13 or more cuts a level)
+margin                            1.1 mV
+================================  ==========  ==============================================
+
+The mesh share comes first: a bump fed as one point on one strap would
+spread its current through the mesh with 9 to 10 mV of drop whatever the
+strap width, while its pad landing on two or three straps over 10 um takes
+about a third of that. At the sign-off power the window band draws three
+times the average current over a band that the straps cross without any
+rail to tie them, and no grid on M8 and M9 met the limit there (runs table,
+IR-A to IR-C, and the run record of the power grid).
+
+Bumps and straps
+----------------
+
+The bumps of each net sit on a 36 um grid in seven columns over the die's
+width and four rows, VSS 18 um north of VDD (VDD at x = 9.2 + 36i, y = 11 +
+36j um, VSS at x = 9.2 + 36i, y = 29 + 36j um, i = 0 to 6, j = 0 to 3), 28 a
+net. Each bump's pad, 12 um across, lands through V9 on every M9 strap of
+its net wholly under it. The integration notes state this as a requirement
+on the chip's top (Polaris-RXDSP integration, Power), and the analysis feeds
+each net at five points along each strap under each pad
+(``signoff/bumps.toml``, written from the flow's settings by
+``flow/bump_sources.py``).
+
+The M9 straps are 1.56 um wide at 36/7 um (5.143 um) a net, VDD straps
+centred on the bump columns and VSS straps half a pitch from them, so a VDD
+pad lands on three VDD straps and a VSS pad on two VSS straps. Straps of 1.0
+um and wider need 1.0 um to their neighbours, so 1.56 um straps leave 1.01
+um between the nets and cover 61% of M9.
+
+Horizontal M8 straps 0.22 um wide run over every rail, each on its rail's
+net, with 0.05 um between them, so the M9 straps of each net are tied
+together over the logic and a bump serves its neighbouring straps. Every
+rail reaches M9 through a via stack at each M9 strap of its net that
+crosses it (every 5.143 um), and the stack passes through the M8 strap of
+its own net, which its V8 cuts tie to M9. The grid generator cannot tie a
+parallel M8 strap down to a rail without a row-long bar on every layer from
+M3 to M7, so M8 is joined only through these stacks. The M8 straps follow
+the rail pieces, so they stop at the halo of each register file.
+
+Rail stacks have three cuts on every level at a cut pitch of 0.114 um,
+except V5: the kit's M5 to M6 via rule fits one cut into a stack's pads.
+The pitch of 0.114 um is the one that passed the layout rules on every
+level in the earlier grids. A narrower pitch on V2 to V4 was not tried
+against the sign-off deck.
+
+Register files
+--------------
+
+Each register file is placed so that a whole M9 strap of each net lies over
+its M4 supply stripes (the window files are moved by at most a few sites
+from their tile positions to achieve it, and the codeword files, 8.4 um
+wide, always have one). Each stripe under such a strap gets a stack with
+via arrays of 13 or 14 cuts on V4 and V6 to V8, and the grid stage adds a
+single-cut V5 under every V6 cut at the via rule's pitch, since the
+generator gives V5 one cut a stack.
+
+Each file also has M8 straps of 0.3 um between its supply stripes (0.768 um
+apart), one between each pair, of the lower stripe's net, over the file and
+up to 1 um of its halo, joined by V8 arrays to every M9 strap of their net
+that crosses them. The grid generator stops a stack at any M8 of its own
+grid, so these straps are drawn by the grid stage itself
+(``flow/register_file_m8.tcl``).
+
+The grid stage writes its counts to ``reports/grid_count.txt`` in the
+layout's build folder: stacks on each rail piece and cuts per level, the
+least cuts on V4 and V5 on any register file's supply stripe, and the
+straps under each bump. The floorplan check holds at least one stack on
+every rail piece, eight cuts on V4 and V5 on every supply stripe and two
+straps under every pad. On the grid of run IR-B every rail piece has at
+least one stack, every rail stack three cuts on each level but V5, every
+supply stripe 13 or more cuts on V4 and V5, and every bump two or three
+straps of its net.
 
 Scan
 ====

@@ -109,8 +109,6 @@ foreach net_name {VDD VSS} {
     puts "$net_name: $added V5 cuts added onto register file stacks"
 }
 
-source flow/register_file_m8.tcl
-
 # core M8
 # An M8 strap over every rail, of the rail's net, is passed by each stack
 # from that rail, whose V8 cuts tie it to the M9 strap above. The straps
@@ -134,6 +132,8 @@ foreach net_name {VDD VSS} {
     }
     puts "$net_name: [llength $rails] M8 straps over its rails"
 }
+
+source flow/register_file_m8.tcl
 
 source flow/grid_count.tcl
 grid_count $build/reports/grid_count.txt

@@ -25,14 +25,15 @@ def pair(values, name):
     return [float(v) for v in values[name].strip("{}").split()]
 
 
-def main(output):
-    values = settings(SETTINGS)
+def main(output, settings_file):
+    values = settings(settings_file)
     bump_pitch = number(values, "bump_pitch")
     pad = number(values, "bump_pad")
     columns = int(values["bump_columns"])
     rows = int(values["bump_rows"])
     vdd_origin = pair(values, "vdd_bump_origin")
     vss_offset = pair(values, "vss_bump_offset")
+    die = (number(values, "die_width"), number(values, "die_height"))
     width = number(values, "m9_strap_width")
     match = re.match(r"\[expr \{\$bump_pitch / (\d+)\}\]", values["m9_strap_pitch"])
     if not match:
@@ -58,6 +59,9 @@ def main(output):
             for column in range(columns):
                 x = x0 + column * bump_pitch
                 y = y0 + row * bump_pitch
+                # a column of the grid whose pads would leave the die is not the block's
+                if x + pad / 2 > die[0] or y + pad / 2 > die[1]:
+                    continue
                 first = math.ceil((x - pad / 2 + width / 2 - vdd_origin[0] - strap_phase[net]) / pitch - 1e-9)
                 straps = 0
                 for strap in range(first, first + 10):
@@ -79,4 +83,5 @@ def main(output):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1] if len(sys.argv) > 1 else "signoff/bumps.toml")
+    main(sys.argv[1] if len(sys.argv) > 1 else "signoff/bumps.toml",
+         sys.argv[2] if len(sys.argv) > 2 else SETTINGS)

@@ -126,3 +126,21 @@ reason = "clk_dsp reset release, made in cfg_clk, through a two-flop synchronize
 what = "unread_input"
 names = ["cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "no register is wider than 18 bits; the upper write-data bits of the 32-bit register port are ignored, as the interface states"
+
+# hand-off views: each committed view must equal the one that make views
+# has just built (the parasitics are not committed)
+[[rebuilt]]
+committed = "views/rxdsp/*.lef"
+built = "build/rxdsp/views/*.lef"
+
+[[rebuilt]]
+committed = "views/rxdsp/*.lib"
+built = "build/rxdsp/views/*.lib"
+
+[[rebuilt]]
+committed = "views/rxdsp/*.sdc"
+built = "build/rxdsp/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/rxdsp/*.gz"
+built = "build/rxdsp/views/*.gz"
