@@ -2,7 +2,8 @@
 Runs
 ====
 
-One row for each run that decided something, failed ones too. Each row
+One row for each run that decided something, failed ones too. A drop run
+is the sign-off's power and static drop checks alone on a routed layout. Each row
 names its record in this folder. WNS and TNS are setup at SS in function
 mode, hold is the worst hold slack at FF, overflow is the global router's,
 and DRC is the router's violation count. Area is the standard-cell area
@@ -10,17 +11,22 @@ without fill, taps or macros. Hold is at SS up to placement and at FF after
 the clock tree. An overflow marked (adj.) counts tracks over the capacity
 less the router's 25% reserve, on edges that still have real tracks free.
 
-===  ========  =========  ========  ========  =========  =========  ===  ==========  ===========================
-run  commit    stage      WNS (ps)  TNS (ns)  hold (ps)  overflow   DRC  area (um2)  record
-===  ========  =========  ========  ========  =========  =========  ===  ==========  ===========================
-Y1   <47ab055  synthesis  -96       .         .          .          .    21,017      01_first_synthesis.rst
-Y2   <47ab055  synthesis  -10       .         .          .          .    17,760      01_first_synthesis.rst
-P1   <2979920  placement  -79.1     -2.784    -6.4       0 (est.)   .    25,954      02_placement.rst
-P2   8ab43b0   placement  -27.0     -0.456    -6.2       0 (est.)   .    18,326      02_placement.rst
-B1   2979920   bench      .         .         .          .          .    .           02_placement.rst
-R1   5ec8dbd   route      13.9      0         5.2        3 (adj.)   0    17,671      03_clock_tree_and_route.rst
-SO1  a5d868c   sign-off   .         .         .          .          .    .           04_signoff.rst
-R2   a9b86ca   route      8.2       0         5.2        12 (adj.)  0    17,603      04_signoff.rst
-SO2  a9b86ca   sign-off   .         .         .          .          .    .           04_signoff.rst
-SO3  30efaf7   sign-off   .         .         .          .          .    .           04_signoff.rst
-===  ========  =========  ========  ========  =========  =========  ===  ==========  ===========================
+====  ========  =========  ========  ========  =========  =========  ===  ==========  ===========================
+run   commit    stage      WNS (ps)  TNS (ns)  hold (ps)  overflow   DRC  area (um2)  record
+====  ========  =========  ========  ========  =========  =========  ===  ==========  ===========================
+Y1    <47ab055  synthesis  -96       .         .          .          .    21,017      01_first_synthesis.rst
+Y2    <47ab055  synthesis  -10       .         .          .          .    17,760      01_first_synthesis.rst
+P1    <2979920  placement  -79.1     -2.784    -6.4       0 (est.)   .    25,954      02_placement.rst
+P2    8ab43b0   placement  -27.0     -0.456    -6.2       0 (est.)   .    18,326      02_placement.rst
+B1    2979920   bench      .         .         .          .          .    .           02_placement.rst
+R1    5ec8dbd   route      13.9      0         5.2        3 (adj.)   0    17,671      03_clock_tree_and_route.rst
+SO1   a5d868c   sign-off   .         .         .          .          .    .           04_signoff.rst
+R2    a9b86ca   route      8.2       0         5.2        12 (adj.)  0    17,603      04_signoff.rst
+SO2   a9b86ca   sign-off   .         .         .          .          .    .           04_signoff.rst
+SO3   30efaf7   sign-off   .         .         .          .          .    .           04_signoff.rst
+P3    a1ef585   placement  -217.8    .         .          .          .    .           05_power_grid.rst
+R3    a1ef585   route      15.2      0         5.1        11         0    17,708      05_power_grid.rst
+IR-A  7641b72   drop       .         .         .          .          .    .           05_power_grid.rst
+IR-B  a1ef585   drop       .         .         .          .          .    .           05_power_grid.rst
+IR-C  a1ef585   drop       .         .         .          .          .    .           05_power_grid.rst
+====  ========  =========  ========  ========  =========  =========  ===  ==========  ===========================
