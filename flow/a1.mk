@@ -128,7 +128,7 @@ check-equivalence-a1-fault: check-equivalence-a1
 	@mkdir -p $(A1_EQUIVALENCE_FAULT)
 	python3 tests/cases/equivalence_fault.py $(A1_EQUIVALENCE_NETLIST) $(A1_EQUIVALENCE_FAULT)/rxdsp_net.v \
 	  'u_dfe.u_update_gate.u_and/B' | tee $(A1_EQUIVALENCE_FAULT)/swap.txt
-	grep -q '^spare_[0-9]*_AO22x1_ASAP7_75t_L (AO22x1_ASAP7_75t_L): A1 now on' $(A1_EQUIVALENCE_FAULT)/swap.txt
+	grep -q '^spare_[0-9]*_AOI22x1_ASAP7_75t_L (AOI22x1_ASAP7_75t_L): A1 now on' $(A1_EQUIVALENCE_FAULT)/swap.txt
 	$(a1_equivalence_inputs) $(call equivalence,prove $(A1_EQUIVALENCE_FAULT)/work $(A1_EQUIVALENCE_REFERENCE) \
 	  $(A1_EQUIVALENCE_FAULT)/rxdsp_net.v) > $(A1_EQUIVALENCE_FAULT)/check.log 2>&1; \
 	  status=$$?; grep -E '^(verdict|difference|why|EQUIVALENCE)' $(A1_EQUIVALENCE_FAULT)/check.log; \
