@@ -13,7 +13,7 @@ A1_LAYOUT_THREADS ?= 4
 A1_LAYOUT_INPUTS := flow/a1/settings.tcl flow/a1/eco.tcl $(LAYOUT_INPUTS)
 
 .PHONY: a1-layout a1-gds a1-gate-limit-fault check-equivalence-a1 check-equivalence-a1-fault \
-        check-layer-xor check-layer-xor-fault
+        check-layer-xor check-layer-xor-fault check-scan-a1
 
 # content stamps of their own, beside the A1 layout
 define a1_layout_stamp
@@ -27,7 +27,7 @@ endef
 # it under a run.
 $(A1_LAYOUT)/a0/15_fill.odb: $(BUILD)/15_fill.odb
 	@mkdir -p $(@D)
-	cp $(BUILD)/15_fill.odb $(BUILD)/15_fill.def $(@D)/
+	cp $(BUILD)/15_fill.odb $(BUILD)/15_fill.def $(BUILD)/logs/6_scan_stitch.log $(@D)/
 
 # the kit's typical and fast Liberty for the timing after the changes
 A1_CORNER_LIBS := $(patsubst $(BUILD)/%,$(A1_LAYOUT)/%,$(CORNER_LIBS))
@@ -84,6 +84,34 @@ a1-gate-limit-fault: $(A1_LAYOUT)/a0/15_fill.odb
 	grep '^change ' $(A1_LAYOUT_FAULT)/limit/stage.log
 	grep -Eq 'change echo_threshold takes [0-9]+ spare cells, the limit is fewer than 20' $(A1_LAYOUT_FAULT)/limit/stage.log
 	test ! -e $(A1_LAYOUT_FAULT)/limit/a1_1_echo_threshold.odb
+
+# Scan shift on the A1 netlist, as check-scan: the spare flops that the
+# changes take keep their places in the chains, so every chain must carry a
+# pattern end to end in its stitched length, and a copy with chain 4 broken
+# must fail.
+A1_SCAN := $(A1_LAYOUT)/scan
+$(A1_SCAN)/cells.v: checks/scan_shift/cell_models.py $(KIT_MODELS)
+	@mkdir -p $(@D)
+	python3 $< $@ $(KIT_MODELS)
+
+a1_scan_files = $(A1_SCAN)/cells.v $(REGFILE_MODELS) $(1) tests/scan/scan_shift_tb.sv
+A1_STITCH_LOG := $(A1_LAYOUT)/a0/6_scan_stitch.log
+
+check-scan-a1: $(A1_LAYOUT)/rxdsp_a1.v $(A1_SCAN)/cells.v
+	rm -f $(A1_SCAN)/*.f $(A1_SCAN)/*.log $(A1_SCAN)/broken.v
+	python3 checks/scan_shift/scan_chains.py $< $(A1_STITCH_LOG) $(A1_SCAN)/chains.f
+	printf '%s\n' $(call a1_scan_files,$<) > $(A1_SCAN)/routed.f
+	$(call simulate_netlist,$(A1_SCAN)/routed.f $(A1_SCAN)/chains.f,scan_shift_tb,$(A1_SCAN)/routed.log); \
+	  status=$$?; grep -E '^(fail|chain|SCAN)' $(A1_SCAN)/routed.log; \
+	  [ $$status -eq 0 ] && grep -q '^SCAN SHIFT PASSED' $(A1_SCAN)/routed.log
+	python3 tests/cases/scan_chain_break.py $< $(A1_SCAN)/broken.v
+	! python3 checks/scan_shift/scan_chains.py $(A1_SCAN)/broken.v $(A1_STITCH_LOG) $(A1_SCAN)/broken_chains.f \
+	  > $(A1_SCAN)/broken_trace.log
+	grep -q '^fail: chain 4 after' $(A1_SCAN)/broken_trace.log
+	printf '%s\n' $(call a1_scan_files,$(A1_SCAN)/broken.v) > $(A1_SCAN)/broken.f
+	! { $(call simulate_netlist,$(A1_SCAN)/broken.f $(A1_SCAN)/chains.f,scan_shift_tb,$(A1_SCAN)/broken.log); }
+	grep -q '^fail: chain 4 of' $(A1_SCAN)/broken.log
+	grep -q '^SCAN SHIFT FAILED' $(A1_SCAN)/broken.log
 
 # equivalence of the A1 netlist with the patched RTL, as check-equivalence
 A1_EQUIVALENCE := $(A1_LAYOUT)/equivalence
