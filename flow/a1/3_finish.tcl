@@ -46,8 +46,8 @@ if {[llength $hooks] != [llength $kept_gates]} {
 }
 with_output_to_variable text {
     foreach hook $hooks {
-        report_checks -path_delay max -through $hook -format end
-        report_checks -path_delay min -through $hook -format end
+        report_checks -path_delay max -scenes ss -through $hook -format end
+        report_checks -path_delay min -scenes ff -through $hook -format end
     }
 }
 set file [open $build/reports/$::env(STAGE)_hooks.txt w]
