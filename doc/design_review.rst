@@ -125,6 +125,6 @@ G4     Four cuts a level at 0.114 um in stack columns 2.6 um  serious  Three cut
        the M5 to M6 via rule may give V5 only one cut.                 after the grid is built; judged at global route.
 G5     A window file gets a whole strap of each net over its  serious  The floorplan moves each register file by a few    signoff ir at the register files; the       open
        5.9 um pin span at only about 60% of the positions,             sites so that a whole M9 strap of each net lies    floorplan check: 8 or more cuts on V4 and
-       and no stack is made where the overlap is partial.              over its stripes; every stripe gets 13 or more     V5 on every supply stripe, with a fault
-                                                                       cuts on V4 to V8, V5 added under each V6 cut.      case
+       and no stack is made where the overlap is partial.              over its stripes; every stripe gets two stacks     V5 on every supply stripe, with a fault
+                                                                       of four cuts a level (M7's 0.64 um limit).         case
 =====  =====================================================  =======  =================================================  ==========================================  ===========

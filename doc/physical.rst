@@ -184,9 +184,14 @@ Each register file is placed so that a whole M9 strap of each net lies over
 its M4 supply stripes (the window files are moved by at most a few sites
 from their tile positions to achieve it, and the codeword files, 8.4 um
 wide, always have one). Each stripe under such a strap gets a stack with
-via arrays of 13 or 14 cuts on V4 and V6 to V8, and the grid stage adds a
-single-cut V5 under every V6 cut at the via rule's pitch, since the
-generator gives V5 one cut a stack.
+via arrays of 13 or 14 cuts on V4 and V6 to V8. The generator gives V5 one
+cut a stack, so the grid stage puts a single-cut V5 under every V6 cut at
+the via rule's pitch. Such an array's M7 pad would be 1.5 um across, and the
+layout rules allow M7 at most 0.64 um across, so the grid stage cuts each M7
+pad into pieces of at most five cuts, split where the cut spacing (0.082
+um) exceeds M7's wide-metal spacing (0.072 um). Two stacks of four cuts
+side by side were tried first, and broke the wide-metal spacing of M5, M6
+and M8 between them (17,250 router markers).
 
 Each file also has M8 straps of 0.3 um between its supply stripes (0.768 um
 apart), one between each pair, of the lower stripe's net, over the file and
@@ -200,10 +205,10 @@ layout's build folder: stacks on each rail piece and cuts per level, the
 least cuts on V4 and V5 on any register file's supply stripe, and the
 straps under each bump. The floorplan check holds at least one stack on
 every rail piece, eight cuts on V4 and V5 on every supply stripe and two
-straps under every pad. On the grid of run IR-B every rail piece has at
-least one stack, every rail stack three cuts on each level but V5, every
-supply stripe 13 or more cuts on V4 and V5, and every bump two or three
-straps of its net.
+straps under every pad. On the grid of run R4 every rail piece has at least
+one stack, every rail stack three cuts on each level but V5, every supply
+stripe 13 or more cuts on V4 and V5, and every bump two or three straps of
+its net.
 
 Scan
 ====

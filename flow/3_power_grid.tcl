@@ -109,6 +109,67 @@ foreach net_name {VDD VSS} {
     puts "$net_name: $added V5 cuts added onto register file stacks"
 }
 
+# M7 pads of the register-file stacks
+# A stack as wide as a strap gives V6 and V7 arrays of 13 or 14 cuts, whose
+# M7 pad is 1.5 um across. Each such via is replaced by a copy whose M7 is
+# cut into pieces of at most five cuts, split between two cuts, where the
+# 0.082 um cut spacing leaves more than M7's 0.072 um wide-metal spacing.
+set m7 [[ord::get_db_tech] findLayer M7]
+set m7_pieces {}
+foreach net_name {VDD VSS} {
+    set replaced 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+        set wide {}
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] || [set via [$sbox getBlockVia]] eq "NULL"} {
+                continue
+            }
+            set cuts {}
+            set m7_box ""
+            foreach box [$via getBoxes] {
+                set layer [[$box getTechLayer] getName]
+                if {$layer in {V6 V7}} {
+                    lappend cuts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                } elseif {$layer eq "M7"} {
+                    set m7_box $box
+                }
+            }
+            if {[llength $cuts] > $m7_pad_cuts} {
+                lappend wide [list $sbox $via [lsort -integer -index 0 $cuts] $m7_box]
+            }
+        }
+        foreach entry $wide {
+            lassign $entry sbox via cuts m7_box
+            set name [$via getName]_m7
+            if {![dict exists $m7_pieces $name]} {
+                set copy [odb::dbVia_create $block $name]
+                foreach box [$via getBoxes] {
+                    if {[[$box getTechLayer] getName] ne "M7"} {
+                        odb::dbBox_create $copy [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                    }
+                }
+                # pieces of even size, so that none is a lone cut under M7's least area
+                set pieces [expr {([llength $cuts] + $m7_pad_cuts - 1) / $m7_pad_cuts}]
+                set first 0
+                for {set piece 0} {$piece < $pieces} {incr piece} {
+                    set size [expr {([llength $cuts] - $first) / ($pieces - $piece)}]
+                    set group [lrange $cuts $first [expr {$first + $size - 1}]]
+                    set left [lindex $group 0 0]
+                    set right [lindex $group end 2]
+                    odb::dbBox_create $copy $m7 $left [$m7_box yMin] $right [$m7_box yMax]
+                    incr first $size
+                }
+                dict set m7_pieces $name $copy
+            }
+            lassign [$sbox getViaXY] x y
+            odb::dbSBox_destroy $sbox
+            odb::dbSBox_create $swire [dict get $m7_pieces $name] $x $y STRIPE
+            incr replaced
+        }
+    }
+    puts "$net_name: $replaced V6 and V7 arrays with their M7 cut into pieces"
+}
+
 # core M8
 # An M8 strap over every rail, of the rail's net, is passed by each stack
 # from that rail, whose V8 cuts tie it to the M9 strap above. The straps

@@ -72,6 +72,9 @@ set m9_strap_width 1.56
 set m9_strap_pitch [expr {$bump_pitch / 7}]
 # cuts of the stacks from the rails, per level
 set rail_stack_columns 3
+# The layout rules allow M7 at most 0.64 um across, so the M7 pads of the
+# register files' stacks are cut into pieces of five cuts or fewer.
+set m7_pad_cuts 5
 # M8 over each register file, between its supply stripes (0.768 um apart)
 set register_file_m8_width 0.3
 
@@ -87,7 +90,9 @@ set spare_pitch 25.0
 set spare_gates {AO22x1 NAND2x1 NOR2x1 INVx1 XOR2x1 AOI22x1 OAI22x1}
 set spare_flop SDFHx1
 set spare_vt L
-set spare_share 0.02
+# The respin takes about 0.03% of the cell area, and at least 2% must remain
+# after it.
+set spare_share 0.0225
 
 # placement
 set port_buffer BUFx4_ASAP7_75t_R
