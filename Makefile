@@ -492,9 +492,17 @@ check-targets-fault: $(BUILD)/15_fill.odb
 	grep -q '^fail: SLVT share' $(BUILD)/logs/targets_fault.log
 	grep -q '^fail: every core point within 5.0 um' $(BUILD)/logs/targets_fault.log
 
-# the whole sign-off: every level from a clean checkout to GDS and views,
-# the sign-off command, then the project's own checks
-signoff: gds views
+# the whole sign-off: both revisions from a clean checkout to GDS and views,
+# the sign-off command on each, then the project's own checks
+signoff: gds a1-gds views
 	$(SIGNOFF) run signoff/rxdsp.toml
+	$(SIGNOFF) run signoff/rxdsp_a1.toml
 	$(MAKE) --no-print-directory check-floorplan check-slack check-clock-tree check-scan check-reset-x \
-	  check-views check-equivalence check-targets
+	  check-views check-equivalence check-targets a1-bench check-scan-a1 check-equivalence-a1 check-layer-xor
+
+# metal-only respin A1: the patched RTL and its synthesis, then the changes
+# on the routed A0 layout
+include eco/a1.mk
+include flow/a1.mk
+CI_STEPS += a1-rtl-fault a1-bench a1-gate-limit-fault check-scan-a1 check-equivalence-a1 \
+            check-equivalence-a1-fault check-layer-xor check-layer-xor-fault

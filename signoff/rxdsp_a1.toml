@@ -135,8 +135,31 @@ what = "unread_input"
 names = ["cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "no register is wider than 18 bits; the upper write-data bits of the 32-bit register port are ignored, as the interface states"
 
-# A1 bench and mutants
-# The bench runs that exercise ERR_THRESHOLD and LIMIT15 ([[extra_bench]])
-# and the A1 entries for the mutants go here. Until they stand here, bench,
-# coverage and mutants run the bench that the A1 design file names, which
-# is the A0 bench.
+# A1 bench
+# A bench takes twelve runs at most. The A1 design file names the two A1
+# runs and ten A0 cases with the new fields held at their reset values, and
+# the other two A0 cases run here, for coverage and mutants.
+[[extra_bench]]
+top = "rxdsp_tb"
+files = ["tb/rxdsp_tb.sv"]
+timescale = "1ns/1fs"
+plusargs = ["+test=converge +hold_a1_fields", "+test=collide +hold_a1_fields"]
+
+# hand-off views: each committed view must equal the one that make views
+# has just built (the parasitics are not committed)
+[[rebuilt]]
+committed = "views/rxdsp_a1/*.lef"
+built = "build/rxdsp_a1/views/*.lef"
+
+[[rebuilt]]
+committed = "views/rxdsp_a1/*.lib"
+built = "build/rxdsp_a1/views/*.lib"
+
+[[rebuilt]]
+committed = "views/rxdsp_a1/*.sdc"
+built = "build/rxdsp_a1/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/rxdsp_a1/*.gz"
+built = "build/rxdsp_a1/views/*.gz"
+
