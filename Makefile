@@ -183,10 +183,14 @@ picture: $(BUILD)/15_fill.odb
 	  $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF_DIR)/fakeregfile_32x46.lef \
 	  $(LEF_DIR)/fakeregfile_64x64.lef
 
+# the supply grid over the north-west of the window band, for the run records
+grid-picture: $(BUILD)/rxdsp.gds
+	$(PYTHON_EXE) flow/grid_picture.py $(BUILD)/rxdsp.gds doc/images/grid_band.png 0 108 60 148.5
+
 # stages after placement: clock tree, repair, routing
 # They also time the fast corner, and the clock tree check the typical one.
 # The kit's Liberty for both is unpacked under the layout folder.
-.PHONY: cts route gds check-clock-tree check-clock-tree-fault
+.PHONY: grid-picture cts route gds check-clock-tree check-clock-tree-fault
 
 kit_lib_at = $(firstword $(wildcard $(KIT_LIB)/asap7sc7p5t_$(1)_$(2)_$(3)_nldm_*.lib*))
 CORNER_LIBS := $(foreach corner,TT FF,$(foreach vt,$(VTS),$(foreach group,$(LIB_GROUPS),$(BUILD)/lib/$(group)_$(vt)_$(corner).lib)))
@@ -498,11 +502,11 @@ signoff: gds a1-gds views
 	$(SIGNOFF) run signoff/rxdsp.toml
 	$(SIGNOFF) run signoff/rxdsp_a1.toml
 	$(MAKE) --no-print-directory check-floorplan check-slack check-clock-tree check-scan check-reset-x \
-	  check-views check-equivalence check-targets a1-bench check-scan-a1 check-equivalence-a1 check-layer-xor
+	  check-views check-equivalence check-targets a1-bench check-scan-a1 check-clock-tree-a1 check-equivalence-a1 check-layer-xor
 
 # metal-only respin A1: the patched RTL and its synthesis, then the changes
 # on the routed A0 layout
 include eco/a1.mk
 include flow/a1.mk
-CI_STEPS += a1-rtl-fault a1-bench a1-gate-limit-fault check-scan-a1 check-equivalence-a1 \
+CI_STEPS += a1-rtl-fault a1-bench a1-gate-limit-fault check-scan-a1 check-clock-tree-a1 check-equivalence-a1 \
             check-equivalence-a1-fault check-layer-xor check-layer-xor-fault

@@ -84,18 +84,16 @@ layout                     corner  insertion (ps)  mean (ps)  skew (ps)
 A0, run R2 (a9b86ca)       SS      221.1 to 239.5  230.0      18.4
 A0, run R2 (a9b86ca)       TT      164.6 to 179.4  171.6      14.8
 A0, run R2 (a9b86ca)       FF      132.6 to 145.3  138.6      12.8
-A0, closing run            SS      .               .          .
-A0, closing run            TT      .               .          .
-A0, closing run            FF      .               .          .
-A1, closing run            SS      .               .          .
-A1, closing run            TT      .               .          .
-A1, closing run            FF      .               .          .
+A0, run R4 (e26132f)       SS      220.2 to 234.6  228.7      14.5
+A0, run R4 (e26132f)       TT      164.2 to 177.4  171.4      13.2
+A0, run R4 (e26132f)       FF      132.3 to 145.8  138.9      13.5
+A1 (323f491)               SS      220.2 to 234.7  228.8      14.5
+A1 (323f491)               TT      164.3 to 177.4  171.4      13.2
+A1 (323f491)               FF      132.3 to 145.8  139.0      13.5
 =========================  ======  ==============  =========  =========
 
-Run R2 is the last layout whose tree was measured. The grid of the closing
-A0 layout differs from R2's, and A1 may reroute clock nets, so the empty
-rows are to be filled from each revision's closing run. The top must be
-balanced against those figures and not against R2's.
+R2 is the layout of the plan's grid. The top is balanced against the means
+of R4 (A0) and A1, which the respin moves by at most 0.1 ps.
 
 Flat timing at a top read hold 4 to 6 ps worse than the block timed alone,
 so the block keeps 5 ps of hold margin at FF after routing.
@@ -267,7 +265,7 @@ revision                routed database                        committed views
 ======================  =====================================  =========================================
 A0                      ``build/rxdsp/15_fill.odb``            abstract, Liberty for SS, TT and FF,
                                                                both constraints, packed netlist and GDS
-A1                      ``build/rxdsp_a1/rxdsp_a1.odb``        none yet
+A1                      ``build/rxdsp_a1/rxdsp_a1.odb``        the same as A0
 ======================  =====================================  =========================================
 
 Known limitations

@@ -189,3 +189,9 @@ check-layer-xor-fault: $(A1_LAYOUT)/rxdsp_a1.gds $(A1_LAYOUT)/a0/15_fill.gds
 	grep -q '^fail: base layer 2/0 (fin drawing) differs' $(A1_LAYOUT_FAULT)/layer_xor/check.log
 	grep -q '^fail: base layer 7/0 (Gate drawing) differs' $(A1_LAYOUT_FAULT)/layer_xor/check.log
 	grep -q '^LAYER XOR FAILED' $(A1_LAYOUT_FAULT)/layer_xor/report.txt
+
+# clock insertion and skew of A1 at SS, TT and FF, as A0's
+.PHONY: check-clock-tree-a1
+check-clock-tree-a1: $(A1_LAYOUT)/rxdsp_a1.odb $(CORNER_LIBS)
+	@mkdir -p $(A1_LAYOUT)/logs
+	$(call check_clock_tree,$<,,$(A1_LAYOUT)/logs/clock_tree.log)
