@@ -7,8 +7,8 @@ rounds. Each row gives the failing case that was shown, its severity, the fix
 now in the specification, and the test or run that covers it. A row is closed
 only when that test or run exists and passes. The status column names the
 run of the runs table that settled it (CI is the elaboration in the
-continuous-integration checks). S1 is fixed in the RTL, and its directed
-run waits for the A1 respin.
+continuous-integration checks, E1 the A1 change stages with the A1 bench
+runs and the A1 equivalence proof).
 
 First round
 ===========
@@ -34,7 +34,7 @@ R7     The macros' Liberty is typical only, and the 10%       minor    Macro arc
 R8     A smallest window delay fixed at 96 overlaps the       minor    The smallest delay follows DENSE_TAPS (see S6).    Bench run with windows at both ends of      closed B1
        dense span at 104 and 112 taps.                                                                                    the delay range
 R9     Slices of 8 refuse DENSE_TAPS = 100.                   minor    A partial last slice is allowed.                   Elaboration at DENSE_TAPS = 100 in CI       closed CI
-R10    A0 had no registered per-cycle update enable for the   serious  A registered update enable through a kept gate     A1 directed run and the A1 equivalence      open
+R10    A0 had no registered per-cycle update enable for the   serious  A registered update enable through a kept gate     A1 directed run and the A1 equivalence      closed E1
        A1 freeze.                                                      with one input tied.                               proof
 R11    A clk_dsp reset during a write could let an            serious  Replaced by the synchronous scheme of S2.          Bench reset run at several phases of a      closed B1
        acknowledge through and make the write's outcome                                                                   write, with an access in the first cycle
@@ -57,7 +57,7 @@ Second round
 =====  =====================================================  =======  =================================================  ==========================================  ===========
 id     failing case                                           sev.     fix                                                covered by                                  status
 =====  =====================================================  =======  =================================================  ==========================================  ===========
-S1     The A1 compare reads the magnitude register while the  serious  A stage 6 holds the update enable and error sign   A1 directed run (only the large-error       fixed, A1
+S1     The A1 compare reads the magnitude register while the  serious  A stage 6 holds the update enable and error sign   A1 directed run (only the large-error       closed E1
        enable of that sample has already left, so the                  with the kept gate between the stage 5 and stage   sample's update is skipped)
        disturbed sample updates and the next is frozen.                6 enable registers. The loop grows to 12 stages.
 S2     The asynchronous clear of the acknowledge              serious  The clk_dsp reset is taken through cfg_clk first,  Bridge unit test and the bench reset run    closed B1

@@ -188,8 +188,10 @@ via arrays of 13 or 14 cuts on V4 and V6 to V8. The generator gives V5 one
 cut a stack, so the grid stage puts a single-cut V5 under every V6 cut at
 the via rule's pitch. Such an array's M7 pad would be 1.5 um across, and the
 layout rules allow M7 at most 0.64 um across, so the grid stage cuts each M7
-pad into pieces of at most five cuts, split where the cut spacing (0.082
-um) exceeds M7's wide-metal spacing (0.072 um). Two stacks of four cuts
+pad wider than that into pieces of three to five cuts, split where the cut
+spacing (0.082 um) exceeds M7's wide-metal spacing (0.072 um). A pad of six
+cuts (0.60 um) stays whole: cut into two, the sign-off's grid check found
+both halves cut off from the net at two window files. Two stacks of four cuts
 side by side were tried first, and broke the wide-metal spacing of M5, M6
 and M8 between them (17,250 router markers).
 

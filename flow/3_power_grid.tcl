@@ -111,9 +111,10 @@ foreach net_name {VDD VSS} {
 
 # M7 pads of the register-file stacks
 # A stack as wide as a strap gives V6 and V7 arrays of 13 or 14 cuts, whose
-# M7 pad is 1.5 um across. Each such via is replaced by a copy whose M7 is
-# cut into pieces of at most five cuts, split between two cuts, where the
-# 0.082 um cut spacing leaves more than M7's 0.072 um wide-metal spacing.
+# M7 pad is 1.5 um across. Each via whose M7 is wider than M7 may be is
+# replaced by a copy whose M7 is cut into pieces of at most five cuts, split
+# between two cuts, where the 0.082 um cut spacing leaves more than M7's
+# 0.072 um wide-metal spacing.
 set m7 [[ord::get_db_tech] findLayer M7]
 set m7_pieces {}
 foreach net_name {VDD VSS} {
@@ -134,7 +135,7 @@ foreach net_name {VDD VSS} {
                     set m7_box $box
                 }
             }
-            if {[llength $cuts] > $m7_pad_cuts} {
+            if {$m7_box ne "" && [ord::dbu_to_microns [$m7_box getDX]] > $m7_pad_width} {
                 lappend wide [list $sbox $via [lsort -integer -index 0 $cuts] $m7_box]
             }
         }

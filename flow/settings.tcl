@@ -74,6 +74,7 @@ set m9_strap_pitch [expr {$bump_pitch / 7}]
 set rail_stack_columns 3
 # The layout rules allow M7 at most 0.64 um across, so the M7 pads of the
 # register files' stacks are cut into pieces of five cuts or fewer.
+set m7_pad_width 0.64
 set m7_pad_cuts 5
 # M8 over each register file, between its supply stripes (0.768 um apart)
 set register_file_m8_width 0.3
