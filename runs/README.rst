@@ -29,4 +29,9 @@ R3    a1ef585   route      15.2      0         5.1        11         0    17,708
 IR-A  7641b72   drop       .         .         .          .          .    .           05_power_grid.rst
 IR-B  a1ef585   drop       .         .         .          .          .    .           05_power_grid.rst
 IR-C  a1ef585   drop       .         .         .          .          .    .           05_power_grid.rst
+SO4   a1ef585   sign-off   .         .         .          .          .    .           06_respin_and_signoff.rst
+R4    530c631   route      7.9       0         5.1        14         0    17,672      06_respin_and_signoff.rst
+E1    530c631   A1 stages  7.7       0         5.1        .          0    17,672      06_respin_and_signoff.rst
+SO5   530c631   sign-off   .         .         .          .          .    .           06_respin_and_signoff.rst
+SO6   530c631   sign-off   .         .         .          .          .    .           06_respin_and_signoff.rst
 ====  ========  =========  ========  ========  =========  =========  ===  ==========  ===========================

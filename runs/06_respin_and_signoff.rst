@@ -1,0 +1,82 @@
+Respin A1 and the whole sign-off runs
+=====================================
+
+SO4, the whole sign-off of grid B's layout (run IR-B, commit a1ef585),
+was stopped after 41 minutes, once its layout-rule check had failed. Every
+check it had finished passed but two: the static drop (open) and the rules::
+
+    fail rule/M7.W.2: 108 of 'Max. horizontal width of M7 : 640nm' at (29.77, 128.93) in rxdsp, ...
+
+The register files' stacks had V6 and V7 arrays as wide as a strap, with
+1.5 um M7 pads. R4 (commit 530c631) cuts every M7 pad wider than 0.64 um
+into pieces (physical plan, Register files); two other ways were tried and
+failed the router's own check first. R4 also gives the spares 2.25% of the
+cell area, so that 2% stays after A1. On R4 the sign-off's grid and rule
+checks pass (a run of those two alone), and its tree and timing are those
+of the targets table in the README.
+
+A1 is built by two scripted stages on a copy of the routed A0 database of
+run R4 (``flow/a1/``, ``make a1-gds``), one a change, each wiring spare
+cells by hand to the patched RTL of ``eco/``, lifting the ties of the kept
+gates and rerouting only the nets whose pins changed.
+
+The changes
+-----------
+
+=========================  ===========  =====================================  ============
+change                     spare cells  by type                                nets touched
+=========================  ===========  =====================================  ============
+ECHO_CTRL.ERR_THRESHOLD    29           4 SDFH, 8 AO22, 5 AOI22, 8 INV,        58
+                                        4 NAND2
+DEC_CTRL.LIMIT15           8            1 SDFH, 2 AO22, 4 INV, 1 NAND2         18
+=========================  ===========  =====================================  ============
+
+No instance is added, moved or resized. The spares take 425.2 um2 of the
+17,671.6 um2 of cells in A0 (2.41%), and 420.3 um2 stay free after both
+changes (2.38%), with every spare type within 18.9 um of every core point
+(the stage reports, ``reports/a1_2_decoder_limit.txt`` in the A1 build
+folder)::
+
+    free spares 420.3 um2 of 425.2 um2, 2.38% of the cell area (17671.6 um2)
+    types left within 25.0 um of every core point: 8 of 8
+
+The threshold compare sits beside the kept update gate of the DFE, and an
+inverter beside each error-magnitude register drives the long wire to it,
+since a compare beside the registers left 5.5 ps and one at the gate alone
+missed by 0.4 ps on the first A0. The LIMIT15 flop sits beside the decoder's
+correctable gate. ERR_THRESHOLD uses 29 of its 30 spares.
+
+Checks of A1
+------------
+
+=================================  =========================================================
+check                              result
+=================================  =========================================================
+router's check after each stage    no marker
+timing, both modes                 setup +7.7 ps at SS, hold +5.1 ps at FF (A0: +7.9, +5.1)
+kept gates                         update enable +46.6 ps setup, read-backs over 230 ps
+equivalence with the patched RTL   EQUIVALENT (exit 0)
+scan shift of the A1 netlist       every chain shifts; a broken copy fails
+layer XOR against A0               differences on M2 to M7 and V1 to V6 only
+clock tree                         SS mean 228.8 ps, skew 14.5 ps; TT and FF pass
+=================================  =========================================================
+
+The layer XOR's whole report, as ``checks/layer_xor.py`` wrote it with
+``make check-layer-xor``, is ``a1_layer_xor.txt`` in this folder. Every base
+layer reads zero; some lines::
+
+    layer     name             kind         area um2  polygons  texts
+    11/0      Active drawing   base           0.0000         0      0
+    20/0      M2               routing        2.9165       466      0
+    30/0      M3               routing        4.0981       383      0
+    40/0      M4               routing        9.5704       218      0
+    60/0      M6               routing       27.8023       257      0
+    70/0      M7               routing       17.7055       174      0
+    80/0      M8               routing        0.0000         0      0
+    LAYER XOR PASSED
+
+Its fault case, a copy of A1 with one cell moved by 0.5 um, fails on twelve
+base layers. The equivalence proof's fault case, a netlist with one change
+connection swapped, ends without an answer rather than with a
+counterexample, since the difference needs a dozen stages to reach a port;
+the case takes any result but a pass as its failure.
