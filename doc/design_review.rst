@@ -93,7 +93,7 @@ T2     Synthesis folded the reset's scan bypass into one      serious  The bypas
 T3     The 711 ps crossing bound applied to scan_en between   serious  The shift clocks are timed together in shift       signoff slack in shift mode                 closed SO2
        the two shift clocks, so shift setup missed by 3.9              mode, as the tester's common source allows.
        ns.
-T4     With the shift clocks timed together, the paths        minor    Timing repair after the tree loads both modes at   signoff slack in shift mode; the flow's     open
+T4     With the shift clocks timed together, the paths        minor    Timing repair after the tree loads both modes at   signoff slack in shift mode; the flow's     closed SO5
        between the domains miss hold by up to 113 ps, since            SS and FF, so hold between the shift clocks is     stage reports list every scene
        the flow repairs hold in function mode only.                    repaired with the function mode's crossing
                                                                        bound timed.
@@ -112,15 +112,15 @@ G1     Each bump fed as one point on one strap puts about     serious  Each bump
        18.7 mA into one node, and spreading through the mesh           every M9 strap of its net under it, with the pad   integration notes' bump table
        to the 36 um cell edge takes 9 to 10 mV of the 12.6             size and grid stated in the integration notes.
        mV whatever the strap width.                                    The spreading share is set first in the budget.
-G2     M9 straps of 1.0 um or more need 1.0 um to their       serious  1.56 um straps at 36/7 um a net (1.01 um between   The floorplan check: every bump centred     open
-       neighbours, so wide M9 covers at most about two                 nets), VDD straps on the VDD bump columns, so      on a strap of its net; signoff grid and
-       thirds of the layer, and a pitch that puts a VSS bump           every bump lands on straps of its own net.         drc
+G2     M9 straps of 1.0 um or more need 1.0 um to their       serious  1.56 um straps at 36/7 um a net (1.01 um between   The floorplan check: two or more straps     closed SO5
+       neighbours, so wide M9 covers at most about two                 nets), VDD straps on the VDD bump columns, so      of its net under every pad; signoff grid
+       thirds of the layer, and a pitch that puts a VSS bump           every bump lands on straps of its own net.         and drc
        on a VDD strap leaves that bump unconnected.
-G3     M8 parallel to the rails cannot be tied down to them   serious  Rails reach M9 through stacks at the M9            The grid counts in every flow run, judged   open
+G3     M8 parallel to the rails cannot be tied down to them   serious  Rails reach M9 through stacks at the M9            The grid counts in every flow run, judged   closed SO5
        without a row-long bar on every layer from M3 to M7,            crossings, passing through an M8 strap of the      by the floorplan check in CI; signoff grid
        and M8 in the rail pattern over a register file                 same net (0.22 um over every rail). Core M8
        covers half of its M4 stripes with the other net.               stops at each register file's halo.
-G4     Four cuts a level at 0.114 um in stack columns 2.6 um  serious  Three cuts a level at 0.114 um, V5 one cut a       Global route overflow and routed timing     open
+G4     Four cuts a level at 0.114 um in stack columns 2.6 um  serious  Three cuts a level at 0.114 um, V5 one cut a       Global route overflow and routed timing     closed R4
        apart block 15 to 18% of the M3, M5 and M7 tracks;              stack (the kit's M5 to M6 via rule), counted       of each grid, in the run records
        the M5 to M6 via rule may give V5 only one cut.                 after the grid is built; judged at global route.
 G5     A window file gets a whole strap of each net over its  serious  The floorplan moves each register file by a few    signoff ir at the register files; the       open

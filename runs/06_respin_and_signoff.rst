@@ -80,3 +80,29 @@ base layers. The equivalence proof's fault case, a netlist with one change
 connection swapped, ends without an answer rather than with a
 counterexample, since the difference needs a dozen stages to reach a port;
 the case takes any result but a pass as its failure.
+
+SO5: the whole sign-off of A0
+-----------------------------
+
+SO5 ran ``signoff run signoff/rxdsp.toml -j 4 --record`` on the layout of
+R4 (commit 530c631) in 41 minutes and recorded its figures in
+``runs/signoff.csv``::
+
+    SIGNOFF OPEN rxdsp (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, levels, faults, record
+
+    OPEN  ir           0 of 2 items passed, 1405 s
+          fail drop/VDD: 19.096 % (at most 2), 120 mV at u_echo.g_window[5].u_window.u_even.u_macro (203.056, 138.048)
+          fail drop/VSS: 18.29 % (at most 2), 115 mV at u_decoder.g_buffer[0].u_buffer.u_macro (174.138, 72.336)
+
+    figures: bench_payload_gbps=10.189 ... die_area_um2=34810 core_area_um2=33175 cell_area_um2=17672
+             power_mw=300.81 period_ns=0.711 setup_slack_ns=0.01185 hold_slack_ns=0.004517
+
+Slack passes in both modes (36 items), with +11.9 ps of setup and +4.5 ps
+of hold in the sign-off's own timing. The layout rules pass on the 72
+windows that the deck draws, grid, routing, LVS, equivalence, the RTL
+comparison, gate simulation, crossings, bench, coverage and mutants pass,
+and the outline goal holds (34,810 um2).
+
+A trial of ``make ci`` in a fresh clone with an empty HOME (commit 980af4b,
+the same flow as 530c631 but for the M7 pads) passed all 28 steps in 42
+minutes, beside SO5 on the same machine.
