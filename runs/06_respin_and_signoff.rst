@@ -106,3 +106,34 @@ and the outline goal holds (34,810 um2).
 A trial of ``make ci`` in a fresh clone with an empty HOME (commit 980af4b,
 the same flow as 530c631 but for the M7 pads) passed all 28 steps in 42
 minutes, beside SO5 on the same machine.
+
+SO6: the whole sign-off of A1
+-----------------------------
+
+SO6 ran ``signoff run signoff/rxdsp_a1.toml -j 4 --record`` on A1 built
+from R4 (commit 530c631 with the A1 stages), in 53 minutes::
+
+    SIGNOFF OPEN rxdsp_a1 (not signed off): 29 passed; open: ir; not applicable: antenna, levels, faults, record
+
+    PASS  frozen       8 of 8 items passed, 329 s
+    OPEN  ir           0 of 2 items passed, 2192 s
+          fail drop/VDD: 19.096 % (at most 2), 120 mV at u_echo.g_window[5].u_window.u_even.u_macro
+          fail drop/VSS: 18.29 % (at most 2), 115 mV at u_decoder.g_buffer[0].u_buffer.u_macro
+    PASS  mutants      2 of 2 items passed, 2791 s
+          note: survivor 25 (all): ... u_decoder.u_readout.read_enable[0] stuck at 1 at pin ren_in ...
+
+    figures: ... power_mw=300.81 period_ns=0.711 setup_slack_ns=0.011749 hold_slack_ns=0.004532
+
+The frozen check finds no cell added, moved or resized and the supply
+layers unchanged; equivalence with the resynthesized patched RTL, the RTL
+comparison, slack in both modes, the layout rules and the A1 bench pass.
+The drop is A0's, since A1 keeps A0's grid. The mutation check on the
+patched RTL leaves one survivor, the codeword buffer's read enable, which a
+unit bench catches.
+
+Not run
+-------
+
+``make signoff`` was not run from a clean checkout with A1 in it, and
+``signoff run --release`` was run for neither revision, since an open item
+fails a release.
