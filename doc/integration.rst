@@ -87,9 +87,9 @@ A0, run R2 (a9b86ca)       FF      132.6 to 145.3  138.6      12.8
 A0, run R4 (530c631)       SS      220.2 to 234.6  228.7      14.5
 A0, run R4 (530c631)       TT      164.2 to 177.4  171.4      13.2
 A0, run R4 (530c631)       FF      132.3 to 145.8  138.9      13.5
-A1 (323f491)               SS      220.2 to 234.7  228.8      14.5
-A1 (323f491)               TT      164.3 to 177.4  171.4      13.2
-A1 (323f491)               FF      132.3 to 145.8  139.0      13.5
+A1 (530c631)               SS      220.2 to 234.7  228.8      14.5
+A1 (530c631)               TT      164.3 to 177.4  171.4      13.2
+A1 (530c631)               FF      132.3 to 145.8  139.0      13.5
 =========================  ======  ==============  =========  =========
 
 R2 is the layout of the plan's grid. The top is balanced against the means
