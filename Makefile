@@ -504,6 +504,16 @@ signoff: gds a1-gds views
 	$(MAKE) --no-print-directory check-floorplan check-slack check-clock-tree check-scan check-reset-x \
 	  check-views check-equivalence check-targets a1-bench check-scan-a1 check-clock-tree-a1 check-equivalence-a1 check-layer-xor
 
+# the release bars: every check of both revisions again, each run in a folder
+# of its own, with nothing allowed on the pending list; both run, and the
+# target fails if either fails
+.PHONY: release
+release: gds a1-gds views
+	status=0; \
+	$(SIGNOFF) run signoff/rxdsp.toml --release --out build/signoff/release_rxdsp || status=1; \
+	$(SIGNOFF) run signoff/rxdsp_a1.toml --release --out build/signoff/release_rxdsp_a1 || status=1; \
+	exit $$status
+
 # metal-only respin A1: the patched RTL and its synthesis, then the changes
 # on the routed A0 layout
 include eco/a1.mk
