@@ -132,6 +132,9 @@ clean-layout:
 # checks that CI runs on every landing
 .PHONY: ci function-checks unit-checks elaborate-100 check-slack early
 SIGNOFF ?= signoff
+# cores of a whole sign-off run, pinned so that runs repeat; one whole run at a
+# time, since each takes about 36 GB
+SIGNOFF_CORES ?= 4
 
 function-checks:
 	$(SIGNOFF) run signoff/rxdsp.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -499,8 +502,8 @@ check-targets-fault: $(BUILD)/15_fill.odb
 # the whole sign-off: both revisions from a clean checkout to GDS and views,
 # the sign-off command on each, then the project's own checks
 signoff: gds a1-gds views
-	$(SIGNOFF) run signoff/rxdsp.toml
-	$(SIGNOFF) run signoff/rxdsp_a1.toml
+	$(SIGNOFF) run signoff/rxdsp.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/rxdsp_a1.toml -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory check-floorplan check-slack check-clock-tree check-scan check-reset-x \
 	  check-views check-equivalence check-targets a1-bench check-scan-a1 check-clock-tree-a1 check-equivalence-a1 check-layer-xor
 
@@ -510,8 +513,8 @@ signoff: gds a1-gds views
 .PHONY: release
 release: gds a1-gds views
 	status=0; \
-	$(SIGNOFF) run signoff/rxdsp.toml --release --out build/signoff/release_rxdsp || status=1; \
-	$(SIGNOFF) run signoff/rxdsp_a1.toml --release --out build/signoff/release_rxdsp_a1 || status=1; \
+	$(SIGNOFF) run signoff/rxdsp.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release_rxdsp || status=1; \
+	$(SIGNOFF) run signoff/rxdsp_a1.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release_rxdsp_a1 || status=1; \
 	exit $$status
 
 # metal-only respin A1: the patched RTL and its synthesis, then the changes
