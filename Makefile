@@ -1,5 +1,4 @@
-# Polaris-RXDSP implementation: synthesis, floorplan and placement.
-# The tool commands are in tools/tools.mk; the tool notes in tools/ list the tools.
+# tool commands, in tools/tools.mk
 
 include tools/tools.mk
 

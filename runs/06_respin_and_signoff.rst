@@ -8,12 +8,61 @@ check it had finished passed but two: the static drop (open) and the rules::
     fail rule/M7.W.2: 108 of 'Max. horizontal width of M7 : 640nm' at (29.77, 128.93) in rxdsp, ...
 
 The register files' stacks had V6 and V7 arrays as wide as a strap, with
-1.5 um M7 pads. R4 (commit 530c631) cuts every M7 pad wider than 0.64 um
-into pieces (physical plan, Register files); two other ways were tried and
-failed the router's own check first. R4 also gives the spares 2.25% of the
-cell area, so that 2% stays after A1. On R4 the sign-off's grid and rule
-checks pass (a run of those two alone), and its tree and timing are those
-of the targets table in the README.
+1.5 um M7 pads. Three other ways were tried before R4, each stopped by a
+check:
+
+========================================  =========================================
+register-file stack                       stopped by
+========================================  =========================================
+single-cut V6 and V7                      router, 35,402 markers on M6
+two four-cut stacks side by side          router, 17,250 markers on M5, M6 and M8
+every M7 pad cut in two, six-cut too      sign-off grid check, 88 shapes of two
+                                          window files cut off from VDD
+========================================  =========================================
+
+R4 (commit 530c631) cuts every M7 pad wider than 0.64 um into pieces of
+three to five cuts and keeps the six-cut pads (0.60 um) whole (Polaris-RXDSP
+physical plan, Register files). R4 also gives the spares 2.25% of the cell
+area, so that 2% stays after A1.
+
+R4: the routed A0
+-----------------
+
+R4 is the layout that SO5 signs and that A1 starts from. The report of
+the finish stage and the project's clock tree and targets checks on it
+read::
+
+    cells 122564, area 17671.6 um2 without taps and macros, clock buffers 733
+    scene ss: setup 7.9, hold 14.6
+    scene ff: setup 272.3, hold 5.1
+    ss: insertion 220.2 to 234.6 ps, mean 228.7 ps, skew 14.5 ps
+    tt: insertion 164.2 to 177.4 ps, mean 171.4 ps, skew 13.2 ps
+    ff: insertion 132.3 to 145.8 ps, mean 138.9 ps, skew 13.5 ps
+    pass: SLVT share 6.9% of 122564 cells (at most 32.0%)
+    pass: spares 425.2 um2, 2.41% of 17671.6 um2 (at least 2.0%)
+    pass: every core point within 25.0 um of a SDFHx1 (18.9 um at most)
+
+==========================  ===============================================
+figure                      R4
+==========================  ===============================================
+setup at SS, function       +7.9 ps
+hold at FF, function        +5.1 ps
+hold at SS, shift           +14.6 ps
+placed setup at SS, ideal   -194.1 ps (the placed timing stage's report)
+clock insertion at SS       220.2 to 234.6 ps, mean 228.7, skew 14.5 ps
+router markers, overflow    0, 14 tracks on 14 gcell edges (adj.)
+cells, area                 122,564, 17,671.6 um2 without taps and macros
+SLVT share                  6.9% of cells
+spares                      425.2 um2 (2.41%), every type within 18.9 um
+==========================  ===============================================
+
+The spares are placed in whole sets on a grid, so the share set at 2.25%
+rounds up to 2.41%. The figures of the stage reports are the layout tool's
+own timing with the flow's parasitics, and the sign-off's own timing of
+the same layout (SO5, below) reads +11.9 ps and +4.5 ps. The sign-off's
+grid and layout-rule checks passed on R4 in a run of those two checks
+alone before SO5. ``make picture`` on R4 gives the README's picture
+byte for byte.
 
 A1 is built by two scripted stages on a copy of the routed A0 database of
 run R4 (``flow/a1/``, ``make a1-gds``), one a change, each wiring spare
@@ -55,7 +104,7 @@ check                              result
 router's check after each stage    no marker
 timing, both modes                 setup +7.7 ps at SS, hold +5.1 ps at FF (A0: +7.9, +5.1)
 kept gates                         update enable +46.6 ps setup, read-backs over 230 ps
-equivalence with the patched RTL   EQUIVALENT (exit 0)
+equivalence with the patched RTL   proved equal
 scan shift of the A1 netlist       every chain shifts; a broken copy fails
 layer XOR against A0               differences on M2 to M7 and V1 to V6 only
 clock tree                         SS mean 228.8 ps, skew 14.5 ps; TT and FF pass
@@ -101,7 +150,12 @@ Slack passes in both modes (36 items), with +11.9 ps of setup and +4.5 ps
 of hold in the sign-off's own timing. The layout rules pass on the 72
 windows that the deck draws, grid, routing, LVS, equivalence, the RTL
 comparison, gate simulation, crossings, bench, coverage and mutants pass,
-and the outline goal holds (34,810 um2).
+and the outline goal holds (34,810 um2). Five checks had nothing to judge,
+each for the reason that the run gives. The configuration of A0 freezes
+nothing, the kit has no antenna rules, no macro is a hardened block of the
+project's own, no [[fault]] is listed (the project's own fault cases run in
+``make ci``), and the record check wrote its 16 figures instead of comparing
+them, since the run was recorded.
 
 A trial of ``make ci`` in a fresh clone with an empty HOME (commit 980af4b,
 the same flow as 530c631 but for the M7 pads) passed all 28 steps in 42
@@ -129,7 +183,8 @@ layers unchanged; equivalence with the resynthesized patched RTL, the RTL
 comparison, slack in both modes, the layout rules and the A1 bench pass.
 The drop is A0's, since A1 keeps A0's grid. The mutation check on the
 patched RTL leaves one survivor, the codeword buffer's read enable, which a
-unit bench catches.
+unit bench catches. Antenna, levels, faults and record had nothing to
+judge, for the reasons given under SO5.
 
 Not run
 -------

@@ -3,8 +3,8 @@ Runs
 ====
 
 One row for each run that decided something, failed ones too. A drop run
-is the sign-off's power and static drop checks alone on a routed layout. Each row
-names its record in this folder. WNS and TNS are setup at SS in function
+is the sign-off's power and static drop checks alone on a routed layout.
+Each row names its record in this folder. WNS and TNS are setup at SS in function
 mode, hold is the worst hold slack at FF, overflow is the global router's,
 and DRC is the router's violation count. Area is the standard-cell area
 without fill, taps or macros. Hold is at SS up to placement and at FF after
@@ -21,17 +21,24 @@ P2    8ab43b0   placement  -27.0     -0.456    -6.2       0 (est.)   .    18,326
 B1    2979920   bench      .         .         .          .          .    .           02_placement.rst
 R1    5ec8dbd   route      13.9      0         5.2        3 (adj.)   0    17,671      03_clock_tree_and_route.rst
 SO1   a5d868c   sign-off   .         .         .          .          .    .           04_signoff.rst
-R2    a9b86ca   route      8.2       0         5.2        12 (adj.)  0    17,603      04_signoff.rst
+R2    a9b86ca   route      8.2       0         5.2        12 (adj.)  0    17,603      05_power_grid.rst
 SO2   a9b86ca   sign-off   .         .         .          .          .    .           04_signoff.rst
 SO3   30efaf7   sign-off   .         .         .          .          .    .           04_signoff.rst
 P3    a1ef585   placement  -217.8    .         .          .          .    .           05_power_grid.rst
-R3    a1ef585   route      15.2      0         5.1        11         0    17,708      05_power_grid.rst
+R3    a1ef585   route      15.2      0         5.1        11 (adj.)  0    17,708      05_power_grid.rst
 IR-A  7641b72   drop       .         .         .          .          .    .           05_power_grid.rst
 IR-B  a1ef585   drop       .         .         .          .          .    .           05_power_grid.rst
 IR-C  a1ef585   drop       .         .         .          .          .    .           05_power_grid.rst
 SO4   a1ef585   sign-off   .         .         .          .          .    .           06_respin_and_signoff.rst
-R4    530c631   route      7.9       0         5.1        14         0    17,672      06_respin_and_signoff.rst
+R4    530c631   route      7.9       0         5.1        14 (adj.)  0    17,672      06_respin_and_signoff.rst
 E1    530c631   A1 stages  7.7       0         5.1        .          0    17,672      06_respin_and_signoff.rst
 SO5   530c631   sign-off   .         .         .          .          .    .           06_respin_and_signoff.rst
 SO6   530c631   sign-off   .         .         .          .          .    .           06_respin_and_signoff.rst
 ====  ========  =========  ========  ========  =========  =========  ===  ==========  ===========================
+
+The areas of P1, P2 and R3 come from stage reports that were not kept, and
+no record quotes them, so they stand unconfirmed. P2's cell count also
+differs between its record (118,932 placed standard cells) and the placed
+row of the record "Clock tree and routing at full size" (120,692 cells,
+17,302.7 um2, with the same slack). Which of the two counts holds the taps
+is not known, since the report is gone.
