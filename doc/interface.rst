@@ -2,9 +2,12 @@
 Polaris-RXDSP interface
 ==============================
 
-This document states what is seen at the ports and registers of ``rxdsp``.
-The arithmetic behind the data ports is in the Polaris-RXDSP specification
-(sections Conventions, Echo canceller, Equalizer and decisions, Decoder).
+``rxdsp`` runs on clk_dsp at 711 ps and takes four ADC samples and four
+transmit symbols every cycle. It gives the PCS one decoded message symbol a
+cycle while a codeword is output, and its registers are reached through a
+register port in the asynchronous cfg_clk domain. The arithmetic behind the
+data ports is given in Polaris-RXDSP specification (Conventions, Echo
+canceller, Equalizer and decisions, Decoder).
 
 Ports
 =====
@@ -65,8 +68,8 @@ Register port
 The register port carries word accesses of 32 bits at 12-bit word addresses
 in the cfg_clk domain. All registers live in the clk_dsp domain. The bridge
 moves each access across with a four-phase request and acknowledge, and
-performs it on the internal register bus (specification, Internal
-interfaces).
+performs it on the internal register bus (Polaris-RXDSP specification,
+Internal interfaces).
 
 Protocol
 --------
@@ -117,7 +120,7 @@ Ordering and collisions
   accumulator's adaptation update wins, and the update is lost. In any other
   cycle both take effect in the order of their cycles.
 * A write to WINDOW_DELAY takes effect a fixed number of cycles later
-  (Echo canceller section of the specification) and clears that window's four
+  (Polaris-RXDSP specification, Delay change) and clears that window's four
   accumulators at the same cycle. A write to one of those accumulators that
   lands in the same cycle as the clear is overwritten by the clear.
 * The register bank reads coefficients and counters as they stand in the
@@ -141,13 +144,14 @@ high.
 release level (all of stages 2, 3 and 4 high) is registered once more in
 cfg_clk and then passes a two-stage synchronizer in clk_dsp. The shift
 register has no reset. The release level falls at the third cfg_clk edge
-after ``rst_dsp_n`` falls, and the clk_dsp domain is in reset from the second
-clk_dsp edge after that. With T the fifth consecutive cfg_clk rising edge
-that samples ``rst_dsp_n`` high, the release level rises at T, the clk_dsp
-reset is released by the second clk_dsp rising edge after T, and edge 0 of
-the specification is the third. cfg_clk must run while ``rst_dsp_n`` is low,
-and ``rst_dsp_n`` must stay low for at least four cfg_clk cycles. A low pulse
-that fewer than three consecutive edges sample may be missed.
+after ``rst_dsp_n`` falls, and the clk_dsp domain is in reset from the
+second clk_dsp edge after that. With T the fifth consecutive cfg_clk rising
+edge that samples ``rst_dsp_n`` high, the release level rises at T, the
+clk_dsp reset is released by the second clk_dsp rising edge after T, and
+edge 0 (Polaris-RXDSP specification, Conventions) is the third. cfg_clk must
+run while ``rst_dsp_n`` is low, and ``rst_dsp_n`` must stay low for at least
+four cfg_clk cycles. A low pulse that fewer than three consecutive edges
+sample may be missed.
 
 The registered release level also blocks the bridge. While it is low the
 bridge takes no request and gives no acknowledge, so it never acknowledges
@@ -199,7 +203,7 @@ address      name                type  reset        content
                                                     read 0
 0x010        ECHO_CTRL in A1     RW    0x00000F50   as in A0, with bits 11:8 ERR_THRESHOLD
 0x011        WINDOW_ENABLE       RW    0x00000FFF   bit w enables window w
-0x040 + w    WINDOW_DELAY[w]     RW    see spec     bits 10:0 delay ``d_w`` in symbols, clamped
+0x040 + w    WINDOW_DELAY[w]     RW    78 + 111w    bits 10:0 delay ``d_w`` in symbols, clamped
 0x100 + k    DENSE_COEF[k]       RW    0            bits 17:0 accumulator ``A_k``, signed,
                                                     read sign-extended (k < DENSE_TAPS)
 0x200+4w+j   WINDOW_COEF[w][j]   RW    0            window accumulator, same format
@@ -227,8 +231,8 @@ writing 1. PARITY_INJECT exists to test the parity checks in the field.
 Fields of the respin A1
 -----------------------
 
-The respin A1 adds two fields (specification, Respin A1). At their reset
-values A1 behaves as A0 at every port, and only ECHO_CTRL reads
+The respin A1 adds two fields (Polaris-RXDSP specification, Respin A1). At
+their reset values A1 behaves as A0 at every port, and only ECHO_CTRL reads
 differently.
 
 =============  ===============  =====  =====  ==========================================
@@ -249,11 +253,11 @@ equal, so 0xF never skips and 0 skips every update whose error magnitude is
 writes 0xF there unless it means to set a threshold. A write of DEC_CTRL
 with bit 0 clear sets or clears LIMIT15 without a slip.
 
-A write of ERR_THRESHOLD judges whole cycles: every update is judged
-against either the old or the new value (specification, Echo canceller,
-Registers). LIMIT15 is applied as each codeword is output, not when it is
-received, so a codeword already in the decoder at the write is judged by
-the new value. A write during the output of a codeword of degree 16 or 17
-splits that codeword's flag and corrections (specification, Decoder,
-Output), and a write between two outputs takes effect from the next
-codeword.
+A write of ERR_THRESHOLD judges whole cycles: every update is judged against
+either the old or the new value (Polaris-RXDSP specification, Echo
+canceller, Registers). LIMIT15 is applied as each codeword is output, not
+when it is received, so a codeword already in the decoder at the write is
+judged by the new value. A write during the output of a codeword of degree
+16 or 17 splits that codeword's flag and corrections (Polaris-RXDSP
+specification, Decoder, Output), and a write between two outputs takes
+effect from the next codeword.

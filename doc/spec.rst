@@ -14,10 +14,8 @@ The dense canceller's length ``DENSE_TAPS`` is set to 24 in this design,
 the low end of its accepted range of 24 to 112 (Size, below). Every figure
 below that depends on it is given for 24.
 
-The ports, registers and the behaviour seen at them are in the interface
-document (Polaris-RXDSP interface). This document gives the function, the
-arithmetic that the reference model repeats bit for bit, the pipeline, the
-memories, and the physical plan.
+The ports and registers, and the behaviour seen at them, are given in
+Polaris-RXDSP interface.
 
 Conventions
 ===========
@@ -180,9 +178,14 @@ signed coefficients ``F_0`` to ``F_7`` (1.0 is 64, reset values
 Residuals before sample 0 are zero, because the residual register and the
 equalizer's own history reset to zero. Each cycle the equalizer forms the
 four outputs ``y[4n-2]`` to ``y[4n+1]`` from the residuals of edges ``n``,
-``n-1`` and ``n-2``. The 32 products are added in pairs into the stage 2
-register, and stage 3 adds the four pair sums, shifts right by six and
-saturates. The products are exact (18 bits) and so is the sum (21 bits).
+``n-1`` and ``n-2``. Each coefficient is stored with its four radix-4
+digits, which are decoded from the write data when the coefficient is
+written. In stage 2 every product is formed as four partial products of its
+residual, and the 32 partial products of an output, with one row of sign
+corrections for each tap, are compressed to four rows in a carry-save tree.
+The four rows are registered with no carry-propagate add. Stage 3 adds
+them, shifts right by six and saturates. The products are exact (18 bits)
+and so is the sum (21 bits).
 
 Decision feedback equalizer and slicer
 --------------------------------------
@@ -425,7 +428,7 @@ stage   work
 ======  ==================================================================
 0       ADC capture register
 1       residual (sample minus canceller sum), next to the tree root
-2, 3    FFE products and pair sums, FFE sum
+2, 3    FFE partial products compressed to four rows, FFE sum
 4       DFE decisions (speculative compare and select chain)
 5       slicer error, its sign and magnitude, raw update enable
 6       update enable through the kept gate (the A1 threshold joins here),
@@ -457,7 +460,7 @@ register holds                                                      edge
 ==================================================================  ========
 ``x[4n]`` to ``x[4n+3]`` (stage 0)                                  ``n``
 ``r[4n]`` to ``r[4n+3]`` (stage 1)                                  ``n+1``
-pair sums of ``y[4n-2]`` to ``y[4n+1]`` (stage 2)                   ``n+2``
+carry-save rows of ``y[4n-2]`` to ``y[4n+1]`` (stage 2)             ``n+2``
 ``y[4n-2]`` to ``y[4n+1]`` (stage 3)                                ``n+3``
 ``d[4n-2]`` to ``d[4n+1]`` (stage 4)                                ``n+4``
 sign of ``e[4n]``, ``emag[4n]``, raw update enable (stage 5)        ``n+5``
@@ -495,7 +498,7 @@ window reads a word before it is written), and ``D_MAX`` is the longest lag
 whose words are never the one written in the same cycle. A written value
 outside the range is clamped to it. A change of ``d_w`` clears that window's
 four accumulators and takes effect at a fixed number of cycles after the
-write, stated in the interface document.
+write (Delay change, below).
 
 Write and read timing
 ^^^^^^^^^^^^^^^^^^^^^
@@ -664,25 +667,27 @@ Size
 
 The plan put the block at about 85,000 placed cells with 96 dense taps. The
 first synthesis of the full RTL at the slow corner gave these counts, with
-registers kept as written (run records, first synthesis):
+registers kept as written (run record "First synthesis and the dense
+canceller's length").
 
-==========  ===========  =========  ===========
-DENSE_TAPS  cells        registers  area (um2)
-==========  ===========  =========  ===========
-24          86,621       13,540     15,389
-48          101,247      14,701     17,329
-96          127,599      17,023     21,017
-==========  ===========  =========  ===========
+==========  ===========  =========  ===========  ====
+DENSE_TAPS  cells        registers  area (um2)   run
+==========  ===========  =========  ===========  ====
+24          86,621       13,540     15,389       .
+48          101,247      14,701     17,329       .
+96          127,599      17,023     21,017       Y1
+==========  ===========  =========  ===========  ====
 
 A dense tap costs about 600 cells, and the rest of the block (twelve
 windows, decoder, equalizer and control) about 72,000. Even at 24 taps the
 placed design, with scan, spares and timing repair, lands above 85,000, so
 DENSE_TAPS is 24 and the planned size is corrected to about 120,000 placed
-cells (118,932 standard cells at the first placement, 122,305 after the
-clock tree and routing, with the FAx1 full adder barred for speed). At 96
-taps the placed design would pass 140,000 cells, beyond what one sign-off
-run of the flat level holds on ASAP7. Function was neither cut nor padded to
-reach a size.
+cells. The routed layout of run R4 (commit 530c631) has 122,564 standard
+cells without taps and macros, with the FAx1 full adder barred for speed
+(run Y2). The sign-off command is stated to fit about 110,000 synthesized
+cells in one level on ASAP7. The 24-tap design synthesized to 111,155 cells
+in run SO5, and the 96-tap design to 171,469 in run P1. Function was neither
+cut nor padded to reach a size.
 
 Outline at RTL freeze
 ---------------------

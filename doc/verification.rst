@@ -2,11 +2,11 @@
 Polaris-RXDSP verification
 ==================================
 
-The block is verified at its ports against a bit-exact reference model that
-was written from the specification (Polaris-RXDSP specification) and the
-interface document (Polaris-RXDSP interface) alone. The model produces the
-stimulus and the expected port traces, and one self-checking testbench,
-``rxdsp_tb``, replays them on the RTL or on a netlist.
+The block is checked at its ports against a bit-exact reference model that
+was written from Polaris-RXDSP specification and Polaris-RXDSP interface
+alone. The model produces the stimulus and the expected port traces, and one
+self-checking testbench, ``rxdsp_tb``, replays them on the RTL or on a
+netlist.
 
 Reference model
 ===============
@@ -20,10 +20,10 @@ dense taps ``k mod 8 = n mod 8`` and of window tap ``n mod 4``, the error
 monitor, and the RS(360,326) decoder (Berlekamp-Massey with the register
 length as the locator degree, Chien search over the 360 positions, Forney
 with the first root ``alpha^0``). It also holds the register semantics of
-the interface document: stored bits, the delay clamp, sign extension of
+Polaris-RXDSP interface: stored bits, the delay clamp, sign extension of
 the accumulators and the reset values.
 
-The sizes that the model takes from the specification are these.
+The sizes that the model takes from Polaris-RXDSP specification are these.
 
 =====================  =======  =========================================
 quantity               value    source
@@ -32,13 +32,20 @@ DENSE_TAPS             24       specification, introduction
 D_MIN                  78       Memories, Window history, ``max(16+N, 78)``
 D_MAX                  1305     Memories, Window history
 first window edge      332      Memories, Readiness
-first output edge      1363     Decoder, Output (``D_b + 908``, ``D_b = b + 6``)
+first output edge      1363     Decoder, Output, one edge early (below)
 =====================  =======  =========================================
+
+The first codeword ends in block 449. Block ``b`` is loaded into the
+decoder's input register at ``D_b = b + 7`` (Polaris-RXDSP specification,
+Pipeline), so the first symbol is loaded at edge ``D_449 + 908 = 1364``.
+The generator's constant ``FIRST_OUTPUT_EDGE`` is one edge early. It only
+places script accesses, and the bench waits on ``pcs_cw_start`` itself, so
+no check depends on it.
 
 ``tests/model/test_model.py`` checks the field and the code (generator
 roots, systematic form, correction up to 17 errors, detection of 18 and
-more), the slicer thresholds, the register helpers and one echo run that
-converges.
+more), the slicer thresholds, the model's register functions and one echo
+run that converges.
 
 Cases and traces
 ================
@@ -77,8 +84,8 @@ landing early, late and in between, and rejects a case whose compared
 results differ between the three runs.
 Traffic starts at a fixed edge, and every later result is compared bit for
 bit. Where the timing of a write is not known to the cycle (writes during
-traffic, resets), the bench checks the outcome that the interface document
-states.
+traffic, resets), the bench checks the outcome that Polaris-RXDSP
+interface states.
 
 Testbench
 =========
@@ -87,7 +94,7 @@ Testbench
 cfg_clk at 10 ns. The cfg_clk edges sit 250 fs off the clk_dsp grid, so the
 edges of the two clocks never coincide, and the bench needs the timescale
 ``1ns/1fs``. The bench derives edge 0 from its own release of
-``rst_dsp_n`` as the interface document states (Resets), and drives the
+``rst_dsp_n`` as Polaris-RXDSP interface states (Resets), and drives the
 ports of edge ``n`` from the trace at the falling edge before it. Outputs
 are sampled at falling edges. Scan inputs are held at 0.
 
@@ -181,9 +188,10 @@ steps          STEP 0, 1, 2, 3, 4 and 6 in turn, each written in a pause of    1
 =============  ==============================================================  ======
 
 The twelve runs took 8.8 s together on the RTL in Verilator 5.046 (built
-with ``--binary --timing``), each between 0.3 and 2.2 s. They also pass from
-a random start of every register and from all ones (``--x-initial unique``,
-``+verilator+rand+reset+2`` and ``+1``).
+with ``--binary --timing``), each between 0.3 and 2.2 s. These times were
+recorded with commit 70458f2 from a run that is not in the runs table. The
+runs also pass from a random start of every register and from all ones
+(``--x-initial unique``, ``+verilator+rand+reset+2`` and ``+1``).
 
 Runs on A1
 ==========
@@ -219,16 +227,19 @@ a1_limit       codewords of 15, 16 and 17 symbol errors with LIMIT15 clear,    7
 
 The A1 set is these two runs and the twelve A0 cases with the fields held.
 Together they took about 11 s in Verilator, a1_threshold 0.9 s and a1_limit
-0.4 s. A bench of the sign-off command has twelve runs at most, so its A1
+0.4 s, recorded with commit 6139003 from a run that is not in the runs
+table. A bench of the sign-off command has twelve runs at most, so its A1
 configuration lists the two A1 runs and ten held A0 cases in the A1 design
 file, and ``converge`` and ``collide`` as a second bench, which counts for
-coverage and mutants but not for the bench check. On the A1 RTL the
-design file's runs alone reach 100% of the lines and 98.7% of the branches.
+coverage and mutants but not for the bench check. On the A1 RTL the design
+file's runs alone reached 100% of the lines and 98.7% of the branches,
+recorded with commit c037a3c from a coverage build that is not in the
+runs table. SO6 later passed the sign-off's coverage check on A1.
 
 Every new check failed once on a bad input. ``tb/run_a1.sh`` runs the
 fourteen runs on A1 and then the first seven cases of the table, and fails
-unless each reports its miss. The last two were run once by hand on
-scratch copies. The script is not yet called by ``make ci``.
+unless each reports its miss. The last two were run once on scratch
+copies, outside the script. ``make ci`` runs the script in its ``a1-bench`` step.
 
 ====================  ==============================================  =============================================
 check                 bad input                                       first miss
@@ -279,9 +290,9 @@ Mutation check
 
 The sign-off command draws 30 mutants over all modules and 20 more in
 control logic, and the bench must catch 26 and 14 of them. On A0 the twelve
-runs catch 27 of 30 and 20 of 20. The three survivors below stay listed.
-Each now has a test that kills it, and an argument for why no run of the
-A0 bench can.
+runs catch 27 of 30 and 20 of 20 (run SO5). The three survivors below stay
+listed. Each now has a test that kills it, and an argument for why no run of
+the A0 bench can.
 
 ========  ============================================================  ===================================
 survivor  mutant                                                        killed by
@@ -296,13 +307,13 @@ survivor  mutant                                                        killed b
 
 DEC_CORR_COUNT adds the locator degree of each corrected codeword, at most
 17 every 450 cycles, so its bit 23 is first set after about 2.2e8 cycles,
-over three hours of the bench at about 18,000 cycles/s. A register write can
-only clear a counter. The decoder unit bench therefore runs a second time
-with the three counters forced over one rising edge to 0xFFFFFFF4,
-0x007FFFF8 and 0x7FFFFFFF. After its sixteen codewords DEC_CW_COUNT must
-read 0xFFFFFFFF (saturated), DEC_CORR_COUNT 0x00800049 and DEC_UNCORR_COUNT
-0x80000004. The top-level bench may not reach into the design, so the
-mutant survives there.
+over three hours of the bench at an estimated 18,000 cycles/s. A register
+write can only clear a counter. The decoder unit bench therefore runs a
+second time with the three counters forced over one rising edge to
+0xFFFFFFF4, 0x007FFFF8 and 0x7FFFFFFF. After its sixteen codewords
+DEC_CW_COUNT must read 0xFFFFFFFF (saturated), DEC_CORR_COUNT 0x00800049 and
+DEC_UNCORR_COUNT 0x80000004. The top-level bench may not reach into the
+design, so the mutant survives there.
 
 The read-out sets ``read_address`` at the same edge as the read enable of
 one buffer and keeps it for six cycles. The word that the macro reads at the
@@ -318,27 +329,29 @@ mutant costs only read power. The buffer unit bench checks the macro's own
 contract instead: read data hold between reads while the address moves and
 the word is rewritten.
 
-Input ``b`` of every read-back gate is tied to 0 in A0, so the gate's
-output is 0 whatever input ``a`` does, and no test at the ports of A0 can
-tell the mutant apart. On A1, ``b`` carries bit 0 of ERR_THRESHOLD, and
-a1_threshold catches the mutant at its first read of ECHO_CTRL (0x00000e50
-for 0x00000f50). The same reads cover input ``a`` of the other three gates
-of ECHO_CTRL, and the DEC_CTRL read with LIMIT15 set in a1_limit covers
-``u_decoder.u_limit_readback``.
+Input ``b`` of every read-back gate is tied to 0 in A0, so the gate's output
+is 0 whatever input ``a`` does, and no test at the ports of A0 can tell the
+mutant apart. On A1, ``b`` carries bit 0 of ERR_THRESHOLD, and a1_threshold
+catches the mutant at its first read of ECHO_CTRL (0x00000e50 for
+0x00000f50). The same fault on input ``a`` of the other three gates of
+ECHO_CTRL and of ``u_decoder.u_limit_readback`` was not planted, so these
+four mutants are not shown to be caught.
 
-On the RTL of A1 the same draw, with the A1 runs above, catches 29 of 30
-and 20 of 20. The counter mutant is replaced in the draw by
-``u_decoder.limit15`` stuck at 1, which a1_limit catches, and mutant 26 is
-caught by a read of ECHO_CTRL in ``resets`` with the fields held.
-Only the read enable survives, as on A0. The two A1 runs and the ten held
-A0 cases of the A1 design file catch 29 of 30 and 20 of 20 on their own.
+On the RTL of A1 the same draw, with the A1 runs above, catches 29 of 30 and
+20 of 20, and run SO6 lists the read enable as its only survivor. The
+counter mutant is replaced in the draw by ``u_decoder.limit15`` stuck at 1,
+which a1_limit catches, and mutant 26 is caught by a read of ECHO_CTRL in
+``resets`` with the fields held. Only the read enable survives, as on A0.
+The two A1 runs and the ten held A0 cases of the A1 design file catch 29 of
+30 and 20 of 20 on their own, as recorded with commit 6139003 from a run that is
+not in the runs table.
 
 Each kill was shown on a copy of the RTL with the mutant planted, where
 the test fails, while it passes on the RTL itself. ``tests/unit/decoder/run.sh``
 plants the first two each time it runs and fails unless both are caught
 (``DEC_CORR_COUNT (402) reads 00000049, want 00800049`` and ``read data
-after the address moved without a read``). The third was planted in a
-copy of the A1 RTL by hand.
+after the address moved without a read``). The third was planted once in a
+copy of the A1 RTL, outside any script.
 
 Limits
 ======
