@@ -6,9 +6,9 @@ The plan was reviewed against the requirements by reading only, in two
 rounds. Each row gives the failing case that was shown, its severity, the fix
 now in the specification, and the test or run that covers it. A row is closed
 only when that test or run exists and passes. The status column names the
-run of the runs table that settled it (CI is the elaboration in the
-continuous-integration checks, E1 the A1 change stages with the A1 bench
-runs and the A1 equivalence proof).
+run that settled it (Runs), where CI is the elaboration in the
+continuous-integration checks and E1 the A1 change stages with the A1 bench
+runs and the A1 equivalence proof.
 
 First round
 ===========
@@ -16,27 +16,28 @@ First round
 =====  =====================================================  =======  =================================================  ==========================================  ===========
 id     failing case                                           sev.     fix                                                covered by                                  status
 =====  =====================================================  =======  =================================================  ==========================================  ===========
-R1     Phases 2 and 3 need the next cycle's residuals as      serious  The adapting error is phase 0's. The update is     Model constant for the loop latency, and    closed B1
-       FFE pre-cursors, so their error reaches the sum one             in the sum register at stage 12 (stage table,      the bench's convergence run
-       stage late and leaves no margin to 13 cycles.                   after the A1 stage of S1).
+R1     Phases 2 and 3 need the next cycle's residuals as      serious  The adapting error is phase 0's. The update is in  Model constant for the loop latency, and    closed B1
+       FFE pre-cursors, so their error reaches the sum one             the sum register at stage 12, with the A1 stage    the bench's convergence run
+       stage late and leaves no margin to 13 cycles.                   of row S1 counted (Polaris-RXDSP specification,
+                                                                       Pipeline).
 R2     A slice's 3c adder, compression and add, and the       serious  Products as two operands, slices end in carry-     Placed timing at SS within 5% of the        closed P2
-       24-input root, miss 690 ps at SS even all-SLVT.                 save, the root sums in two stages.                 period (runs/)
+       24-input root, miss 690 ps at SS even all-SLVT.                 save, the root sums in two stages.                 period (Runs, P2)
 R3     About 144 leaf clock gates under a placed trunk.       serious  Equal cell depth at every leaf, gated nets         The project's insertion and skew script     closed R2
        Gated branches are not balanced (84 ps seen).                   listed to the tree builder with a skew bound.      on every clock-tree run
 R4     A whole window's logic fills a 14 um channel to 93%,   serious  The channel holds only the macro interface. The    signoff placement (tap rule) and the        closed P2
        and the band's top rows lie over 30 um from a tap.              project's tap script covers every channel.         floorplan check in CI
 R5     M8 runs parallel to the rails, so via stacks at the    serious  Via stacks from every M9 strap to every rail it    signoff grid, and the flow's grid check     closed SO2
        M8 pitch reach about 8% of the rails.                           crosses, and onto the macros' M4 pins.
-R6     A grid fed along every M9 strap reads a low drop.      serious  The analysis feeds each rail at bump points,       signoff ir with power sources at the        open SO2
-                                                                       stated in the integration notes.                   bump points
+R6     A grid fed along every M9 strap reads a low drop.      serious  The analysis feeds each rail at bump points,       signoff ir with power sources at the bump   open SO5,
+                                                                       stated in Polaris-RXDSP integration, Power.        points, 19.1% on VDD and 18.3% on VSS       SO6
 R7     The macros' Liberty is typical only, and the 10%       minor    Macro arcs derated by the kit's TT-to-SS and       SS and FF timing of the window read stage   closed SO2
        sign-off derate undercounts the slow corner.                    TT-to-FF cell ratios. Figures marked estimates.    in every routed run
-R8     A smallest window delay fixed at 96 overlaps the       minor    The smallest delay follows DENSE_TAPS (see S6).    Bench run with windows at both ends of      closed B1
+R8     A smallest window delay fixed at 96 overlaps the       minor    The smallest delay follows DENSE_TAPS (row S6).    Bench run with windows at both ends of      closed B1
        dense span at 104 and 112 taps.                                                                                    the delay range
 R9     Slices of 8 refuse DENSE_TAPS = 100.                   minor    A partial last slice is allowed.                   Elaboration at DENSE_TAPS = 100 in CI       closed CI
 R10    A0 had no registered per-cycle update enable for the   serious  A registered update enable through a kept gate     A1 directed run and the A1 equivalence      closed E1
        A1 freeze.                                                      with one input tied.                               proof
-R11    A clk_dsp reset during a write could let an            serious  Replaced by the synchronous scheme of S2.          Bench reset run at several phases of a      closed B1
+R11    A clk_dsp reset during a write could let an            serious  Replaced by the synchronous scheme of row S2.      Bench reset run at several phases of a      closed B1
        acknowledge through and make the write's outcome                                                                   write, with an access in the first cycle
        depend on sub-nanosecond timing.                                                                                   after the reset
 R12    An asynchronous reset assertion reaches synchronous    serious  Both edges of each reset are synchronized, and     Bench runs with each reset alone in         closed SO2
@@ -76,17 +77,19 @@ S6     At small DENSE_TAPS the shortest window delay reads    serious  D_MIN is 
 Findings of the first sign-off runs
 ===================================
 
-These came from runs SO1 and SO2 rather than from reading, and T1 changes
-the plan's power grid, so its fix goes through the same review before it
-is built.
+These came from the sign-off runs rather than from reading (Whole sign-off
+runs). SO1 found T2 and T3, SO2 found T1 and T4, and SO3 analysed T1's drop
+again with its figures recorded. T1's fix changes the plan's power grid and
+is taken up in the power grid rows below.
 
 =====  =====================================================  =======  =================================================  ==========================================  ===========
 id     failing case                                           sev.     fix                                                covered by                                  status
 =====  =====================================================  =======  =================================================  ==========================================  ===========
-T1     At 300.7 mW on 0.0348 mm2 the planned grid of          serious  M8 straps over every rail of its own net across    signoff ir with the bump landings; the      see G1-G5
-       rails, M9 straps and via stacks, with no straps on              the core, tied to M9 by the rail stacks; denser    flow's grid counts
-       M3 to M7, drops about 43 mV at the median cell and up           M9; more cuts onto the register files. No power
-       to 400 mV at a window register file.                            strap on M3 to M7, which carry signal (G1 to G5).
+T1     At about 300 mW (300.81 mW in SO5) on 0.0348 mm2 the   serious  M8 straps over every rail of its own net across    signoff ir with the bump landings; the      rows G1-G5
+       planned grid of rails, M9 straps and via stacks, with           the core, tied to M9 by the rail stacks; denser    flow's grid counts
+       no straps on M3 to M7, drops about 43 mV at the                 M9; more cuts onto the register files. No power
+       median cell and up to 400 mV at a window register               strap on M3 to M7, which carry signal. Rows G1 to
+       file (SO2, SO3).                                                G5 give the grid.
 T2     Synthesis folded the reset's scan bypass into one      serious  The bypass is built from kept AND2 and OR2 cells.  signoff crossings                           closed SO2
        redundant gate, so the raw rst_dsp_n reached 6,828
        flops in function mode.
@@ -102,16 +105,21 @@ T4     With the shift clocks timed together, the paths        minor    Timing re
 Power grid review
 =================
 
-The grid that replaces T1's was reviewed again against the drop budget of
-the physical plan (Power grid) before it was built.
+Rows G1 to G5 come from reading the grid that replaces T1's against the
+drop budget (Polaris-RXDSP physical plan, Power grid) before it was
+built. G5's fix changed during the layout work, after the router and the
+sign-off's checks stopped the earlier ways (Polaris-RXDSP physical plan,
+Register files). G5 gives the fix that was built, and no review of it is
+recorded.
 
 =====  =====================================================  =======  =================================================  ==========================================  ===========
 id     failing case                                           sev.     fix                                                covered by                                  status
 =====  =====================================================  =======  =================================================  ==========================================  ===========
 G1     Each bump fed as one point on one strap puts about     serious  Each bump is modelled as its pad's landing on      signoff ir with the landing points; the     open
-       18.7 mA into one node, and spreading through the mesh           every M9 strap of its net under it, with the pad   integration notes' bump table
-       to the 36 um cell edge takes 9 to 10 mV of the 12.6             size and grid stated in the integration notes.
-       mV whatever the strap width.                                    The spreading share is set first in the budget.
+       18.7 mA into one node, and spreading through the mesh           every M9 strap of its net under it, with the pad   bump table of Polaris-RXDSP integration,
+       to the 36 um cell edge takes 9 to 10 mV of the 12.6             size and grid stated in Polaris-RXDSP              Power
+       mV whatever the strap width.                                    integration, Power. The spreading share is set
+                                                                       first in the budget.
 G2     M9 straps of 1.0 um or more need 1.0 um to their       serious  1.56 um straps at 36/7 um a net (1.01 um between   The floorplan check: two or more straps     closed SO5
        neighbours, so wide M9 covers at most about two                 nets), VDD straps on the VDD bump columns, so      of its net under every pad; signoff grid
        thirds of the layer, and a pitch that puts a VSS bump           every bump lands on straps of its own net.         and drc
@@ -120,11 +128,15 @@ G3     M8 parallel to the rails cannot be tied down to them   serious  Rails rea
        without a row-long bar on every layer from M3 to M7,            crossings, passing through an M8 strap of the      by the floorplan check in CI; signoff grid
        and M8 in the rail pattern over a register file                 same net (0.22 um over every rail). Core M8
        covers half of its M4 stripes with the other net.               stops at each register file's halo.
-G4     Four cuts a level at 0.114 um in stack columns 2.6 um  serious  Three cuts a level at 0.114 um, V5 one cut a       Global route overflow and routed timing     closed R4
-       apart block 15 to 18% of the M3, M5 and M7 tracks;              stack (the kit's M5 to M6 via rule), counted       of each grid, in the run records
+G4     Four cuts a level at 0.114 um in stack columns 2.6 um  serious  Three cuts a level at 0.114 um, V5 one cut a       Global route overflow and routed timing of  closed R4
+       apart block 15 to 18% of the M3, M5 and M7 tracks;              stack (the kit's M5 to M6 via rule), counted       each grid (Runs, R3 and R4)
        the M5 to M6 via rule may give V5 only one cut.                 after the grid is built; judged at global route.
 G5     A window file gets a whole strap of each net over its  serious  The floorplan moves each register file by a few    signoff ir at the register files; the       open
        5.9 um pin span at only about 60% of the positions,             sites so that a whole M9 strap of each net lies    floorplan check: 8 or more cuts on V4 and
-       and no stack is made where the overlap is partial.              over its stripes; every stripe gets two stacks     V5 on every supply stripe, with a fault
-                                                                       of four cuts a level (M7's 0.64 um limit).         case
+       and no stack is made where the overlap is partial.              over its stripes. Every stripe gets 13 or more     V5 on every supply stripe, with a fault
+                                                                       cuts a level on V4 to V8, with a single-cut V5     case
+                                                                       under every V6 cut at 0.114 um pitch, and M7 pads
+                                                                       wider than 0.64 um are cut into pieces of three
+                                                                       to five cuts (Polaris-RXDSP physical plan,
+                                                                       Register files).
 =====  =====================================================  =======  =================================================  ==========================================  ===========

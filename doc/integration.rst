@@ -64,9 +64,9 @@ The block is timed with every input, the clocks included, driven by a
 BUFx4_ASAP7_75t_L and every output loaded with 4 fF (a BUFx4 input and
 about 20 um of wire). Every port but the two clocks has a buffer of its
 own next to its pin. A neighbour that drives or loads a port harder must
-tell the block's owner. The Liberty models are written without the input
-drivers, so the top's own driver and wire count in its timing, and their
-pin capacitances are the loads that the top sees.
+be given as a changed port budget in these notes. The Liberty models are
+written without the input drivers, so the top's own driver and wire count
+in its timing, and their pin capacitances are the loads that the top sees.
 
 Clock insertion and skew
 ------------------------
@@ -81,22 +81,24 @@ with them sees it without a latency of its own.
 =========================  ======  ==============  =========  =========
 layout                     corner  insertion (ps)  mean (ps)  skew (ps)
 =========================  ======  ==============  =========  =========
-A0, run R2 (a9b86ca)       SS      221.1 to 239.5  230.0      18.4
-A0, run R2 (a9b86ca)       TT      164.6 to 179.4  171.6      14.8
-A0, run R2 (a9b86ca)       FF      132.6 to 145.3  138.6      12.8
 A0, run R4 (530c631)       SS      220.2 to 234.6  228.7      14.5
 A0, run R4 (530c631)       TT      164.2 to 177.4  171.4      13.2
 A0, run R4 (530c631)       FF      132.3 to 145.8  138.9      13.5
-A1 (530c631)               SS      220.2 to 234.7  228.8      14.5
-A1 (530c631)               TT      164.3 to 177.4  171.4      13.2
-A1 (530c631)               FF      132.3 to 145.8  139.0      13.5
+A1, run E1 (530c631)       SS      220.2 to 234.7  228.8      14.5
+A1, run E1 (530c631)       TT      164.3 to 177.4  171.4      13.2
+A1, run E1 (530c631)       FF      132.3 to 145.8  139.0      13.5
 =========================  ======  ==============  =========  =========
 
-R2 is the layout of the plan's grid. The top is balanced against the means
-of R4 (A0) and A1, which the respin moves by at most 0.1 ps.
+The top is balanced against the means of R4 (A0) and E1 (A1), which the
+respin moves by at most 0.1 ps.
 
-Flat timing at a top read hold 4 to 6 ps worse than the block timed alone,
-so the block keeps 5 ps of hold margin at FF after routing.
+The block's worst hold slack at FF after routing is +5.1 ps in the layout
+tool's timing (runs R4 and E1) and +4.5 ps in the sign-off's own timing
+(runs SO5 for A0 and SO6 for A1). No run of this project has timed the
+block inside a top. The top must time the block flat, from the netlist and
+parasitics of the hand-off views, or with its Liberty models (Hand-off
+views). Timed flat, hold inside the block may come out a few ps worse than
+in the block timed alone.
 
 The macros' Liberty is typical only. The block's constraints derate the
 macro arcs by the kit's own cell ratios (1.41 from TT to SS, 0.75 from TT to
@@ -144,10 +146,10 @@ therefore assume the following.
   where ``h_L`` is the echo at lag ``L`` in LSB per PAM4 level unit and 5
   is the mean square level of random PAM4 symbols. The block's verification
   puts no echo at those lags and 1 LSB rms of noise on the line, with a
-  far-end main cursor of 20 LSB per level unit (Polaris-RXDSP verification
-  plan, Cases and traces), so this level adds at most that much noise
-  again. The level follows from the conditions under which the block was
-  verified and is not derived from a link budget. A larger residual is
+  far-end main cursor of 20 LSB per level unit (Polaris-RXDSP
+  verification, Cases and traces), so this level adds at most that much
+  noise again. The level follows from the conditions of the block's
+  testbench and is not derived from a link budget. A larger residual is
   allowed only where the system's link budget carries it as noise at the
   slicer.
 
@@ -169,10 +171,10 @@ Scan
 ====
 
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14
-on clk_dsp and chain 15 on cfg_clk. Every stage of a chain inverts (SDFH has only QN),
-so a chain inverts its data when its length is odd. ``scan_mode`` high
-bypasses the reset synchronizers. In shift mode the tester holds both
-resets released.
+on clk_dsp and chain 15 on cfg_clk. Every stage of a chain inverts (SDFH
+has only QN), so a chain inverts its data when its length is odd.
+``scan_mode`` high bypasses the reset synchronizers. In shift mode the
+tester holds both resets released.
 
 Registers of the respin
 =======================
@@ -180,9 +182,9 @@ Registers of the respin
 A1 adds ERR_THRESHOLD in ECHO_CTRL bits 11:8 and LIMIT15 in DEC_CTRL bit 4
 (Polaris-RXDSP interface, Registers). In A0 both fields read 0 and ignore
 writes. ECHO_CTRL resets to 0x00000050 in A0 and to 0x00000F50 in A1, so
-software tells the revisions apart by reading ECHO_CTRL after reset. A0
-ignores ERR_THRESHOLD, so software that runs on both writes 0xF there
-unless it means to set a threshold.
+software tells the revisions apart by reading ECHO_CTRL after reset.
+Software that runs on both revisions sets ERR_THRESHOLD as the interface
+requires (Polaris-RXDSP interface, Fields of the respin A1).
 
 Power
 =====
@@ -205,12 +207,13 @@ VDD    9.2 + 36i, i = 0 to 6       11 + 36j, j = 0 to 3        28
 VSS    9.2 + 36i, i = 0 to 6       29 + 36j, j = 0 to 3        28
 =====  ==========================  ==========================  =======
 
-The block draws 300.7 mW at SS on the sign-off workload, of which the
-analysis gives the 28 register files 252 mW, because it adds their stated
-1.2 and 2.0 mW to the 7.7 mW each that the kit's register-file Liberty
-gives. At that power the static drop is over the 2% limit at the window
-register files and at some cells in the window band (README, Status). The
-top must not count on a drop budget from the block below that figure.
+The block draws 300.81 mW at SS on the sign-off workload (run SO5), of
+which the analysis gives the 28 register files 252 mW (run IR-B), because
+it adds their stated 1.2 and 2.0 mW to the 7.7 mW each that the kit's
+register-file Liberty gives. At that power the static drop is 19.1% on VDD
+and 18.3% on VSS against the 2% limit, at the register files (runs SO5 and
+SO6). The top must not count on a drop budget from the block below that
+figure (Polaris-RXDSP, Status).
 
 Hand-off views
 ==============
@@ -251,14 +254,14 @@ committed view with a fresh build (Liberty within 1% or 0.5 ps, the others
 byte for byte), so a layout that changes fails it until the views are
 copied and committed again.
 
-The sizes decide what is committed. For A0 the GDS is about 169 MB
-(24 MB packed), each SPEF about 117 MB (31 MB packed), the netlist 15 MB
-(2 MB packed), each Liberty model about 420 kB and the abstract and each
-constraints file under 40 kB. The SPEF files are not committed, so no
-sign-off check compares them with a fresh build. They must be made with
-``make views`` from the committed flow. The three carry the same
-parasitics (the kit has one extraction rule set), so a top that times at
-several corners can read any of them.
+The sizes decide what is committed. For A0, in the views of run R4, the
+GDS is about 169 MB (24 MB packed), each SPEF about 117 MB (31 MB packed),
+the netlist 15 MB (2 MB packed), each Liberty model about 420 kB and the
+abstract and each constraints file under 40 kB. The SPEF files are not
+committed, so no sign-off check compares them with a fresh build. They
+must be made with ``make views`` from the committed flow. The three carry
+the same parasitics (the kit has one extraction rule set), so a top that
+times at several corners can read any of them.
 
 ======================  =====================================  =========================================
 revision                routed database                        committed views
@@ -273,10 +276,6 @@ Known limitations
 
 * The block is not signed off. The open items stand in
   ``signoff/pending`` with their figures.
-* The committed A0 views come from a routed layout made before the
-  closing run, and must be built and committed again from that run.
-* A1's views cannot be built until A1's routed layout exists, and until
-  then ``make views`` and ``make check-views`` stop at A1.
 * The GDS holds the register files as their abstracts, because the kit has
   no layout for them.
 * The Liberty models cover function mode only. Shift mode at the top is

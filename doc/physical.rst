@@ -6,13 +6,12 @@ Polaris-RXDSP physical plan
 fakeregfile_32x46 macros for the echo windows and four fakeregfile_64x64
 macros for the codeword buffers. Data flows from west to east: ADC samples
 enter on the west edge, transmit symbols on the north edge, and decoded
-symbols leave on the east edge. This document gives the outline, the macro
-and pin placement, the taps, the power grid, scan, spares and the clock
-plan, with the sizes derived from the measured design. The flow that builds
-them is in ``flow/`` and its settings in ``flow/settings.tcl``.
+symbols leave on the east edge. The sizes are derived from the measured
+design. The flow that builds the block is in ``flow/`` and its settings in
+``flow/settings.tcl``.
 
-Figures below come from the routed design at commit a9b86ca (runs table,
-run R2) unless stated.
+Measured figures are of the routed A0 layout of run R4 (commit 530c631)
+unless another run is named.
 
 Outline
 =======
@@ -34,7 +33,8 @@ die                          234.414 x 148.500 um, 34,810 um2
 ===========================  ===========================
 
 The outline was fixed at RTL freeze (commit a9b86ca) with the figures
-above. The floorplan holds the die and core as settings and prints the start
+above, and the floorplan of run R4 reads the same start area (16,459.5 um2,
+59.8%). The floorplan holds the die and core as settings and prints the start
 utilization of the netlist it reads, which the floorplan check holds at 60%
 within one point.
 
@@ -61,8 +61,8 @@ east column flush with the core edge (R0, pins west) and the west column
 mirrored (MY, pins east), so both face the decoder logic between them. The
 channel between the columns is derived from the decoder's register area at
 60% utilization, 45.58 um. The flat netlist names only registers by their
-hierarchy, so that area undercounts the decoder and its logic spills past
-the channel (listed in the README as open).
+hierarchy, so that area undercounts the decoder, and in run R4 some of the
+decoder's registers are placed west of the channel.
 
 Keep-outs
 ---------
@@ -92,7 +92,7 @@ Taps
 Rows beside macros are shorter than the 14 um that the stock tap command
 needs, so the flow places its own taps in every row piece at a pitch of at
 most 40 um, which keeps every cell centre within 20 um of a tap against the
-kit's 30 um. The placed design has 3,442 taps in 1,432 row pieces.
+kit's 30 um. Run R4 places 4,102 taps in 2,092 row pieces.
 
 Power grid
 ==========
@@ -105,10 +105,10 @@ Budget
 ------
 
 The static drop limit is 2% of 0.63 V at SS, 12.6 mV on each net. The
-sign-off power of the workload at SS is 300.7 mW, about 477 mA a net (runs
-table, SO3). Of that, 252 mW is drawn by the 28 register files, because the
-analysis adds the stated 1.2 and 2.0 mW of each file to the 7.7 mW that the
-kit's register-file Liberty gives each from its clock-pin energy, so a
+sign-off power of the workload at SS is 300.81 mW, about 477 mA a net (run
+SO5). Of that, 252 mW is drawn by the 28 register files (run IR-B), because
+the analysis adds the stated 1.2 and 2.0 mW of each file to the 7.7 mW that
+the kit's register-file Liberty gives each from its clock-pin energy, so a
 window file draws 8.9 mW (14.1 mA) and the window band carries about 44
 uA/um2 against about 3 uA/um2 over the logic. The requirements state 1.2 and
 2.0 mW for the files, about 85 mW for the block. The analysis uses the
@@ -139,8 +139,8 @@ spread its current through the mesh with 9 to 10 mV of drop whatever the
 strap width, while its pad landing on two or three straps over 10 um takes
 about a third of that. At the sign-off power the window band draws three
 times the average current over a band that the straps cross without any
-rail to tie them, and no grid on M8 and M9 met the limit there (runs table,
-IR-A to IR-C, and the run record of the power grid).
+rail to tie them, and no grid on M8 and M9 met the limit there (Runs, IR-A
+to IR-C, SO5 and SO6).
 
 Bumps and straps
 ----------------
@@ -190,10 +190,24 @@ the via rule's pitch. Such an array's M7 pad would be 1.5 um across, and the
 layout rules allow M7 at most 0.64 um across, so the grid stage cuts each M7
 pad wider than that into pieces of three to five cuts, split where the cut
 spacing (0.082 um) exceeds M7's wide-metal spacing (0.072 um). A pad of six
-cuts (0.60 um) stays whole: cut into two, the sign-off's grid check found
-both halves cut off from the net at two window files. Two stacks of four cuts
-side by side were tried first, and broke the wide-metal spacing of M5, M6
-and M8 between them (17,250 router markers).
+cuts (0.60 um) stays whole. Run R4 is the first layout with these stacks,
+and the ways tried before it were each stopped by a check:
+
+==============================================  ==========================================
+register-file stacks                            stopped by
+==============================================  ==========================================
+V6 and V7 arrays with 1.5 um M7 pads (a1ef585)  the sign-off's layout rules in run SO4,
+                                                108 M7 pads wider than 0.64 um
+single-cut V6 and V7                            the router's check, 35,402 markers on M6
+two stacks of four cuts side by side            the router's check, 17,250 markers on M5,
+                                                M6 and M8
+M7 pads cut, six-cut pads in two (e26132f)      the sign-off's grid check, 88 shapes of
+                                                two window files cut off from VDD
+==============================================  ==========================================
+
+The two router trials came before commit e26132f, and the grid check ran
+on that commit's layout. None of the three has a row in Runs, so their
+figures are from the messages of commits e26132f and 530c631.
 
 Each file also has M8 straps of 0.3 um between its supply stripes (0.768 um
 apart), one between each pair, of the lower stripe's net, over the file and
@@ -217,54 +231,63 @@ Scan
 
 Every flop but the nine reset synchronizer flops is swapped to SDFH after
 the floorplan, and the chains are stitched by location after global
-placement. Chains 0 to 14 hold the clk_dsp flops (979 or 980 each) and chain
-15 the 100 cfg_clk flops. No chain crosses a domain or ends on a
-synchronizer's first stage. SDFH has only a QN output, so every stage of a
-chain inverts. Spare flops join the nearest clk_dsp chain. The clock gates
-take scan_en on SE.
+placement. Chains 0 to 14 hold the clk_dsp flops (979 or 980 each when
+stitched in run R4) and chain 15 the 100 cfg_clk flops. No chain crosses a
+domain or ends on a synchronizer's first stage. SDFH has only a QN output,
+so every stage of a chain inverts. Spare flops join the nearest clk_dsp
+chain. The clock gates take scan_en on SE.
 
 Spares
 ======
 
 Spare clusters sit on a 25 um grid (10 by 6 clusters), so every point of
-the core lies within 25 um of every spare type. A cluster holds five sets of
+the core lies within 25 um of every spare type. A cluster holds sets of
 AO22 (ASAP7 has no multiplexer), NAND2, NOR2, INV, XOR2, AOI22 and OAI22
-with their inputs tied, and SDFH flops on clk_dsp in the chains. The 2,400
-spare cells take 354.3 um2, 2.09% of the cell area. The metal-only respin
-needs five flops and fewer than 30 gates from them.
+with their inputs tied, and SDFH flops on clk_dsp in the chains.
+
+The spares are set at 2.25% of the cell area (``flow/settings.tcl``), so
+that 2% stays free after A1. The spare stage takes that share of the cells
+it finds (16,907.9 um2 in run R4) and gives every cluster the same whole
+number of sets, rounded up. In run R4 that is six sets a cluster, 2,880
+cells of 425.2 um2, which is 2.41% of the routed cell area (17,671.6 um2).
+Each metal-only change may use fewer than 30 spare cells. The two changes
+of A1 took 29 and 8, and 420.3 um2 (2.38%) stays free (run E1).
 
 Clock tree
 ==========
 
-clk_dsp enters at the south edge centre and reaches 15,045 sinks: 10,845
-flops on free branches, 4,144 flops behind the 75 leaf clock gates, and the
-56 clock pins of the register files. The tree is built with LVT buffers
-(BUFx4 to BUFx12f under a BUFx24 root) in six or seven levels, under a skew
-bound of 40 ps, with gated branches balanced in the same tree.
+clk_dsp enters at the south edge centre. In run R4 it reaches 15,105
+sinks, the 56 clock pins of the register files among them, through 79 clock
+gates and 721 LVT buffers (BUFx4 to BUFx24) in six or seven levels. The
+tree is built under a skew bound of 40 ps, with gated branches balanced in
+the same tree.
 
 The register files' clock pins stay on the register tree: the builder gives
 each its own leaf buffer under the same branch buffers as the flops, at the
-flops' depth. Each pin loads 25 fF, about forty flop clock pins, so hanging
-the pins on existing leaves after the tree would have slowed those leaves.
+flops' depth. Each pin loads 25 fF, about 55 flop clock pins (an SDFHx1
+clock pin is 0.45 to 0.48 fF in the kit's SS Liberty), so hanging the pins
+on existing leaves after the tree would have slowed those leaves.
 
 The trunk nets (clock nets that drive only tree buffers) route on M6 and M7
 at double spacing and the least width. The kit allows M6 and M7 only at
 32 nm and from 160 nm up, so a double-width rule would be written as a
 taper at the least width and lose its extra spacing as well.
 
-Measured on the routed and extracted design (runs table, R2):
+Measured by the project's clock tree check on the routed and extracted
+layout of run R4:
 
 ======  ====================  =========  ========
 corner  insertion (ps)        mean (ps)  skew (ps)
 ======  ====================  =========  ========
-SS      221.1 to 239.5        230.0      18.4
-TT      164.6 to 179.4        171.6      14.8
-FF      132.6 to 145.3        138.6      12.8
+SS      220.2 to 234.6        228.7      14.5
+TT      164.2 to 177.4        171.4      13.2
+FF      132.3 to 145.8        138.9      13.5
 ======  ====================  =========  ========
 
 The plan aimed at 300 ps at SS. No delay was added to reach it, because
 it would only widen the derated spread inside the block, so the top
-balances against the means above (Polaris-RXDSP integration, Timing).
+balances against the means above (Polaris-RXDSP integration, Clock
+insertion and skew).
 
 Metal-only respin hooks
 =======================
