@@ -177,6 +177,15 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# where the worst routed setup paths lie: the reach and span of each, and
+# the worst slack between units, for the run records
+.PHONY: path-reach
+path-reach: $(BUILD)/14_finish.odb
+	STAGE=path_reach PREVIOUS=$(BUILD)/14_finish.odb \
+	  $(call run_layout,flow/path_reach.tcl,$(BUILD)/logs/path_reach.log) \
+	  || { tail -30 $(BUILD)/logs/path_reach.log; exit 1; }
+	head -12 $(BUILD)/reports/path_reach.txt
+
 # README picture: registers coloured by unit, other cells grey, macros hatched
 LEF_DIR := $(PLATFORM)/lef
 picture: $(BUILD)/15_fill.odb

@@ -64,6 +64,36 @@ grid and layout-rule checks passed on R4 in a run of those two checks
 alone before SO5. ``make picture`` on R4 gives the README's picture
 byte for byte.
 
+Where the worst paths lie
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make path-reach`` (``flow/path_reach.tcl``) times R4's finish stage at SS
+in function mode with its extracted parasitics and places every cell of the
+2,000 worst setup ends of each path group. The span of a path is the half
+perimeter of the box around its cells::
+
+    span over  25 um: 1022 of 2308 paths
+    span over  50 um:  334 of 2308 paths
+    span over 100 um:   94 of 2308 paths
+    worst path with a span over  25 um:   13.2 ps, span   28.9 um, u_ffe.digit_one[1][0] -> u_ffe.g_output[2]...held[8]
+    worst path with a span over  50 um:   19.1 ps, span   53.1 um, u_ffe.digit_one[1][2] -> u_ffe.g_output[0]...held[14]
+    worst path with a span over 100 um:   36.0 ps, span  107.8 um, u_echo.u_adapt.error_negative -> u_echo.g_window[10]...accumulator[11]
+
+    by unit of start and end: paths, worst slack (ps), longest span (um)
+    u_echo.g_slice -> u_echo.g_slice               464     7.9  103.7
+    u_echo.g_window -> u_echo.g_window             865    12.6  167.3
+    u_ffe -> u_ffe                                 280    13.2   69.9
+    u_echo.u_sum -> u_ffe                           19    22.7   80.8
+
+The fifteen worst paths (+7.9 to +15.3 ps) span 9.5 to 29 um, inside one
+canceller slice, one window or the FFE's compression. The paths from the
+canceller root to the FFE, which cross 80 um of the die, keep +22.7 ps, and
+no path that spans more than 100 um has less than +36 ps. The worst paths
+therefore do not cross the die, and a region would not shorten them. With
+the trial P3, whose FFE region made placed setup worse (Power grid on M8
+and M9, hold in shift mode, the frozen outline, Worst paths and placement),
+placement stays unsteered by region.
+
 A1 is built by two scripted stages on a copy of the routed A0 database of
 run R4 (``flow/a1/``, ``make a1-gds``), one a change, each wiring spare
 cells by hand to the patched RTL of ``eco/``, lifting the ties of the kept
