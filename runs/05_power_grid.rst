@@ -84,16 +84,23 @@ IR-B, the grid of the design::
     VDD: 458769 cell pins, median 0.9 mV, 95th percentile 13.6 mV, worst 33.1 mV
     VSS: 458769 cell pins, median 1.5 mV, 95th percentile 13.0 mV, worst 52.0 mV
 
-What limits it: each window file's 14.1 mA enters through the one or two M9
-straps that cross it, which run through the two rows of the band (33.6 um)
+The limit lies in the window band. Each window file's 14.1 mA enters
+through the one or two M9 straps that cross it, which run through the two rows of the band (33.6 um)
 with no rail to tie them sideways, so the band's top row is fed along 10 to
 27 um of 1.56 um strap from the nearest bump row. The current table of IR-B
 shows a single strap over a top-row file carrying 6 to 13 mA over that
 length. With the files' power of the requirements (1.2 and 2.0 mW) the same
 layout reads 2.6% on VDD and 2.4% on VSS in the layout tool's own drop
-analysis, fed at the same points; that figure is no sign-off figure, and
+analysis, fed at the same points. That figure is no sign-off figure, and
 was taken only to see which part of the drop follows the files' power. The
 drop stays open in the pending list.
+
+.. image:: ../doc/images/grid_band.png
+   :width: 640
+
+Grid B over the north-west of the window band (x 0 to 60 um, y 108 to
+148.5 um) in the GDS of run R4, drawn by ``make grid-picture``: M9 blue and
+hatched, M8 orange, V8 black, M4 grey.
 
 Timing on grid B
 ----------------
