@@ -507,9 +507,10 @@ check-targets-fault: $(BUILD)/15_fill.odb
 	grep -q '^fail: SLVT share' $(BUILD)/logs/targets_fault.log
 	grep -q '^fail: every core point within 5.0 um' $(BUILD)/logs/targets_fault.log
 
-# the whole sign-off: both revisions from a clean checkout to GDS and views,
+# the whole sign-off: both revisions from a clean checkout to GDS and views
+# with the A1 netlist and design file that its configuration reads,
 # the sign-off command on each, then the project's own checks
-signoff: gds a1-gds views
+signoff: gds a1-gds a1-synth a1-design views
 	$(SIGNOFF) run signoff/rxdsp.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/rxdsp_a1.toml -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory check-floorplan check-slack check-clock-tree check-scan check-reset-x \
@@ -519,7 +520,7 @@ signoff: gds a1-gds views
 # of its own, with nothing allowed on the pending list; both run, and the
 # target fails if either fails
 .PHONY: release
-release: gds a1-gds views
+release: gds a1-gds a1-synth a1-design views
 	status=0; \
 	$(SIGNOFF) run signoff/rxdsp.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release_rxdsp || status=1; \
 	$(SIGNOFF) run signoff/rxdsp_a1.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release_rxdsp_a1 || status=1; \
