@@ -28,8 +28,8 @@ R4     A whole window's logic fills a 14 um channel to 93%,   serious  The chann
        and the band's top rows lie over 30 um from a tap.              project's tap script covers every channel.         floorplan check in CI
 R5     M8 runs parallel to the rails, so via stacks at the    serious  Via stacks from every M9 strap to every rail it    signoff grid, and the flow's grid check     closed SO2
        M8 pitch reach about 8% of the rails.                           crosses, and onto the macros' M4 pins.
-R6     A grid fed along every M9 strap reads a low drop.      serious  The analysis feeds each rail at bump points,       signoff ir with power sources at the bump   open SO5,
-                                                                       stated in Polaris-RXDSP integration, Power.        points, 19.1% on VDD and 18.3% on VSS       SO6
+R6     A grid fed along every M9 strap reads a low drop.      serious  The analysis feeds each rail at bump points,       signoff ir with power sources at the bump   open SO9,
+                                                                       stated in Polaris-RXDSP integration, Power.        points, 19.1% on VDD and 18.3% on VSS       SO10
 R7     The macros' Liberty is typical only, and the 10%       minor    Macro arcs derated by the kit's TT-to-SS and       SS and FF timing of the window read stage   closed SO2
        sign-off derate undercounts the slow corner.                    TT-to-FF cell ratios. Figures marked estimates.    in every routed run
 R8     A smallest window delay fixed at 96 overlaps the       minor    The smallest delay follows DENSE_TAPS (row S6).    Bench run with windows at both ends of      closed B1
