@@ -11,6 +11,9 @@ SYNTH := build/synth
 BUILD := build/rxdsp
 STAMPS := $(BUILD)/stamps
 PLATFORM := $(FLOW_HOME)/platforms/asap7
+ifeq ($(wildcard $(PLATFORM)/lib/NLDM),)
+$(error FLOW_HOME must name the flow folder whose platforms/asap7 holds the kit's views (PLATFORM is $(PLATFORM)))
+endif
 KIT_LIB := $(PLATFORM)/lib/NLDM
 
 .PHONY: all synth floorplan place clean-layout FORCE
