@@ -487,8 +487,10 @@ address ``floor(m/2) mod 32``. The word holds 40 bits of symbols (edge
 eight bits of edge ``5m+c``) and one address parity bit (bit 45, even parity
 of the address). A pair holds 64 words, 320 cycles or 1280 symbols, 228 ns.
 
-Every cycle both macros of a window are read. Their read data go straight
-into registers. A read whose symbol or address parity fails sets that
+Every cycle both macros of a window present a read address, and the
+macros' outputs serve every cycle. Their read data go straight into
+registers. A macro's read clock runs only at the edge that presents a new
+address, and its write clock only at a write (Register-file clocks, below). A read whose symbol or address parity fails sets that
 window's sticky bit in PARITY_STATUS while the window is ready. Parity never
 stops the data path.
 
@@ -639,6 +641,65 @@ Parity never stops the data path.
 Both macro types sit behind wrappers (``rxdsp_rf32x46``, ``rxdsp_rf64x64``)
 whose simulation model is the project's own, because the kit's model has
 the wrong ports and ORs writes. Write masks are tied to all ones.
+
+Register-file clocks
+--------------------
+
+Each register file has two clock gates in its wrapper, one on ``wclk`` and
+one on ``rclk``, with ``SE`` on ``scan_en``. In shift mode both clocks run
+at every edge. Each enable is a register beside its gate. The read and
+write ports, the registers and every port trace are those of free-running
+file clocks.
+
+======================  ===============================  ======================================
+file                    write clock runs at              read clock runs at
+======================  ===============================  ======================================
+window, even and odd    the edge that writes the file    the edge that presents a new address
+codeword buffer         the edge that writes the file    the edge with ``ren_in`` high
+======================  ===============================  ======================================
+
+A window file's write enable is registered one edge ahead from the values
+that the write bus takes at the coming edge, and its read enable from the
+read address that the coming edge loads, compared with the present one. A
+delay change and the end of a reset reach a file only as a new address.
+
+A codeword buffer's gates take the file's own ``wen_in`` and ``ren_in``.
+A file with ``ren_in`` low keeps its output, and one with ``wen_in`` low
+keeps its words, so the gated buffer matches free clocks at every edge,
+whatever the rotation of codewords through the buffers.
+
+A window file keeps its output between two reads, and the window uses that
+output at every edge, so the held word must be the word that a read at that
+edge would return. A file's address stays for ten cycles, or longer across
+a delay change, and every read with that address serves samples of some
+edge ``m`` from word ``m1`` or ``m1+1``. The ``D_MIN`` bound puts both words
+in the macros before the read at ``m-6``, and the ``D_MAX`` bound keeps word
+``m1+64``, which would overwrite the address, out of the first group until
+after that read (Write and read timing). Both bounds hold at every edge of
+the span, so no write reaches the address while it is held, and the held
+word equals the word of an ungated read for every delay in
+``[D_MIN, D_MAX]``, the smallest and largest included.
+
+Across a delay change the address at the first edge of the new delay is
+compared like any other. If it differs, the file reads. If it is the same,
+the word held is still the word stored there, because the old delay's
+bounds kept that address from being written up to the change, and the new
+delay's bounds hold from the change on. The 64 words of a pair span more
+than the 62 words between ``D_MIN`` and ``D_MAX``, so the old and the new
+delay cannot need two different words at one address.
+
+A reset of the clk_dsp domain restarts the history counters, which moves
+every read address, and a window checks and uses no read data until word
+63 has been written after the reset (Readiness), by which time every held
+word was read after the reset. A reset of the cfg_clk domain does not reach
+the windows or the files.
+
+The window checks the argument in every simulation with an assertion that
+fails when a write reaches a file's held address while the window is
+ready. The window's own testbench compares a window with gated files and
+one with free-running file clocks at both delay limits, across delay
+changes and across a reset in mid-traffic, and drives a delay beyond
+``D_MAX`` to see the assertion fail.
 
 Internal interfaces
 ===================

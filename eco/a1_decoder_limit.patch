@@ -57,7 +57,7 @@ uncorrectable. At the reset value the correction limit stays 17.
        for (int k = 1; k < 4; k++)
          counter_clear[k] <= reg_write && reg_addr == 12'h400 + 12'(k);
      end
-@@ -199,6 +203,7 @@
+@@ -200,6 +204,7 @@
      .error_count       (error_count),
      .error_degree      (error_degree),
      .raw_correctable   (raw_correctable),
@@ -65,7 +65,7 @@ uncorrectable. At the reset value the correction limit stays 17.
      .read_enable       (read_enable),
      .read_address      (read_address),
      .read_data         (read_data),
-@@ -259,7 +264,7 @@
+@@ -260,7 +265,7 @@
  
    rxdsp_eco_gate u_limit_readback (
      .a (read_select[0]),

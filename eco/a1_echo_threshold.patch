@@ -87,7 +87,7 @@ update is skipped, and A1 behaves as A0.
      end
    end
  
-@@ -258,7 +261,7 @@
+@@ -264,7 +267,7 @@
    for (genvar b = 0; b < 4; b++) begin : g_threshold
      rxdsp_eco_gate u_eco_threshold (
        .a (echo_ctrl_select),

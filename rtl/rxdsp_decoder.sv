@@ -89,6 +89,7 @@ module rxdsp_decoder (
   for (genvar b = 0; b < 4; b++) begin : g_buffer
     rxdsp_rf64x64 u_buffer (
       .clk           (clk),
+      .scan_en       (scan_en),
       .read_enable   (read_enable[b]),
       .read_address  (read_address),
       .read_data     (read_data[b]),

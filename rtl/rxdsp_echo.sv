@@ -116,6 +116,8 @@ module rxdsp_echo #(
   logic [5:0]          word;
   logic [3:0]          history_write;
   logic [3:0]          history_odd;
+  logic [3:0]          history_write_next;
+  logic [3:0]          history_odd_next;
   logic [4*5-1:0]      history_addr;
   logic [4*46-1:0]     history_data;
   logic                read_ready;
@@ -132,6 +134,8 @@ module rxdsp_echo #(
     .word          (word),
     .history_write (history_write),
     .history_odd   (history_odd),
+    .history_write_next (history_write_next),
+    .history_odd_next   (history_odd_next),
     .history_addr  (history_addr),
     .history_data  (history_data),
     .windows_ready (windows_ready),
@@ -211,6 +215,8 @@ module rxdsp_echo #(
       .scan_en        (scan_en),
       .history_write  (history_write[w/3]),
       .history_odd    (history_odd[w/3]),
+      .history_write_next (history_write_next[w/3]),
+      .history_odd_next   (history_odd_next[w/3]),
       .history_addr   (history_addr[5*(w/3) +: 5]),
       .history_data   (history_data[46*(w/3) +: 46]),
       .slot           (slot),

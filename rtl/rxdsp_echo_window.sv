@@ -4,6 +4,8 @@ module rxdsp_echo_window (
   input  logic          scan_en,
   input  logic          history_write,
   input  logic          history_odd,
+  input  logic          history_write_next,
+  input  logic          history_odd_next,
   input  logic [4:0]    history_addr,
   input  logic [45:0]   history_data,
   input  logic [2:0]    slot,
@@ -102,23 +104,46 @@ module rxdsp_echo_window (
   logic [45:0] read_even;
   logic [45:0] read_odd;
 
+  // Each file's read clock runs only in the cycle that presents a new
+  // read address, and its write clock only in the cycle of a write.
   rxdsp_rf32x46 u_even (
-    .clk          (clk),
-    .read_addr    (read_addr_even),
-    .read_data    (read_even),
-    .write_enable (history_write & ~history_odd),
-    .write_addr   (history_addr),
-    .write_data   (history_data)
+    .clk               (clk),
+    .scan_en           (scan_en),
+    .read_addr         (read_addr_even),
+    .read_addr_next    (second_word[5:1]),
+    .read_data         (read_even),
+    .write_enable      (history_write & ~history_odd),
+    .write_enable_next (history_write_next & ~history_odd_next),
+    .write_addr        (history_addr),
+    .write_data        (history_data)
   );
 
   rxdsp_rf32x46 u_odd (
-    .clk          (clk),
-    .read_addr    (read_addr_odd),
-    .read_data    (read_odd),
-    .write_enable (history_write & history_odd),
-    .write_addr   (history_addr),
-    .write_data   (history_data)
+    .clk               (clk),
+    .read_addr         (read_addr_odd),
+    .scan_en           (scan_en),
+    .read_addr_next    (first_word[5:1]),
+    .read_data         (read_odd),
+    .write_enable      (history_write & history_odd),
+    .write_enable_next (history_write_next & history_odd_next),
+    .write_addr        (history_addr),
+    .write_data        (history_data)
   );
+
+  // A file holds the word of its read address until the address changes.
+  // No write may reach that address while the address stays and the window
+  // checks or uses its read data, or the held word would differ from an
+  // ungated read (specification, Register files).
+  always_ff @(posedge clk) begin
+    if (!rst && read_ready) begin
+      assert (!(history_write && !history_odd && history_addr == read_addr_even
+                && second_word[5:1] == read_addr_even))
+        else $error("write to the held read address %0d of the even history file", read_addr_even);
+      assert (!(history_write && history_odd && history_addr == read_addr_odd
+                && first_word[5:1] == read_addr_odd))
+        else $error("write to the held read address %0d of the odd history file", read_addr_odd);
+    end
+  end
 
   // control follows the macro read
   logic [4:0]  offset_b;

@@ -1,5 +1,11 @@
+// codeword buffer behind a write clock gate and a read clock gate
+// Each gate takes the file's own enable, a register output of the writer or
+// the read-out, so it opens exactly in the cycle of a write or of a read
+// and the file behaves as with free clocks. In shift mode scan_en opens
+// both gates.
 module rxdsp_rf64x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        read_enable,
   input  logic [5:0]  read_address,
   output logic [63:0] read_data,
@@ -8,12 +14,29 @@ module rxdsp_rf64x64 (
   input  logic [63:0] write_data
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  rxdsp_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_enable),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  rxdsp_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_enable),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),

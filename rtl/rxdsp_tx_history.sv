@@ -10,6 +10,8 @@ module rxdsp_tx_history #(
   output logic [5:0]          word,
   output logic [3:0]          history_write,
   output logic [3:0]          history_odd,
+  output logic [3:0]          history_write_next,
+  output logic [3:0]          history_odd_next,
   output logic [4*5-1:0]      history_addr,
   output logic [4*46-1:0]     history_data,
   output logic                windows_ready,
@@ -63,6 +65,8 @@ module rxdsp_tx_history #(
   logic        stage_odd [4];
   logic [4:0]  stage_addr [4];
   logic [45:0] stage_data [4];
+  logic        stage_write_next [4];
+  logic        stage_odd_next [4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -88,9 +92,23 @@ module rxdsp_tx_history #(
     end
   end
 
+  // the values that the write and parity registers of each stage take at
+  // the coming edge, from which each register file forms its write clock
+  // enable one cycle ahead of the write
+  always_comb begin
+    stage_write_next[0] = !rst && started && slot == 3'd4;
+    stage_odd_next[0] = slot == 3'd4 ? word[0] : stage_odd[0];
+    for (int g = 1; g < 4; g++) begin
+      stage_write_next[g] = !rst && stage_write[g-1];
+      stage_odd_next[g] = stage_odd[g-1];
+    end
+  end
+
   for (genvar g = 0; g < 4; g++) begin : g_bus
     assign history_write[g] = stage_write[g];
     assign history_odd[g] = stage_odd[g];
+    assign history_write_next[g] = stage_write_next[g];
+    assign history_odd_next[g] = stage_odd_next[g];
     assign history_addr[5*g +: 5] = stage_addr[g];
     assign history_data[46*g +: 46] = stage_data[g];
   end
