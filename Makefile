@@ -116,14 +116,15 @@ check-floorplan: $(BUILD)/8_detail_place.odb
 	$(call check_floorplan,start,$(BUILD)/1_floorplan.odb,$(BUILD)/logs/floorplan_check_start.log)
 	$(call check_floorplan,placed,$(BUILD)/8_detail_place.odb,$(BUILD)/logs/floorplan_check_placed.log)
 
-# The check must fail on a placed design with a mirrored macro, a pin on the
-# wrong side and a broken chain.
+# The check must fail on a placed design with a mirrored macro, a register
+# file off its landings, a pin on the wrong side and a broken chain.
 check-floorplan-fault: $(BUILD)/8_detail_place.odb
 	@mkdir -p $(BUILD)/fault
 	STAGE=fault PREVIOUS=$(BUILD)/8_detail_place.odb \
 	  $(call run_layout,tests/cases/floorplan_fault.tcl,$(BUILD)/fault/damage.log)
 	! { $(call check_floorplan,placed,$(BUILD)/fault/placed.odb,$(BUILD)/fault/check.log); }
 	grep -q '^fail: window 3 odd macro is R0' $(BUILD)/fault/check.log
+	grep -q '^fail: u_decoder.g_buffer.3..u_buffer.u_macro overlaps a VDD landing' $(BUILD)/fault/check.log
 	grep -q '^fail: every register file supply stripe has 8 or more cuts on V4 and on V5' $(BUILD)/fault/check.log
 	grep -q '^fail: every signal pin on its side' $(BUILD)/fault/check.log
 	grep -q '^fail: chain 4 runs from scan_in to scan_out' $(BUILD)/fault/check.log

@@ -117,18 +117,40 @@ foreach inst [$block getInsts] {
 judge {[llength $windows] == 24 && [llength $buffers] == 4} \
     "24 window and 4 codeword macros found ([llength $windows], [llength $buffers])"
 
+# register files on the landings (physical plan, Register-file supply):
+# each file overlaps a bump landing of each net
+proc overlaps_landing {box net} {
+    lassign $::vdd_bump_origin x0 y0
+    set half [expr {$::bump_pad / 2}]
+    for {set column 0} {$column < $::bump_columns} {incr column} {
+        for {set row 0} {$row < $::bump_rows} {incr row} {
+            set x [expr {$x0 + $column * $::bump_pitch}]
+            set y [expr {$y0 + $row * $::bump_pitch + ($net eq "VSS" ? [lindex $::vss_bump_offset 1] : 0.0)}]
+            if {[microns [$box xMax]] > $x - $half && [microns [$box xMin]] < $x + $half
+                && [microns [$box yMax]] > $y - $half && [microns [$box yMin]] < $y + $half} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+foreach entry [concat $windows $buffers] {
+    set inst [lindex $entry end]
+    set name [bare [$inst getName]]
+    foreach net {VDD VSS} {
+        judge {[overlaps_landing [$inst getBBox] $net]} "$name overlaps a $net landing"
+    }
+}
+
+# window files: window w in half-column w from the west, the pair's pins
+# facing away from the landing column's centre, the even file above the odd
 set band_bottom [$core yMax]
 foreach entry $windows {
     lassign $entry window side inst
-    set want [expr {$side eq "even" ? "MY" : "R0"}]
+    set want [expr {($window + 1) % 2 ? "MY" : "R0"}]
     judge {[$inst getOrient] eq $want} "window $window $side macro is $want ([$inst getOrient])"
     judge {[$inst isFixed]} "window $window $side macro is fixed"
     set band_bottom [expr {min($band_bottom, [[$inst getBBox] yMin])}]
-}
-
-# window tiles: even then odd, 14 um apart, in rows of six from the north west
-foreach entry $windows {
-    lassign $entry window side inst
     set boxes($window,$side) [$inst getBBox]
 }
 for {set window 0} {$window < 12} {incr window} {
@@ -138,20 +160,14 @@ for {set window 0} {$window < 12} {incr window} {
     }
     set even $boxes($window,even)
     set odd $boxes($window,odd)
-    set channel [microns [expr {[$odd xMin] - [$even xMax]}]]
-    judge {abs($channel - $window_channel) < 0.1 && [$even yMin] == [$odd yMin]} \
-        [format "window %d tile: odd macro %.2f um east of the even one" $window $channel]
-    if {$window % 6} {
-        set west $boxes([expr {$window - 1}],odd)
+    judge {[$even xMin] == [$odd xMin] && [$even yMin] >= [$odd yMax]} "window $window even file above its odd file"
+    if {$window > 0} {
+        set west $boxes([expr {$window - 1}],even)
         judge {[$even xMin] > [$west xMax] && [$even yMin] == [$west yMin]} "window $window east of window [expr {$window - 1}]"
     }
-    if {$window >= 6} {
-        set north $boxes([expr {$window - 6}],even)
-        judge {[$even yMax] <= [$north yMin] && [$even xMin] == [$north xMin]} "window $window south of window [expr {$window - 6}]"
-    }
 }
-judge {[$core yMax] - [lindex [lsort -integer [lmap entry $windows {[[lindex $entry 2] getBBox] yMax}]] end] < 100} \
-    "window band at the north edge of the core"
+judge {[$core yMax] - [lindex [lsort -integer [lmap entry $windows {[[lindex $entry 2] getBBox] yMax}]] end] < [ord::microns_to_dbu 12.0]} \
+    "window files within 12 um of the north core edge"
 
 foreach entry $buffers {
     lassign $entry buffer inst
@@ -162,7 +178,7 @@ foreach entry $buffers {
         judge {[$inst getOrient] eq "R0"} "codeword buffer $buffer in the east column, pins west ([$inst getOrient])"
         judge {[$box xMax] == [$core xMax]} "codeword buffer $buffer flush with the east core edge"
     }
-    judge {[$box yMax] <= $band_bottom} "codeword buffer $buffer south of the window band"
+    judge {[$box yMax] <= $band_bottom} "codeword buffer $buffer south of the window files"
 }
 
 # keep-outs: no row and no cell within the halo of a macro

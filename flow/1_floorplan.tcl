@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
         set decoder_area [expr {$decoder_area + $area}]
     }
 }
-if {[llength $windows] != 2 * $window_rows * $window_columns || [llength $buffers] != 4} {
+if {[llength $windows] != 2 * $window_count || [llength $buffers] != 4} {
     error "found [llength $windows] window macros and [llength $buffers] codeword macros"
 }
 set windows [lsort -integer -index 0 $windows]
@@ -58,7 +58,6 @@ set window_width [microns [[$db findMaster $window_master] getWidth]]
 set window_height [microns [[$db findMaster $window_master] getHeight]]
 set buffer_width [microns [[$db findMaster $buffer_master] getWidth]]
 set buffer_height [microns [[$db findMaster $buffer_master] getHeight]]
-set tile_width [expr {2 * $window_width + $window_channel}]
 
 # core size
 foreach lib [$db getLibs] {
@@ -154,47 +153,75 @@ proc strap_aligned {x master} {
     error "no place near $x puts a whole strap of each net over [$master getName]"
 }
 
-# window band, north
-# Window w takes row w / 6 from the north and column w % 6 from the west.
-# Each tile is an even macro mirrored so its pins face east, the channel,
-# and an odd macro with its pins facing west.
-set core_width [expr {$core_right - $core_left}]
-set tile_gap [expr {($core_width - $window_columns * $tile_width) / $window_columns}]
-set row_top $core_top
-for {set row 0} {$row < $window_rows} {incr row} {
-    set row_bottom $row_top
-    foreach entry $windows {
-        lassign $entry window side inst
-        if {$window / $window_columns != $row} {
-            continue
-        }
-        set column [expr {$window % $window_columns}]
-        set tile_left [expr {$core_left + $tile_gap / 2 + $column * ($tile_width + $tile_gap)}]
-        set tile_left [expr {$core_left + round(($tile_left - $core_left) / $site_width) * $site_width}]
-        set x [expr {$side eq "even" ? $tile_left : $tile_left + $window_width + $window_channel}]
-        set x [strap_aligned $x [$inst getMaster]]
-        place_fixed $inst $x [expr {$row_top - $window_height}] [expr {$side eq "even" ? "MY" : "R0"}] \
-            $row_top $core_right
-        set row_bottom [expr {min($row_bottom, [microns [[$inst getBBox] yMin]])}]
-    }
-    set row_top $row_bottom
+# landings
+# Each bump's pad lands on the M9 straps of its net beneath it. Bumps sit
+# in columns at the bump pitch, VDD and VSS alternating up each column, so
+# the gap between two pads of a column has a pad of each net on either side
+# (physical plan, Register-file supply).
+proc landing {net column row} {
+    lassign $::vdd_bump_origin x0 y0
+    set x [expr {$x0 + $column * $::bump_pitch}]
+    set y [expr {$y0 + $row * $::bump_pitch + ($net eq "VSS" ? [lindex $::vss_bump_offset 1] : 0.0)}]
+    set half [expr {$::bump_pad / 2}]
+    list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
 }
-set band_bottom $row_top
+proc landing_column_centre {column} {
+    expr {[lindex $::vdd_bump_origin 0] + $column * $::bump_pitch}
+}
+
+# A file is centred on the gap between two pads of a column, so that both
+# pads overlap it by the same length. gap_centre is that gap's middle.
+proc on_rows {y} {
+    expr {$::core_bottom + round(($y - $::core_bottom) / $::row_height) * $::row_height}
+}
+
+# window files, north
+# Window w takes half-column w from the west: the east half of landing
+# column 0, then the west and east halves of columns 1 to 5, then the west
+# half of column 6. A west half holds the window's files with pins west,
+# an east half mirrored with pins east, so each window's logic lies on the
+# far side of its pair from the other window of the column. The even file
+# straddles the gap between the VDD pad of landing row 3 and the VSS pad
+# above it, the odd file the gap between the VSS pad of row 2 and that VDD
+# pad, with the keep-out between the two files.
+set window_landing_row 3
+set vdd_row_centre [expr {[lindex $vdd_bump_origin 1] + $window_landing_row * $bump_pitch}]
+set even_bottom [on_rows [expr {$vdd_row_centre + $macro_halo / 2}]]
+set odd_bottom [on_rows [expr {$vdd_row_centre - $macro_halo / 2 - $window_height}]]
+foreach entry $windows {
+    lassign $entry window side inst
+    set half [expr {$window + 1}]
+    set column [expr {$half / 2}]
+    set centre [landing_column_centre $column]
+    if {$half % 2} {
+        set x [expr {$centre + $macro_halo / 2}]
+        set orientation MY
+    } else {
+        set x [expr {$centre - $macro_halo / 2 - $window_width}]
+        set orientation R0
+    }
+    set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
+    set x [strap_aligned $x [$inst getMaster]]
+    set y [expr {$side eq "even" ? $even_bottom : $odd_bottom}]
+    place_fixed $inst $x $y $orientation [expr {$y + $window_height}] $core_right
+}
+set band_bottom $odd_bottom
 
 # codeword buffers, east
-# Two columns of two, pins facing the decoder logic between them, and the
-# east column flush with the core edge. The channel holds the decoder at
-# the start utilization.
-set stack_height [expr {2 * $buffer_height + 2 * $macro_halo}]
-set decoder_channel [expr {$decoder_area / $utilization / $stack_height + 2 * $macro_halo}]
-set decoder_channel [expr {ceil($decoder_channel / $site_width) * $site_width}]
-set stack_bottom [expr {$core_bottom + ($band_bottom - $macro_halo - $core_bottom - $stack_height) / 2}]
-set stack_bottom [expr {$core_bottom + round(($stack_bottom - $core_bottom) / $row_height) * $row_height}]
+# Two columns of two under landing columns 5 and 6, pins facing the decoder
+# logic between them, the east column flush with the core edge. Each buffer
+# straddles the gap between a VSS pad and the VDD pad above it, in landing
+# rows 0 and 1 (from the south), below the window files.
+set buffer_centres {}
+foreach row {0 1} {
+    lappend buffer_centres [expr {[lindex $vdd_bump_origin 1] + ($row + 1) * $bump_pitch - ($bump_pitch - [lindex $vss_bump_offset 1]) / 2}]
+}
 set east_x [expr {$core_right - $buffer_width}]
-set west_x [expr {$east_x - $decoder_channel - $buffer_width}]
+set west_x [expr {[landing_column_centre 5] - $buffer_width / 2}]
+set west_x [expr {$core_left + round(($west_x - $core_left) / $site_width) * $site_width}]
 foreach entry $buffers {
     lassign $entry buffer inst
-    set y [expr {$stack_bottom + ($buffer % 2 == 0 ? $buffer_height + 2 * $macro_halo : 0.0)}]
+    set y [on_rows [expr {[lindex $buffer_centres [expr {$buffer % 2 == 0 ? 1 : 0}]] - $buffer_height / 2}]]
     set top [expr {$y + $buffer_height}]
     if {$buffer < 2} {
         place_fixed $inst [strap_aligned $west_x [$inst getMaster]] $y MY $top $core_right
@@ -202,8 +229,30 @@ foreach entry $buffers {
         place_fixed $inst [strap_aligned $east_x [$inst getMaster]] $y R0 $top $core_right
     }
 }
-puts [format "decoder channel %.2f um, buffer stack from y %.2f to %.2f um" \
-    $decoder_channel $stack_bottom [expr {$stack_bottom + $stack_height}]]
+set stack_bottom [on_rows [expr {[lindex $buffer_centres 0] - $buffer_height / 2}]]
+set stack_top [expr {[on_rows [expr {[lindex $buffer_centres 1] - $buffer_height / 2}]] + $buffer_height}]
+puts [format "window files from y %.2f to %.2f um, buffers from y %.2f to %.2f um" \
+    $odd_bottom [expr {$even_bottom + $window_height}] $stack_bottom $stack_top]
+
+# every register file must overlap a landing of each net
+foreach inst [concat [lmap entry $windows {lindex $entry 2}] [lmap entry $buffers {lindex $entry 1}]] {
+    set box [$inst getBBox]
+    foreach net {VDD VSS} {
+        set found 0
+        for {set column 0} {$column < $bump_columns} {incr column} {
+            for {set row 0} {$row < $bump_rows} {incr row} {
+                lassign [landing $net $column $row] x1 y1 x2 y2
+                if {[microns [$box xMax]] > $x1 && [microns [$box xMin]] < $x2
+                    && [microns [$box yMax]] > $y1 && [microns [$box yMin]] < $y2} {
+                    set found 1
+                }
+            }
+        }
+        if {!$found} {
+            error "[$inst getName] overlaps no $net landing"
+        }
+    }
+}
 
 # keep-outs
 # A row piece narrower than an M9 strap pitch may miss the straps of one
@@ -224,12 +273,14 @@ set centre [expr {($die_left + $die_right) / 2}]
 place_pin -pin_name clk_dsp -layer $pin_ver_layer -location [list [expr {$centre - 0.48}] $die_bottom] -force_to_die_boundary
 place_pin -pin_name cfg_clk -layer $pin_ver_layer -location [list [expr {$centre + 0.48}] $die_bottom] -force_to_die_boundary
 
-set middle_gap_left [expr {$core_left + $tile_gap / 2 + ($window_columns / 2) * ($tile_width + $tile_gap) - $tile_gap}]
-set_io_pin_constraint -pin_names [get_ports tx_sym*] -region [format "top:%.2f-%.2f" \
-    [expr {$middle_gap_left + $macro_halo}] [expr {$middle_gap_left + $tile_gap - $macro_halo}]]
+# The transmit symbols enter at the north edge between landing columns 2
+# and 3, over the middle of the window files.
+set tx_left [expr {[landing_column_centre 2] + $macro_halo / 2 + $window_width + 2 * $macro_halo}]
+set tx_right [expr {[landing_column_centre 3] - $macro_halo / 2 - $window_width - 2 * $macro_halo}]
+set_io_pin_constraint -pin_names [get_ports tx_sym*] -region [format "top:%.2f-%.2f" $tx_left $tx_right]
 set_io_pin_constraint -pin_names [get_ports {adc_data* adc_valid}] -region [format "left:%.2f-%.2f" \
     [expr {$core_bottom + 10.0}] [expr {$band_bottom - $macro_halo}]]
-set pcs_bottom [expr {$stack_bottom + $stack_height + $macro_halo}]
+set pcs_bottom [expr {$stack_top + $macro_halo}]
 set_io_pin_constraint -pin_names [get_ports pcs_*] -region [format "right:%.2f-%.2f" \
     $pcs_bottom [expr {$pcs_bottom + 10.0}]]
 set_io_pin_constraint -pin_names [get_ports {rst_* cfg_req cfg_we cfg_addr* cfg_wdata* cfg_rdata* cfg_ack scan_*}] \

@@ -70,8 +70,12 @@ proc v8_array {width} {
     return $via
 }
 
-set drawn 0
-set joined 0
+# Two files side by side closer than twice the reach would draw two straps
+# that meet over the gap, or leave a sliver under the M8 spacing, and two
+# V8 arrays under the M9 strap there that break the cut spacing. Straps of
+# one net on one centre line less than a micron apart are drawn as one.
+set merge_gap [ord::microns_to_dbu 1.0]
+set pieces {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -107,18 +111,37 @@ foreach inst [$block getInsts] {
                 set right [expr {$x0 - $clearance}]
             }
         }
-        set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
-        odb::dbSBox_create $swire $m8 $left [expr {$centre - $half_height}] $right [expr {$centre + $half_height}] STRIPE
-        incr drawn
-        foreach strap $straps($net_name) {
-            lassign $strap strap_left strap_right
-            set overlap_left [expr {max($strap_left, $left)}]
-            set overlap_right [expr {min($strap_right, $right)}]
-            set width [expr {$overlap_right - $overlap_left}]
-            if {$width >= $least_overlap} {
-                odb::dbSBox_create $swire [v8_array $width] [expr {($overlap_left + $overlap_right) / 2}] $centre STRIPE
-                incr joined
-            }
+        lappend pieces [list $net_name $centre $left $right]
+    }
+}
+
+set merged {}
+foreach piece [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $pieces]]] {
+    lassign $piece net_name centre left right
+    set last [lindex $merged end]
+    if {[llength $last] && [lindex $last 0] eq $net_name && [lindex $last 1] == $centre
+        && [lindex $last 3] + $merge_gap >= $left} {
+        lset merged end 3 [expr {max([lindex $last 3], $right)}]
+    } else {
+        lappend merged $piece
+    }
+}
+
+set drawn 0
+set joined 0
+foreach piece $merged {
+    lassign $piece net_name centre left right
+    set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+    odb::dbSBox_create $swire $m8 $left [expr {$centre - $half_height}] $right [expr {$centre + $half_height}] STRIPE
+    incr drawn
+    foreach strap $straps($net_name) {
+        lassign $strap strap_left strap_right
+        set overlap_left [expr {max($strap_left, $left)}]
+        set overlap_right [expr {min($strap_right, $right)}]
+        set width [expr {$overlap_right - $overlap_left}]
+        if {$width >= $least_overlap} {
+            odb::dbSBox_create $swire [v8_array $width] [expr {($overlap_left + $overlap_right) / 2}] $centre STRIPE
+            incr joined
         }
     }
 }

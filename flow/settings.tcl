@@ -27,9 +27,7 @@ set die_width 234.414
 set die_height 148.500
 set core_margin 2.16
 set macro_halo 2.0
-set window_channel 14.0
-set window_rows 2
-set window_columns 6
+set window_count 12
 set window_master fakeregfile_32x46
 set buffer_master fakeregfile_64x64
 set window_pattern {u_echo\.g_window\[(\d+)\]\.u_window\.u_(even|odd)\.}

@@ -1,7 +1,7 @@
 # Damages a copy of the placed rxdsp for the floorplan check's own test:
 # window 3's odd macro mirrored, the via arrays onto window 5's odd macro
-# removed, pcs_valid moved to the north edge and chain 4 cut after its
-# first flop.
+# removed, codeword buffer 3 moved 14 um west off its landings, pcs_valid
+# moved to the north edge and chain 4 cut after its first flop.
 source flow/load.tcl
 set block [ord::get_db_block]
 
@@ -26,6 +26,15 @@ foreach net_name {VDD VSS} {
                 odb::dbSBox_destroy $sbox
             }
         }
+    }
+}
+
+foreach inst [$block getInsts] {
+    if {[string match {u_decoder.g_buffer?\[3?\].u_buffer.u_macro} [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$x - [ord::microns_to_dbu 14.0]}] $y
+        $inst setPlacementStatus FIRM
     }
 }
 
