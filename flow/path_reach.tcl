@@ -110,4 +110,21 @@ puts $report "\nby unit of start and end: paths, worst slack (ps), longest span 
 foreach key [lsort -command {apply {{a b} {expr {$::worst($a) < $::worst($b) ? -1 : 1}}}} [array names worst]] {
     puts $report [format "%-44s %5d %7.1f %6.1f" $key $paths($key) $worst($key) $longest($key)]
 }
+# register-file clock gate enables
+puts $report "\nregister-file clock gate enables: worst setup path to each kind of gate"
+foreach kind {u_read_gate u_write_gate} {
+    foreach file {u_even u_odd u_buffer} {
+        set ends [get_pins -quiet *.${file}.${kind}.u_icg/ENA]
+        if {![llength $ends]} {
+            continue
+        }
+        set path_end [lindex [find_timing_paths -path_delay max -to $ends -group_path_count 1] 0]
+        if {$path_end eq ""} {
+            puts $report [format "%-22s no timed path" "$file $kind"]
+            continue
+        }
+        puts $report [format "%-22s %7.1f ps  %s -> %s" "$file $kind" [get_property $path_end slack] \
+            [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+    }
+}
 close $report

@@ -97,6 +97,10 @@ set spare_share 0.0225
 set port_buffer BUFx4_ASAP7_75t_R
 set place_density 0.68
 set place_seed 1
+# register and kept gate that A1 joins, set together after global placement
+set respin_neighbours {
+    {u_decoder.u_readout.degree\[4\]*} u_decoder.u_readout.u_correctable_gate.u_and
+}
 
 # stages after placement
 # LAYOUT_BUILD runs them on a copy of the placed database in another folder.

@@ -20,13 +20,15 @@ set reset [net_of [cell u_reset.u_dsp_select.u_reset_select_or] Y]
 # The flop holds LIMIT15 and QN its complement. It sits at the correctable
 # gate, whose path to the read-out registers has the least to spare (at the
 # read-back gate the read-out missed setup by 24 ps at SS). One inverter
-# gives the gate there LIMIT15, another drives the wire to the read-back
-# gate and the next-state logic.
+# gives the gate there LIMIT15. Another, halfway to the read-back gate,
+# drives the read-back gate and the next-state logic, because from the gate
+# that wire broke the slew limit.
 set place [centre [list $correctable]]
 set flop [flop $place u_decoder.limit15]
 set state_n [net_of $flop QN]
 set limit [gate INVx1 $place [list A $state_n] a1_limit15]
-set read [gate INVx1 $place [list A $state_n] a1_limit15_read]
+set halfway [centre [list $correctable $readback]]
+set read [gate INVx1 $halfway [list A $state_n] a1_limit15_read]
 drive [pin $readback B] $read
 
 # next state
