@@ -140,6 +140,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 
 function-checks:
+	rm -rf build/signoff/function
 	$(SIGNOFF) run signoff/rxdsp.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 unit-checks:
@@ -164,21 +165,58 @@ check-slack: $(BUILD)/reports/placed_timing.txt $(BUILD)/14_finish.odb
 	  tests/cases/router_drc_one.rpt
 
 early: $(BUILD)/8_detail_place.odb
+	rm -rf build/signoff/early
 	$(SIGNOFF) run signoff/rxdsp.toml --early $(BUILD)/8_detail_place.def --out build/signoff/early
 
-CI_STEPS := function-checks unit-checks elaborate-100 route check-floorplan check-floorplan-fault \
-            check-slack early check-clock-tree check-clock-tree-fault check-scan check-reset-x \
-            views check-views check-views-fault check-equivalence check-equivalence-fault \
-            check-targets check-targets-fault
+# CI runs its steps in lanes side by side, each lane in order, with threads
+# pinned so that the lanes together stay within 15 cores. The function
+# lane needs no layout. The layout lane builds both revisions and runs the
+# quick checks on them, and the views, equivalence and check lanes follow it.
+# Lanes pass no layout thread count, since the stages' stamps hold it and
+# another count would build the layout again. The patched A1 sources are
+# made before the lanes start, because two lanes read them.
+CI_FUNCTION_STEPS := function-checks unit-checks elaborate-100 check-reset-x
+CI_LAYOUT_STEPS := route check-floorplan check-floorplan-fault check-slack check-targets check-targets-fault
+CI_VIEW_STEPS := views check-views check-views-fault
+CI_EQUIVALENCE_STEPS := check-equivalence check-equivalence-fault
+CI_CHECK_STEPS := early check-clock-tree check-clock-tree-fault check-scan
+CI_DIR := build/ci
+
+# lane name, steps, make variables: each step's output goes to its own log,
+# shown in full when it fails
+ci_lane = passed=0; failed=0; \
+	for step in $(2); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $(3) $$step > $(CI_DIR)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); result=passed; \
+	  else \
+	    failed=$$((failed + 1)); result=FAILED; cat $(CI_DIR)/$$step.log; \
+	  fi; \
+	  echo "== $(1): $$step $$result in $$(($$(date +%s) - start)) s"; \
+	done; \
+	echo "$$passed $$failed" > $(CI_DIR)/$(1).count
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory a1-rtl
+	@start=$$(date +%s); \
+	( $(call ci_lane,function,$(CI_FUNCTION_STEPS),SIGNOFF_CORES=4 SIM_THREADS=2) ) & \
+	( $(call ci_lane,layout,$(CI_LAYOUT_STEPS),) ; \
+	  ( $(call ci_lane,views,$(CI_VIEW_STEPS),) ) & \
+	  ( $(call ci_lane,equivalence,$(CI_EQUIVALENCE_STEPS),EQUIVALENCE_THREADS=4) ) & \
+	  ( $(call ci_lane,checks,$(CI_CHECK_STEPS),SIGNOFF_CORES=4) ) & \
+	  wait ) & \
+	wait; \
+	passed=0; failed=0; \
+	for lane in function layout views equivalence checks; do \
+	  if [ -f $(CI_DIR)/$$lane.count ]; then \
+	    read p f < $(CI_DIR)/$$lane.count; passed=$$((passed + p)); failed=$$((failed + f)); \
+	  else \
+	    echo "== lane $$lane left no count"; failed=$$((failed + 1)); \
+	  fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed in $$(($$(date +%s) - start)) s"; \
 	test $$failed -eq 0
 
 # where the worst routed setup paths lie: the reach and span of each, and
@@ -515,16 +553,20 @@ check-targets-fault: $(BUILD)/15_fill.odb
 # with the A1 netlist and design file that its configuration reads,
 # the sign-off command on each, then the project's own checks
 signoff: gds a1-gds a1-synth a1-design views
-	$(SIGNOFF) run signoff/rxdsp.toml -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/rxdsp_a1.toml -j $(SIGNOFF_CORES)
+	rm -rf build/signoff/rxdsp build/signoff/rxdsp_a1
+	$(SIGNOFF) run signoff/rxdsp.toml -j $(SIGNOFF_CORES) --out build/signoff/rxdsp
+	$(SIGNOFF) run signoff/rxdsp_a1.toml -j $(SIGNOFF_CORES) --out build/signoff/rxdsp_a1
 	$(MAKE) --no-print-directory check-floorplan check-slack check-clock-tree check-scan check-reset-x \
 	  check-views check-equivalence check-targets a1-bench check-scan-a1 check-clock-tree-a1 check-equivalence-a1 check-layer-xor
 
 # the release bars: every check of both revisions again, each run in a folder
 # of its own, with nothing allowed on the pending list; both run, and the
-# target fails if either fails
+# target fails if either fails. The sign-off command refuses a folder that
+# holds files it did not write, such as those of a stopped run, so each
+# run's folder is emptied first.
 .PHONY: release
 release: gds a1-gds a1-synth a1-design views
+	rm -rf build/signoff/release_rxdsp build/signoff/release_rxdsp_a1
 	status=0; \
 	$(SIGNOFF) run signoff/rxdsp.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release_rxdsp || status=1; \
 	$(SIGNOFF) run signoff/rxdsp_a1.toml -j $(SIGNOFF_CORES) --release --out build/signoff/release_rxdsp_a1 || status=1; \
@@ -534,5 +576,7 @@ release: gds a1-gds a1-synth a1-design views
 # on the routed A0 layout
 include eco/a1.mk
 include flow/a1.mk
-CI_STEPS += a1-rtl-fault a1-bench a1-gate-limit-fault check-scan-a1 check-clock-tree-a1 check-equivalence-a1 \
-            check-equivalence-a1-fault check-layer-xor check-layer-xor-fault
+CI_FUNCTION_STEPS += a1-rtl-fault a1-bench
+CI_LAYOUT_STEPS += a1-gds a1-gate-limit-fault check-layer-xor check-layer-xor-fault
+CI_EQUIVALENCE_STEPS += check-equivalence-a1 check-equivalence-a1-fault
+CI_CHECK_STEPS += check-scan-a1 check-clock-tree-a1
