@@ -147,6 +147,13 @@ unit-checks:
 	tests/unit/decoder/run.sh
 	tests/unit/echo/run.sh
 	tests/unit/control/run.sh
+	tests/unit/window/run.sh
+
+# hand-written mutants of the register-file clock gates against the window
+# and codeword buffer benches
+.PHONY: window-mutants
+window-mutants:
+	python3 tests/unit/window/mutate.py
 
 # the dense canceller must also build with a partial last slice
 elaborate-100:
@@ -175,7 +182,7 @@ early: $(BUILD)/8_detail_place.odb
 # Lanes pass no layout thread count, since the stages' stamps hold it and
 # another count would build the layout again. The patched A1 sources are
 # made before the lanes start, because two lanes read them.
-CI_FUNCTION_STEPS := function-checks unit-checks elaborate-100 check-reset-x
+CI_FUNCTION_STEPS := function-checks unit-checks elaborate-100 check-reset-x window-mutants
 CI_LAYOUT_STEPS := route check-floorplan check-floorplan-fault check-slack check-targets check-targets-fault
 CI_VIEW_STEPS := views check-views check-views-fault
 CI_EQUIVALENCE_STEPS := check-equivalence check-equivalence-fault

@@ -46,13 +46,13 @@ grep -q '^PASS$' "$work/run.log" || { echo "FAIL: no PASS line" >&2; exit 1; }
 grep -q '^PASS$' "$work/preset.log" || { echo "FAIL: no PASS line with counter presets" >&2; exit 1; }
 
 # read data of a codeword buffer hold between reads
-build tb_buffer "$work/buffer" "$root/tb/models/fakeregfile_64x64.sv" "$root/rtl/rxdsp_rf64x64.sv" \
-  "$here/tb_buffer.sv"
+build tb_buffer "$work/buffer" "$root/tb/cells/asap7_cells.sv" "$root/tb/models/fakeregfile_64x64.sv" \
+  "$root/rtl/rxdsp_clock_gate.sv" "$root/rtl/rxdsp_rf64x64.sv" "$here/tb_buffer.sv"
 "$work/buffer/obj/tb_buffer" | tee "$work/buffer/run.log"
 grep -q '^PASS$' "$work/buffer/run.log" || { echo "FAIL: buffer bench" >&2; exit 1; }
 
-# Both checks must fail on the mutants that the top-level bench cannot reach: DEC_CORR_COUNT bit 23
-# stuck at 0, and a buffer read enable stuck at 1.
+# Both checks must fail on faults that the top-level bench cannot reach: DEC_CORR_COUNT bit 23
+# stuck at 0, and a buffer that reads at every edge.
 fault=$work/fault
 mkdir -p "$fault"
 sed -e 's/{1'"'"'b0, counter\[k\]}/{1'"'"'b0, counter[k] \& ~(32'"'"'(k == 1) << 23)}/' \
@@ -72,15 +72,19 @@ grep -q 'DEC_CORR_COUNT (402) reads 00000049, want 00800049' "$fault/counter/run
   exit 1
 }
 
-sed 's/\.ren_in    (read_enable)/.ren_in    (1'"'"'b1)/' "$root/rtl/rxdsp_rf64x64.sv" > "$fault/rxdsp_rf64x64.sv"
-! cmp -s "$root/rtl/rxdsp_rf64x64.sv" "$fault/rxdsp_rf64x64.sv" || {
+# The read clock gate and ren_in both guard a read, so the fault opens both,
+# which reads at every edge as the files did before their clocks were gated.
+sed -e 's/\.ren_in    (read_enable)/.ren_in    (1'"'"'b1)/' \
+    -e '/u_read_gate/,/);/s/\.enable    (read_enable)/.enable    (1'"'"'b1)/' \
+    "$root/rtl/rxdsp_rf64x64.sv" > "$fault/rxdsp_rf64x64.sv"
+test "$(diff "$root/rtl/rxdsp_rf64x64.sv" "$fault/rxdsp_rf64x64.sv" | grep -c '^>')" -eq 2 || {
   echo "FAIL: the read enable fault was not planted" >&2
   exit 1
 }
-build tb_buffer "$fault/buffer" "$root/tb/models/fakeregfile_64x64.sv" "$fault/rxdsp_rf64x64.sv" \
-  "$here/tb_buffer.sv"
+build tb_buffer "$fault/buffer" "$root/tb/cells/asap7_cells.sv" "$root/tb/models/fakeregfile_64x64.sv" \
+  "$root/rtl/rxdsp_clock_gate.sv" "$fault/rxdsp_rf64x64.sv" "$here/tb_buffer.sv"
 if "$fault/buffer/obj/tb_buffer" > "$fault/buffer/run.log" 2>&1; then
-  echo "FAIL: the buffer bench passed with the read enable stuck at 1" >&2
+  echo "FAIL: the buffer bench passed with a buffer that reads at every edge" >&2
   exit 1
 fi
 grep -q 'after the address moved without a read' "$fault/buffer/run.log" || {
