@@ -558,13 +558,19 @@ check-targets-fault: $(BUILD)/15_fill.odb
 
 # the whole sign-off: both revisions from a clean checkout to GDS and views
 # with the A1 netlist and design file that its configuration reads,
-# the sign-off command on each, then the project's own checks
+# the sign-off command on each, then the project's own checks. Every part
+# runs when an earlier one fails, and the target fails if any did.
+# SIGNOFF_RECORD=--record writes the figures to runs/signoff.csv.
+SIGNOFF_RECORD ?=
 signoff: gds a1-gds a1-synth a1-design views
 	rm -rf build/signoff/rxdsp build/signoff/rxdsp_a1
-	$(SIGNOFF) run signoff/rxdsp.toml -j $(SIGNOFF_CORES) --out build/signoff/rxdsp
-	$(SIGNOFF) run signoff/rxdsp_a1.toml -j $(SIGNOFF_CORES) --out build/signoff/rxdsp_a1
-	$(MAKE) --no-print-directory check-floorplan check-slack check-clock-tree check-scan check-reset-x \
-	  check-views check-equivalence check-targets a1-bench check-scan-a1 check-clock-tree-a1 check-equivalence-a1 check-layer-xor
+	status=0; \
+	$(SIGNOFF) run signoff/rxdsp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/rxdsp || status=1; \
+	$(SIGNOFF) run signoff/rxdsp_a1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/rxdsp_a1 || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan check-slack check-clock-tree check-scan check-reset-x \
+	  check-views check-equivalence check-targets a1-bench check-scan-a1 check-clock-tree-a1 \
+	  check-equivalence-a1 check-layer-xor || status=1; \
+	exit $$status
 
 # the release bars: every check of both revisions again, each run in a folder
 # of its own, with nothing allowed on the pending list; both run, and the
