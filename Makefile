@@ -52,11 +52,13 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQNx1_* DFFL* DHL* DL
                   SDF* ICG* *_ASAP7_75t_SL FAx1_*
 
 # content stamps: a stage reruns when the content of an input changes
+# Each make writes its own temporary file, since the lanes of make ci run
+# side by side in one build folder.
 define stamp
 $(STAMPS)/$(1).sum: FORCE $(2)
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; $$(tool_versions); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; { sha256sum $(2); echo '$(3)'; $$(tool_versions); } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # synthesis
@@ -178,7 +180,8 @@ early: $(BUILD)/8_detail_place.odb
 # CI runs its steps in lanes side by side, each lane in order, with threads
 # pinned so that the lanes together stay within 15 cores. The function
 # lane needs no layout. The layout lane builds both revisions and runs the
-# quick checks on them, and the views, equivalence and check lanes follow it.
+# quick checks on them, and the views, equivalence, check and layer XOR
+# lanes follow it.
 # Lanes pass no layout thread count, since the stages' stamps hold it and
 # another count would build the layout again. The patched A1 sources are
 # made before the lanes start, because two lanes read them.
@@ -213,10 +216,11 @@ ci:
 	  ( $(call ci_lane,views,$(CI_VIEW_STEPS),) ) & \
 	  ( $(call ci_lane,equivalence,$(CI_EQUIVALENCE_STEPS),EQUIVALENCE_THREADS=4) ) & \
 	  ( $(call ci_lane,checks,$(CI_CHECK_STEPS),SIGNOFF_CORES=4) ) & \
+	  ( $(call ci_lane,xor,$(CI_XOR_STEPS),) ) & \
 	  wait ) & \
 	wait; \
 	passed=0; failed=0; \
-	for lane in function layout views equivalence checks; do \
+	for lane in function layout views equivalence checks xor; do \
 	  if [ -f $(CI_DIR)/$$lane.count ]; then \
 	    read p f < $(CI_DIR)/$$lane.count; passed=$$((passed + p)); failed=$$((failed + f)); \
 	  else \
@@ -590,6 +594,7 @@ release: gds a1-gds a1-synth a1-design views
 include eco/a1.mk
 include flow/a1.mk
 CI_FUNCTION_STEPS += a1-rtl-fault a1-bench
-CI_LAYOUT_STEPS += a1-gds a1-gate-limit-fault check-layer-xor check-layer-xor-fault
+CI_LAYOUT_STEPS += a1-gds a1-gate-limit-fault
+CI_XOR_STEPS := check-layer-xor check-layer-xor-fault
 CI_EQUIVALENCE_STEPS += check-equivalence-a1 check-equivalence-a1-fault
 CI_CHECK_STEPS += check-scan-a1 check-clock-tree-a1

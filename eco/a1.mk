@@ -14,8 +14,8 @@ A1_SYNTH := $(A1)/synth
 define a1_stamp
 $(A1_STAMPS)/$(1).sum: FORCE $(2)
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; $$(tool_versions); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; { sha256sum $(2); echo '$(3)'; $$(tool_versions); } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # A hunk that needs an offset or fuzz means that the patch no longer

@@ -19,8 +19,8 @@ A1_LAYOUT_INPUTS := flow/a1/settings.tcl flow/a1/eco.tcl $(LAYOUT_INPUTS)
 define a1_layout_stamp
 $(A1_LAYOUT_STAMPS)/$(1).sum: FORCE $(2)
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; $$(tool_versions); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; { sha256sum $(2); echo '$(3)'; $$(tool_versions); } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # The A0 database is copied first, so that a rebuild of A0 cannot change
