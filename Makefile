@@ -221,11 +221,12 @@ ci:
 	wait; \
 	passed=0; failed=0; \
 	for lane in function layout views equivalence checks xor; do \
-	  if [ -f $(CI_DIR)/$$lane.count ]; then \
-	    read p f < $(CI_DIR)/$$lane.count; passed=$$((passed + p)); failed=$$((failed + f)); \
-	  else \
-	    echo "== lane $$lane left no count"; failed=$$((failed + 1)); \
-	  fi; \
+	  p=; f=; \
+	  [ -f $(CI_DIR)/$$lane.count ] && read p f < $(CI_DIR)/$$lane.count; \
+	  case "$$p.$$f" in \
+	    *[!0-9.]*|.*|*.) echo "== lane $$lane left no count"; failed=$$((failed + 1)) ;; \
+	    *) passed=$$((passed + p)); failed=$$((failed + f)) ;; \
+	  esac; \
 	done; \
 	echo "$$passed passed, $$failed failed in $$(($$(date +%s) - start)) s"; \
 	test $$failed -eq 0
