@@ -28,8 +28,8 @@ R4     A whole window's logic fills a 14 um channel to 93%,   serious  The chann
        and the band's top rows lie over 30 um from a tap.              project's tap script covers every channel.         floorplan check in CI
 R5     M8 runs parallel to the rails, so via stacks at the    serious  Via stacks from every M9 strap to every rail it    signoff grid, and the flow's grid check     closed SO2
        M8 pitch reach about 8% of the rails.                           crosses, and onto the macros' M4 pins.
-R6     A grid fed along every M9 strap reads a low drop.      serious  The analysis feeds each rail at bump points,       signoff ir with power sources at the bump   open SO9,
-                                                                       stated in Polaris-RXDSP integration, Power.        points, 19.1% on VDD and 18.3% on VSS       SO10
+R6     A grid fed along every M9 strap reads a low drop.      serious  The analysis feeds each rail at bump points,       signoff ir with power sources at the bump   closed SO12,
+                                                                       stated in Polaris-RXDSP integration, Power.        points, 0.88% on VDD and 1.07% on VSS       SO13
 R7     The macros' Liberty is typical only, and the 10%       minor    Macro arcs derated by the kit's TT-to-SS and       SS and FF timing of the window read stage   closed SO2
        sign-off derate undercounts the slow corner.                    TT-to-FF cell ratios. Figures marked estimates.    in every routed run
 R8     A smallest window delay fixed at 96 overlaps the       minor    The smallest delay follows DENSE_TAPS (row S6).    Bench run with windows at both ends of      closed B1
@@ -85,7 +85,7 @@ is taken up in the power grid rows below.
 =====  =====================================================  =======  =================================================  ==========================================  ===========
 id     failing case                                           sev.     fix                                                covered by                                  status
 =====  =====================================================  =======  =================================================  ==========================================  ===========
-T1     At about 300 mW (300.81 mW in SO5) on 0.0348 mm2 the   serious  M8 straps over every rail of its own net across    signoff ir with the bump landings; the      rows G1-G5
+T1     At about 300 mW (300.81 mW in SO5) on 0.0348 mm2 the   serious  M8 straps over every rail of its own net across    signoff ir with the bump landings; the      closed SO12
        planned grid of rails, M9 straps and via stacks, with           the core, tied to M9 by the rail stacks; denser    flow's grid counts
        no straps on M3 to M7, drops about 43 mV at the                 M9; more cuts onto the register files. No power
        median cell and up to 400 mV at a window register               strap on M3 to M7, which carry signal. Rows G1 to
@@ -115,7 +115,7 @@ recorded.
 =====  =====================================================  =======  =================================================  ==========================================  ===========
 id     failing case                                           sev.     fix                                                covered by                                  status
 =====  =====================================================  =======  =================================================  ==========================================  ===========
-G1     Each bump fed as one point on one strap puts about     serious  Each bump is modelled as its pad's landing on      signoff ir with the landing points; the     open
+G1     Each bump fed as one point on one strap puts about     serious  Each bump is modelled as its pad's landing on      signoff ir with the landing points; the     closed SO12
        18.7 mA into one node, and spreading through the mesh           every M9 strap of its net under it, with the pad   bump table of Polaris-RXDSP integration,
        to the 36 um cell edge takes 9 to 10 mV of the 12.6             size and grid stated in Polaris-RXDSP              Power
        mV whatever the strap width.                                    integration, Power. The spreading share is set
@@ -131,7 +131,7 @@ G3     M8 parallel to the rails cannot be tied down to them   serious  Rails rea
 G4     Four cuts a level at 0.114 um in stack columns 2.6 um  serious  Three cuts a level at 0.114 um, V5 one cut a       Global route overflow and routed timing of  closed R4
        apart block 15 to 18% of the M3, M5 and M7 tracks;              stack (the kit's M5 to M6 via rule), counted       each grid (Runs, R3 and R4)
        the M5 to M6 via rule may give V5 only one cut.                 after the grid is built; judged at global route.
-G5     A window file gets a whole strap of each net over its  serious  The floorplan moves each register file by a few    signoff ir at the register files; the       open
+G5     A window file gets a whole strap of each net over its  serious  The floorplan moves each register file by a few    signoff ir at the register files; the       closed SO12
        5.9 um pin span at only about 60% of the positions,             sites so that a whole M9 strap of each net lies    floorplan check: 8 or more cuts on V4 and
        and no stack is made where the overlap is partial.              over its stripes. Every stripe gets 13 or more     V5 on every supply stripe, with a fault
                                                                        cuts a level on V4 to V8, with a single-cut V5     case
@@ -139,4 +139,36 @@ G5     A window file gets a whole strap of each net over its  serious  The floor
                                                                        wider than 0.64 um are cut into pieces of three
                                                                        to five cuts (Polaris-RXDSP physical plan,
                                                                        Register files).
+=====  =====================================================  =======  =================================================  ==========================================  ===========
+
+Register-file clocks and supply
+===============================
+
+Rows C1 to C6 come from reading the plan for release 1.1 (register-file
+clock gates and the supply of every file) after release 1.0's sign-off runs
+SO9 and SO10 left the drop open.
+
+=====  =====================================================  =======  =================================================  ==========================================  ===========
+id     failing case                                           sev.     fix                                                covered by                                  status
+=====  =====================================================  =======  =================================================  ==========================================  ===========
+C1     The codeword buffers were left out of the supply fix.  serious  Every register file, the buffers included, is      signoff ir at each buffer; the budget       closed
+       Buffer 0 had the worst VSS drop (115 mV at 9.7 mW),             sized in the supply budget and placed so that a    table by macro; the floorplan check of      IR-D, SO12
+       and gated at 2.3 mW it would still see about 27 mV.             landing of each net overlaps it (Polaris-RXDSP     every file against the landings, with a
+                                                                       physical plan, Register-file supply).              fault case
+C2     The budget put its margin in the stacks. The drop      serious  Strap share first, release 1.0's stack arrays      signoff ir per file on the routed layout;   closed
+       lies along the single M9 strap from a bump to a file,           kept, every file straddling the gap between a VDD  the landing plan in Polaris-RXDSP           IR-D, SO12
+       and two rows of 16.8 um files cannot both lie under             and a VSS pad of its landing column.               integration, Power
+       both nets.
+C3     A supply judged by --only ir on a placed layout        medium   Each supply is judged by power and drop on a       Runs IR-D, SO12 and SO13, each naming its   closed IR-D
+       cannot run: the power step needs a routed netlist               routed layout.                                     layout
+       with extracted parasitics.
+C4     The plan said the window files draw 185 of 301 mW,     minor    Figure corrected.                                  The power table by unit of run IR-D         closed IR-D
+       their Liberty part only. With 1.2 mW each they draw
+       214 mW.
+C5     A window file's read address changes once in ten       minor    The supply is sized from measured power: 0.884 mW  The sign-off's power by macro before (SO9)  closed IR-D
+       cycles, so a gated window file is near 0.85 mW of               a window file and 0.36 mW a buffer of Liberty      and after (IR-D)
+       Liberty power.                                                  power.
+C6     Read-gate terms for a delay load and the first read    minor    The read gate opens only at a new read address.    The window unit bench across delay changes  closed CI
+       after reset have no function, since both reach the                                                                 and a reset; the mutants on the new RTL
+       file as a new address.
 =====  =====================================================  =======  =================================================  ==========================================  ===========

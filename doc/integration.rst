@@ -81,20 +81,21 @@ with them sees it without a latency of its own.
 =========================  ======  ==============  =========  =========
 layout                     corner  insertion (ps)  mean (ps)  skew (ps)
 =========================  ======  ==============  =========  =========
-A0, run R4 (530c631)       SS      220.2 to 234.6  228.7      14.5
-A0, run R4 (530c631)       TT      164.2 to 177.4  171.4      13.2
-A0, run R4 (530c631)       FF      132.3 to 145.8  138.9      13.5
-A1, run E1 (530c631)       SS      220.2 to 234.7  228.8      14.5
-A1, run E1 (530c631)       TT      164.3 to 177.4  171.4      13.2
-A1, run E1 (530c631)       FF      132.3 to 145.8  139.0      13.5
+A0, run R5 (da468b1)       SS      232.4 to 253.8  242.6      21.4
+A0, run R5 (da468b1)       TT      169.9 to 189.3  180.5      19.4
+A0, run R5 (da468b1)       FF      133.8 to 154.1  145.1      20.3
+A1, run E2 (da468b1)       SS      232.4 to 253.9  242.6      21.5
+A1, run E2 (da468b1)       TT      169.9 to 189.4  180.5      19.4
+A1, run E2 (da468b1)       FF      133.8 to 154.1  145.2      20.3
 =========================  ======  ==============  =========  =========
 
-The top is balanced against the means of R4 (A0) and E1 (A1), which the
-respin moves by at most 0.1 ps.
+The top is balanced against the means of R5 (A0) and E2 (A1), which the
+respin moves by at most 0.1 ps. Release 1.0's means were 228.7, 171.4 and
+138.9 ps, so a top balanced to release 1.0 must move by 14 ps at SS.
 
-The block's worst hold slack at FF after routing is +5.1 ps in the layout
-tool's timing (runs R4 and E1) and +4.5 ps in the sign-off's own timing
-(runs SO5 for A0 and SO6 for A1). No run of this project has timed the
+The block's worst hold slack at FF after routing is +5.2 ps in the layout
+tool's timing (runs R5 and E2) and +3.3 ps in the sign-off's own timing
+(run SO12 for A0; A1 in run SO13). No run of this project has timed the
 block inside a top. The top must time the block flat, from the netlist and
 parasitics of the hand-off views, or with its Liberty models (Hand-off
 views). Timed flat, hold inside the block may come out a few ps worse than
@@ -207,75 +208,53 @@ VDD    9.2 + 36i, i = 0 to 6       11 + 36j, j = 0 to 3        28
 VSS    9.2 + 36i, i = 0 to 6       29 + 36j, j = 0 to 3        28
 =====  ==========================  ==========================  =======
 
-The block draws 300.81 mW at SS on the sign-off workload (run SO5), of
-which the analysis gives the 28 register files 252 mW (run IR-B), because
-it adds their stated 1.2 and 2.0 mW to the 7.7 mW each that the kit's
-register-file Liberty gives. At that power the static drop is 19.1% on VDD
-and 18.3% on VSS against the 2% limit, at the register files (runs SO5 and
-SO6). The top must not count on a drop budget from the block below that
-figure (Polaris-RXDSP, Status).
+The register files lie on these landings, and their supply rests on them.
+Each window file straddles the 6 um gap between the VDD pad of bump row 3
+(y = 119 um) and the VSS pad above or below it, and each codeword buffer
+the gap between a VSS pad and the VDD pad above it in bump rows 0 and 1
+(Polaris-RXDSP physical plan, Register files on the landings). A bump that
+moves by more than a few microns, or a smaller pad, needs the drop
+analysed again.
 
-Hand-off views
-==============
+The block draws 107.31 mW at SS on the sign-off workload (run IR-D). The
+register files' clocks are gated, so a window file takes 0.884 mW of
+Liberty power and a codeword buffer 0.36 mW, and the analysis adds the
+stated 1.2 and 2.0 mW of each.
 
-``make views`` builds the views of both revisions from their routed
-layouts, A0's into ``build/rxdsp/views`` and A1's into
-``build/rxdsp_a1/views``. Each Liberty model is written by a run of the
-layout tool that loads its corner alone, because with several corners
-loaded the fast model took the slow corner's clock-to-output.
-``make check-views`` checks the views of each revision against each other
-and A1's outline, pins and ports against A0's.
+=======================================  ==========
+part                                     power (mW)
+=======================================  ==========
+24 window files, with 1.2 mW each        50.02
+4 codeword buffers, with 2.0 mW each     9.46
+clock tree and clock gates               8.27
+echo canceller registers                 13.66
+decoder registers                        4.27
+FFE, DFE, monitor, bridges and control   2.08
+logic without a unit in its name         19.57
+total                                    107.31
+=======================================  ==========
 
-=============  ======================  ========================================  =====================
-view           file                    content                                   committed
-=============  ======================  ========================================  =====================
-abstract       rxdsp.lef               outline, signal pins on M4 (west and      as built
-                                       east) and M5 (north and south), supply
-                                       pins on the M9 straps, M1 to M8 blocked
-Liberty        rxdsp_ss.lib,           function mode timing model of one         as built
-               rxdsp_tt.lib,           corner, clock insertion included
-               rxdsp_ff.lib
-netlist        rxdsp.v                 routed netlist without taps and fill      packed, rxdsp.v.gz
-constraints    rxdsp_func.sdc,         the block's constraints of each mode,     as built
-               rxdsp_shift.sdc         written out without input drivers
-parasitics     rxdsp_ss.spef,          extracted from the routed layout          no
-               rxdsp_tt.spef,
-               rxdsp_ff.spef
-layout         rxdsp.gds               the sign-off GDS with the kit's cell      packed, rxdsp.gds.gz
-                                       layouts, streamed again without time
-                                       stamps, top structure ``rxdsp``
-=============  ======================  ========================================  =====================
+The static drop is 0.95% on VDD and 0.99% on VSS, 6.0 and 6.3 mV at the
+worst cell and 5.1 and 5.4 mV at the worst register file (run IR-D).
 
-The committed views of A0 are in ``views/rxdsp`` and those of A1 in
-``views/rxdsp_a1``. Each text view starts with a line that names the
-routed database that it was made from, and ``make views-update`` copies a
-new build into these folders. The sign-off's rebuilt check compares every
-committed view with a fresh build (Liberty within 1% or 0.5 ps, the others
-byte for byte), so a layout that changes fails it until the views are
-copied and committed again.
+Changes since release 1.0
+=========================
 
-The sizes decide what is committed. For A0, in the views of run R4, the
-GDS is about 169 MB (24 MB packed), each SPEF about 117 MB (31 MB packed),
-the netlist 15 MB (2 MB packed), each Liberty model about 420 kB and the
-abstract and each constraints file under 40 kB. The SPEF files are not
-committed, so no sign-off check compares them with a fresh build. They
-must be made with ``make views`` from the committed flow. The three carry
-the same parasitics (the kit has one extraction rule set), so a top that
-times at several corners can read any of them.
-
-======================  =====================================  =========================================
-revision                routed database                        committed views
-======================  =====================================  =========================================
-A0                      ``build/rxdsp/15_fill.odb``            abstract, Liberty for SS, TT and FF,
-                                                               both constraints, packed netlist and GDS
-A1                      ``build/rxdsp_a1/rxdsp_a1.odb``        the same as A0
-======================  =====================================  =========================================
+* Every register file has a write clock gate and a read clock gate, which
+  cut the block's power from 300.81 to 107.31 mW. Ports, registers and
+  port traces are unchanged.
+* The register files moved onto the bump landings, and the static drop
+  fell from 19.1% to under 1%. The outline, pins, grid and bump plan are
+  unchanged.
+* The clock insertion rose by about 14 ps, since every file clock pin now
+  sits behind its gate (Clock insertion and skew).
+* The hand-off views are rebuilt from the new layouts.
 
 Known limitations
 =================
 
-* The block is not signed off. The open items stand in
-  ``signoff/pending`` with their figures.
+* The placed setup slack with ideal clocks stays listed in
+  ``signoff/pending``. It is met after the clock tree and routing.
 * The GDS holds the register files as their abstracts, because the kit has
   no layout for them.
 * The Liberty models cover function mode only. Shift mode at the top is

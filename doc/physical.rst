@@ -10,7 +10,7 @@ symbols leave on the east edge. The sizes are derived from the measured
 design. The flow that builds the block is in ``flow/`` and its settings in
 ``flow/settings.tcl``.
 
-Measured figures are of the routed A0 layout of run R4 (commit 530c631)
+Measured figures are of the routed A0 layout of run R5 (commit da468b1)
 unless another run is named.
 
 Outline
@@ -33,36 +33,49 @@ die                          234.414 x 148.500 um, 34,810 um2
 ===========================  ===========================
 
 The outline was fixed at RTL freeze (commit a9b86ca) with the figures
-above, and the floorplan of run R4 reads the same start area (16,459.5 um2,
-59.8%). The floorplan holds the die and core as settings and prints the start
+above. The file clock gates, with their enable registers, add about 22 um2,
+and the floorplan of run R5 reads a start area of 16,481.9 um2 (59.9%). The floorplan holds the die and core as settings and prints the start
 utilization of the netlist it reads, which the floorplan check holds at 60%
 within one point.
 
 Macros
 ======
 
-Window band
------------
+Register files on the landings
+------------------------------
 
-The window band takes the north of the core in two rows of six tiles.
-Window ``w`` sits in row ``w / 6`` from the north and column ``w % 6`` from
-the west. A tile is the even macro mirrored (pins east), a 14 um channel,
-and the odd macro (pins west), 26.16 um wide and 16.8 um tall, so each
-macro's pins face the channel that holds the window's read address, read
-registers and shifter. The six tiles spread evenly over the core width, and
-the band is 33.6 um tall plus a 2 um keep-out. The window taps and partial
-sums are left to the placer south of the band.
+Each register file sits where a bump landing of each net overlaps it, so
+that its current reaches it along a few microns of M9 strap (Register-file
+supply, below). The bumps stand in seven columns 36 um apart, VDD and VSS
+alternating up each column every 18 um, so the 6 um gap between two pads of
+a column has a pad of each net on either side. A file centred on such a gap
+overlaps both pads by 5 to 5.8 um.
+
+The window files fill the gaps on either side of the VDD pads of landing
+row 3 (y = 119 um). Window ``w`` takes half-column ``w`` from the west: the
+east half of landing column 0, the west and east halves of columns 1 to 5,
+and the west half of column 6. Its even file straddles the gap between
+that VDD pad and the VSS pad above it (y = 119.9 to 136.7 um) and its odd
+file the gap below (y = 101.2 to 118.0 um), 2 um apart. In a west half
+both files have their pins west (R0), in an east half east (MY), so the two
+windows of a column face away from each other and each window's read
+registers and shifter lie beside its own pins. The two files of a column
+stand 2 um apart, and each is moved by a few sites so that a whole M9
+strap of each net lies over its stripes. The window taps and partial sums
+are left to the placer, south of the files.
 
 Codeword buffers
 ----------------
 
-The four codeword macros stand in two columns of two at the east edge, the
-east column flush with the core edge (R0, pins west) and the west column
-mirrored (MY, pins east), so both face the decoder logic between them. The
-channel between the columns is derived from the decoder's register area at
-60% utilization, 45.58 um. The flat netlist names only registers by their
-hierarchy, so that area undercounts the decoder, and in run R4 some of the
-decoder's registers are placed west of the channel.
+The four codeword files stand in two columns of two, under landing columns
+5 and 6, the east column flush with the core edge (R0, pins west) and the
+west column mirrored (MY, pins east), so both face the decoder logic
+between them (30.5 um). Each straddles the gap between a VSS pad and the
+VDD pad above it, in landing rows 0 and 1 (y = 24.0 to 52.0 um and 60.0 to
+88.0 um), so that both pads overlap it by about 11 um.
+
+The floorplan stage stops if any register file overlaps no landing of a
+net, and the floorplan check tests every file against the landings.
 
 Keep-outs
 ---------
@@ -77,8 +90,8 @@ Pins
 =================================  =========  =================================
 ports                              edge       place
 =================================  =========  =================================
-adc_data, adc_valid                west       south of the window band
-tx_sym                             north      the middle gap of the window band
+adc_data, adc_valid                west       south of the window files
+tx_sym                             north      between landing columns 2 and 3
 pcs_*                              east       just north of the codeword macros
 clk_dsp, cfg_clk                   south      together at the centre
 rst_*, cfg_*, scan_*               south      either side of the clocks
@@ -92,7 +105,7 @@ Taps
 Rows beside macros are shorter than the 14 um that the stock tap command
 needs, so the flow places its own taps in every row piece at a pitch of at
 most 40 um, which keeps every cell centre within 20 um of a tap against the
-kit's 30 um. Run R4 places 4,102 taps in 2,092 row pieces.
+kit's 30 um. Run R5 places 3,204 taps in 1,507 row pieces.
 
 Power grid
 ==========
@@ -105,42 +118,60 @@ Budget
 ------
 
 The static drop limit is 2% of 0.63 V at SS, 12.6 mV on each net. The
-sign-off power of the workload at SS is 300.81 mW, about 477 mA a net (run
-SO5). Of that, 252 mW is drawn by the 28 register files (run IR-B), because
-the analysis adds the stated 1.2 and 2.0 mW of each file to the 7.7 mW that
-the kit's register-file Liberty gives each from its clock-pin energy, so a
-window file draws 8.9 mW (14.1 mA) and the window band carries about 44
-uA/um2 against about 3 uA/um2 over the logic. The requirements state 1.2 and
-2.0 mW for the files, about 85 mW for the block. The analysis uses the
+sign-off power of the workload at SS is 107.31 mW, about 170 mA a net (run
+IR-D). The analysis adds the stated 1.2 and 2.0 mW of each register file to
+the Liberty power of its gated clock pins, 0.884 mW a window file and 0.36
+mW a codeword buffer, so a window file draws 2.08 mW (3.3 mA) and a buffer
+2.36 mW (3.75 mA). Before the file clocks were gated each file drew 7.7 mW
+of Liberty power, and the block 300.81 mW (run SO9). The analysis uses the
 kit's resistances: M1 and M2 rails of 18 nm at 70.4 and 46.2 ohm/um, M8 and
-M9 at 0.40 ohm a square, 17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2
-on V6 and V7 and 6.3 on V8.
+M9 at 0.40 ohm a square (0.256 ohm/um for a 1.56 um strap), 17.2 ohm a cut
+on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7 and 6.3 on V8.
 
-The 12.6 mV of each net is shared out as below, with the file currents of
-the requirements (1.9 mA a window file). The cells draw through the mesh,
-the rail stacks and the rails, and the register files through the mesh and
-their own stacks, so each path adds up to under the limit.
+The cells draw through the mesh, the rail stacks and the rails, and the
+register files through the strap that a landing of their net feeds, their
+own stacks and their M4 stripes. Each path is budgeted within 12.6 mV.
 
 ================================  ==========  ==============================================
-part                              budget      estimate of the built grid
+cell path                         budget      estimate of the built grid
 ================================  ==========  ==============================================
-M8 and M9 mesh from the bumps     6.0 mV      about 3 mV inside the bump grid, more at the
-                                              die edges (17 mA a bump, 1.14 ohm a square,
-                                              fed over a 10 um by 10 um landing)
+M8 and M9 mesh from the bumps     6.0 mV      about 1 mV (6 mA a bump, fed over a 12 um
+                                              landing)
 rail stacks, M2 to M9             1.5 mV      0.7 mV (20 uA a stack, 35 ohm)
 M1 and M2 rails between stacks    1.0 mV      0.4 mV (3.9 uA/um, 5.14 um between stacks)
-register file connection          3.0 mV      1 to 2 mV (1.9 mA a window file into 11
-                                              stripes, each under 13 or more cuts a level)
-margin                            1.1 mV
+margin                            4.1 mV
 ================================  ==========  ==============================================
 
-The mesh share comes first: a bump fed as one point on one strap would
-spread its current through the mesh with 9 to 10 mV of drop whatever the
-strap width, while its pad landing on two or three straps over 10 um takes
-about a third of that. At the sign-off power the window band draws three
-times the average current over a band that the straps cross without any
-rail to tie them, and no grid on M8 and M9 met the limit there (Runs, IR-A
-to IR-C, SO5 and SO6).
+Register-file supply
+--------------------
+
+The files' supply is sized strap share first, from the measured file
+currents (3.3 mA a window file, 3.75 mA a buffer). A landing of each net
+overlaps every file by 5 to 11 um, so the current of each net leaves the
+pad's straps over the file itself and runs along at most 11.8 um of one
+1.56 um M9 strap to the farthest stripe. With the current drawn evenly
+along the file, that strap takes ``I r L / 2``, about 5 mV for a window
+file. The stacks keep release 1.0's arrays (13 or more cuts a level on
+every stripe), and the file's own M8 straps tie its stripes to every M9
+strap of their net that crosses it.
+
+=========================================  ==========  ==========================================
+register-file path                         budget      estimate for a window file (3.3 mA)
+=========================================  ==========  ==========================================
+M9 strap from the landing over the file    6.0 mV      5.0 mV (11.8 um at 0.256 ohm/um, spread)
+stacks V4 to V8 onto the stripes           2.0 mV      1.1 mV (13 or more cuts a level)
+M4 supply stripes                          2.0 mV      1.5 mV
+bump landing and the pad's straps          1.0 mV      under 0.5 mV (fed over the file)
+logic sharing the straps                   0.5 mV      under 0.3 mV
+margin                                     1.1 mV
+=========================================  ==========  ==========================================
+
+A buffer draws 3.75 mA but overlaps each pad by 11 um of its 28 um, so its
+strap share is about the same. Run IR-D measured 5.1 mV on VDD and 5.4 mV on
+VSS at the worst file (window 6's even file), and 6.0 and 6.3 mV at the
+worst cell, 0.95% and 0.99% of the supply. Release 1.0's two rows of files
+under a band of straps fed from beyond their ends read 120 mV at 14.1 mA
+(runs IR-A to IR-C, SO9).
 
 Bumps and straps
 ----------------
@@ -177,13 +208,13 @@ The pitch of 0.114 um is the one that passed the layout rules on every
 level in the earlier grids. A narrower pitch on V2 to V4 was not tried
 against the sign-off deck.
 
-Register files
---------------
+Register-file stacks
+--------------------
 
 Each register file is placed so that a whole M9 strap of each net lies over
 its M4 supply stripes (the window files are moved by at most a few sites
-from their tile positions to achieve it, and the codeword files, 8.4 um
-wide, always have one). Each stripe under such a strap gets a stack with
+from their places beside the landing column's centre to achieve it, and the
+codeword files, 8.4 um wide, always have one). Each stripe under such a strap gets a stack with
 via arrays of 13 or 14 cuts on V4 and V6 to V8. The generator gives V5 one
 cut a stack, so the grid stage puts a single-cut V5 under every V6 cut at
 the via rule's pitch. Such an array's M7 pad would be 1.5 um across, and the
@@ -214,14 +245,18 @@ apart), one between each pair, of the lower stripe's net, over the file and
 up to 1 um of its halo, joined by V8 arrays to every M9 strap of their net
 that crosses them. The grid generator stops a stack at any M8 of its own
 grid, so these straps are drawn by the grid stage itself
-(``flow/register_file_m8.tcl``).
+(``flow/register_file_m8.tcl``). The two window files of a landing column
+stand 2 um apart, so their straps on one line are drawn as one across the
+gap, with one V8 array under the M9 strap there. Drawn apart, they left 120
+V8 cut spacing and 126 M8 spacing markers in the first routes with the files
+on the landings.
 
 The grid stage writes its counts to ``reports/grid_count.txt`` in the
 layout's build folder: stacks on each rail piece and cuts per level, the
 least cuts on V4 and V5 on any register file's supply stripe, and the
 straps under each bump. The floorplan check holds at least one stack on
 every rail piece, eight cuts on V4 and V5 on every supply stripe and two
-straps under every pad. On the grid of run R4 every rail piece has at least
+straps under every pad. On the grid of run R5 every rail piece has at least
 one stack, every rail stack three cuts on each level but V5, every supply
 stripe 13 or more cuts on V4 and V5, and every bump two or three straps of
 its net.
@@ -231,8 +266,8 @@ Scan
 
 Every flop but the nine reset synchronizer flops is swapped to SDFH after
 the floorplan, and the chains are stitched by location after global
-placement. Chains 0 to 14 hold the clk_dsp flops (979 or 980 each when
-stitched in run R4) and chain 15 the 100 cfg_clk flops. No chain crosses a
+placement. Chains 0 to 14 hold the clk_dsp flops (982 or 983 each when
+stitched in run R5) and chain 15 the 100 cfg_clk flops. No chain crosses a
 domain or ends on a synchronizer's first stage. SDFH has only a QN output,
 so every stage of a chain inverts. Spare flops join the nearest clk_dsp
 chain. The clock gates take scan_en on SE.
@@ -247,26 +282,27 @@ with their inputs tied, and SDFH flops on clk_dsp in the chains.
 
 The spares are set at 2.25% of the cell area (``flow/settings.tcl``), so
 that 2% stays free after A1. The spare stage takes that share of the cells
-it finds (16,907.9 um2 in run R4) and gives every cluster the same whole
-number of sets, rounded up. In run R4 that is six sets a cluster, 2,880
-cells of 425.2 um2, which is 2.41% of the routed cell area (17,671.6 um2).
+it finds (16,931.9 um2 in run R5) and gives every cluster the same whole
+number of sets, rounded up. In run R5 that is six sets a cluster, 2,880
+cells of 425.2 um2, which is 2.40% of the routed cell area (17,720.9 um2).
 Each metal-only change may use fewer than 30 spare cells. The two changes
-of A1 took 29 and 8, and 420.3 um2 (2.38%) stays free (run E1).
+of A1 took 29 and 8, and 420.3 um2 (2.37%) stays free, with every spare
+type within 20.0 um of every core point (run E2).
 
 Clock tree
 ==========
 
-clk_dsp enters at the south edge centre. In run R4 it reaches 15,105
-sinks, the 56 clock pins of the register files among them, through 79 clock
-gates and 721 LVT buffers (BUFx4 to BUFx24) in six or seven levels. The
-tree is built under a skew bound of 40 ps, with gated branches balanced in
-the same tree.
+clk_dsp enters at the south edge centre. In run R5 it reaches 15,153
+sinks through 135 clock gates and 722 LVT buffers (BUFx4 to BUFx24) in up
+to seven levels. The tree is built under a skew bound of 40 ps, with gated
+branches balanced in the same tree.
 
-The register files' clock pins stay on the register tree: the builder gives
-each its own leaf buffer under the same branch buffers as the flops, at the
-flops' depth. Each pin loads 25 fF, about 55 flop clock pins (an SDFHx1
-clock pin is 0.45 to 0.48 fF in the kit's SS Liberty), so hanging the pins
-on existing leaves after the tree would have slowed those leaves.
+The 56 register-file clock pins stay on the register tree, each behind its
+own file clock gate. The gates are leaf gates like the others, so the
+builder hangs each under the same branch buffers as the flops, at the
+flops' depth, and gives each gate's 25 fF pin its own buffer below the
+gate. A pin of 25 fF loads as much as about 55 flop clock pins (an SDFHx1
+clock pin is 0.45 to 0.48 fF in the kit's SS Liberty).
 
 The trunk nets (clock nets that drive only tree buffers) route on M6 and M7
 at double spacing and the least width. The kit allows M6 and M7 only at
@@ -274,15 +310,19 @@ at double spacing and the least width. The kit allows M6 and M7 only at
 taper at the least width and lose its extra spacing as well.
 
 Measured by the project's clock tree check on the routed and extracted
-layout of run R4:
+layout of run R5, over every sink with the file clock pins:
 
 ======  ====================  =========  ========
 corner  insertion (ps)        mean (ps)  skew (ps)
 ======  ====================  =========  ========
-SS      220.2 to 234.6        228.7      14.5
-TT      164.2 to 177.4        171.4      13.2
-FF      132.3 to 145.8        138.9      13.5
+SS      232.4 to 253.8        242.6      21.4
+TT      169.9 to 189.3        180.5      19.4
+FF      133.8 to 154.1        145.1      20.3
 ======  ====================  =========  ========
+
+At SS both the earliest and the latest sink are file clock pins, each
+behind its gate and that gate's buffer. Release 1.0 read 14.5 ps of skew at
+SS, with the pins on plain leaf buffers.
 
 The plan aimed at 300 ps at SS. No delay was added to reach it, because
 it would only widen the derated spread inside the block, so the top
@@ -305,3 +345,9 @@ correctable gate of the decoder (b tied high)    ``u_decoder.u_readout.u_correct
 DEC_CTRL write strobe                            ``u_decoder.dec_ctrl_write``
 DEC_CTRL[4] read-back gate (b tied low)          ``u_decoder.u_limit_readback``
 ===============================================  ============================================
+
+A1 drives the correctable gate's tied input from ``u_decoder.u_readout.degree[4]``,
+which has no path to the gate in A0. The flow sets that register on the
+gate after global placement (``respin_neighbours`` in the flow's settings),
+because the placer had left it 89 um away and A1 then missed setup by 38
+ps.

@@ -758,3 +758,10 @@ utilization of its measured cells (16,460 um2 with scan flops counted) and
 macros (3,388 um2) gives a core of 230.094 x 144.180 um and, with a
 2.16 um margin, a die of 234.414 x 148.500 um (34,810 um2). That outline
 is now fixed.
+
+One change came after the freeze, in release 1.1: the write and read clock
+gates of every register file (Register-file clocks), at commit dda1059. Its
+reason is release 1.0's power table, in which the 24 window files drew 214
+of the block's 301 mW from clocks that ran at every edge. Ports, registers
+and every port trace are unchanged, the outline stays as fixed, and the A1
+patches apply to the changed RTL with their context unchanged.

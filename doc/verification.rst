@@ -285,25 +285,107 @@ The runs on A1 and their fault cases need the patched RTL first::
     make -f Makefile -f eco/a1.mk a1-rtl
     tb/run_a1.sh build/a1/rtl build/bench_a1
 
+Register-file clocks
+====================
+
+The file clock gates of release 1.1 leave every port trace unchanged, so
+the top-level bench runs unchanged on them. Three checks look behind the
+ports (Polaris-RXDSP specification, Register-file clocks).
+
+The window's assertion fails a run when a write reaches a file's held read
+address while the window is ready. It runs in every simulation of the RTL,
+and it did not fire in any run of the bench, the echo unit bench or the
+window bench below.
+
+``tests/unit/window/run.sh`` builds two benches in Verilator. The window
+bench drives four pairs of windows, one pair on each stage of the history
+write bus (windows 0, 5, 7 and 11), from a real ``rxdsp_tx_history`` with
+random transmit symbols and the adaptation unit, with register writes as
+``rxdsp_echo`` makes them. In each pair one window has gated files and the
+other has its file clock pins forced to clk_dsp, which is the release 1.0
+wrapper. ``scan_en`` at 1 would not serve as the reference, because it also
+opens the accumulators' gates. ``partial_sum``, ``read_data`` and
+``parity_error`` are compared at every cycle, and each file clock is
+checked to pulse only after its read address moved or for a write. Seed 1
+compares 11,277 cycles:
+
+* delays of 78 and 1305, the smallest and largest;
+* 248 delay changes in both directions, 10 of which keep both read
+  addresses of the window, and among them every one-bit move of each
+  file's read address;
+* a window reset in each of the five slots of a word, one of them a cycle
+  before a write;
+* at least 31 wraps of each 32-word file, and a scan_en episode in which
+  every file clock must pulse.
+
+The buffer bench compares a gated ``rxdsp_rf64x64`` with the macro model on
+clk_dsp under random reads and writes, many of them to the address being
+read. The script also runs the window bench twice to fail. With one
+compared bit flipped once in the reference it must report exactly one
+mismatch, and with a delay of 1330, beyond ``D_MAX``, it must stop on the
+assertion (``write to the held read address 13 of the odd history file``).
+Delays of 1306 to 1309 stay quiet, 1310 to 1357 fire the assertion, and
+from 1358 the word is rewritten before its address is held, so both
+windows read the same wrong word. With the assertion left out, the delay of
+1330 gives 5,056 mismatches. The script takes about 12 s.
+
+``tests/unit/window/mutate.py`` (``make window-mutants``) plants 60
+mutants, one at a time, in copies of the new RTL: enable registers inverted,
+stuck, bypassed or swapped, address bits stuck in the read compare, the
+wrong bus stage or file, the test pins, the buffer gates. Each is judged by
+the window and buffer benches, and the script fails on an unexpected
+survivor. 46 are caught by a compare (7 of them only with scan_en high), 12
+only open a gate more often than needed and are caught by the file clock
+checks alone, and 2 are equivalent: the write gate fed straight from
+``write_enable``, which stands for the whole cycle of the write, and
+``stage_odd_next[0]`` taking ``word[0]`` at every slot, which counts only at
+slot 4, where both agree. The script takes about 11 minutes.
+
 Mutation check
 ==============
 
 The sign-off command draws 30 mutants over all modules and 20 more in
-control logic, and the bench must catch 26 and 14 of them. On A0 the twelve
-runs catch 27 of 30 and 20 of 20 (run SO5). The three survivors below stay
-listed. Each now has a test that kills it, and an argument for why no run of
-the A0 bench can.
+control logic, and the bench must catch 26 and 14 of them. The draw of
+release 1.1 lands four of its thirty on the file clock gates. On A0 the
+twelve runs catch 24 of 30 and 18 of 20 (runs SO11 and SO12), so the draw
+over all modules fails and stands on the pending list. Every survivor has a
+test that kills it:
 
 ========  ============================================================  ===================================
 survivor  mutant                                                        killed by
 ========  ============================================================  ===================================
-9         ``u_decoder.counter`` bit 55, which is bit 23 of              decoder unit bench, counter presets
+1         ``started`` stuck at 1 in the next-cycle write enable of       window unit bench, file clock check
+          bus stage 0
+10        ``u_decoder.counter`` bit 55, which is bit 23 of              decoder unit bench, counter presets
           DEC_CORR_COUNT, stuck at 0
-25        ``u_decoder.u_readout.read_enable[0]`` stuck at 1 at pin      buffer unit bench
-          ``ren_in`` of the macro of buffer 0
-26        input ``a`` of ``u_echo.g_threshold[0].u_eco_threshold``      a1_threshold on A1
+23        bit 1 of the next read address stuck at 0 in the read-gate    window unit bench, one-bit address
+          compare of window 5's even file                               moves
+25        ``scan_en`` inverted at the SE pin of window 9's odd write    window unit bench, file clock check
+          gate
+27        ``u_decoder.u_readout.read_enable[0]`` stuck at 1 at pin      buffer unit bench, file clock check;
+          ``ren_in`` of the macro of buffer 0                           decoder unit bench fault case
+28        input ``a`` of ``u_echo.g_threshold[0].u_eco_threshold``      a1_threshold on A1
           stuck at 0
 ========  ============================================================  ===================================
+
+Mutants 1, 25 and 27 change only a register file's clock or read enable
+while the file is idle, and no output at any cycle. With ``started`` stuck
+at 1 the stage-0 write gate also opens in the first word after a reset,
+when no write follows. With SE inverted the gate stays open in function
+mode. With ``ren_in`` at 1 behind the read gate, the macro still reads only
+when its gate opens, which is exactly when ``ren_in`` would be high. The
+sign-off command's proof, held to 20 s of CPU, does not decide them on
+this design, and its rules that set aside changes at idle RAM pins and at
+clock-gate test pins held at 0 did not take them. The window and buffer
+benches check that each file clock pulses only for a new address or a
+write, which catches all three. In the control draw, mutants 93 (a read
+gate enable stuck at 1) and 95 (``slot == 4`` stuck at 1 in the same
+write enable) are of the same kind.
+
+Mutant 23 keeps the read gate shut when a delay change moves the even
+file's address of window 5 in bit 1 alone. The locked bench never makes
+such a move on that window, while the window unit bench makes every one-bit
+move of every file's address and catches it.
 
 DEC_CORR_COUNT adds the locator degree of each corrected codeword, at most
 17 every 450 cycles, so its bit 23 is first set after about 2.2e8 cycles,
@@ -315,20 +397,6 @@ DEC_CW_COUNT must read 0xFFFFFFFF (saturated), DEC_CORR_COUNT 0x00800049 and
 DEC_UNCORR_COUNT 0x80000004. The top-level bench may not reach into the
 design, so the mutant survives there.
 
-The read-out sets ``read_address`` at the same edge as the read enable of
-one buffer and keeps it for six cycles. The word that the macro reads at the
-next edge is captured one edge later in the register of that buffer, and
-the captured word is used only while the buffer's ``data_held`` bit is high.
-With the enable stuck at 1 the macro also reads at every other edge, but at
-the one edge whose output is captured it reads the same address as before,
-and a write in that cycle is seen by neither read. The two differ only on
-``read_data`` while nothing uses it, also with ``scan_en`` high, where the
-capture register loads at every edge but is still used only while
-``data_held`` is high. No test at the ports can tell them apart, and the
-mutant costs only read power. The buffer unit bench checks the macro's own
-contract instead: read data hold between reads while the address moves and
-the word is rewritten.
-
 Input ``b`` of every read-back gate is tied to 0 in A0, so the gate's output
 is 0 whatever input ``a`` does, and no test at the ports of A0 can tell the
 mutant apart. On A1, ``b`` carries bit 0 of ERR_THRESHOLD, and a1_threshold
@@ -337,21 +405,18 @@ catches the mutant at its first read of ECHO_CTRL (0x00000e50 for
 ECHO_CTRL and of ``u_decoder.u_limit_readback`` was not planted, so these
 four mutants are not shown to be caught.
 
-On the RTL of A1 the same draw, with the A1 runs above, catches 29 of 30 and
-20 of 20, and run SO6 lists the read enable as its only survivor. The
-counter mutant is replaced in the draw by ``u_decoder.limit15`` stuck at 1,
-which a1_limit catches, and mutant 26 is caught by a read of ECHO_CTRL in
-``resets`` with the fields held. Only the read enable survives, as on A0.
-The two A1 runs and the ten held A0 cases of the A1 design file catch 29 of
-30 and 20 of 20 on their own, as recorded with commit 6139003 from a run that is
-not in the runs table.
+On the RTL of A1 the same draw, with the A1 runs, catches 26 of 30 and 18 of
+20, the figures that bind at a release. Mutants 10 and 28 are caught there,
+and 1, 23, 25 and 27 survive as on A0.
 
-Each kill was shown on a copy of the RTL with the mutant planted, where
-the test fails, while it passes on the RTL itself. ``tests/unit/decoder/run.sh``
-plants the first two each time it runs and fails unless both are caught
-(``DEC_CORR_COUNT (402) reads 00000049, want 00800049`` and ``read data
-after the address moved without a read``). The third was planted once in a
-copy of the A1 RTL, outside any script.
+``tests/unit/decoder/run.sh`` plants the counter fault and a codeword
+buffer that reads at every edge (its read gate and ``ren_in`` both open,
+since either alone now guards a read) each time it runs, and fails unless
+both are caught (``DEC_CORR_COUNT (402) reads 00000049, want 00800049`` and
+``read data after the address moved without a read``). ``make
+window-mutants`` plants the gating mutants (Register-file clocks). The
+read-back fault was planted once in a copy of the A1 RTL, outside any
+script.
 
 Limits
 ======
@@ -361,8 +426,9 @@ Limits
   450 cycles they need far longer runs than the budget allows. The decoder
   unit bench reaches them from forced presets.
 * In saturate each window tap meets only the limit that it starts at.
-* The read enables of the codeword buffers and the A1 inputs of the kept
-  gates cannot be seen at the ports of A0 (Mutation check).
+* The file clock gates, the read enables of the codeword buffers and the
+  A1 inputs of the kept gates cannot be seen at the ports of A0, and A0's
+  mutation draw misses its bar (Mutation check).
 * A cfg_clk reset is applied during a write, and the access after it is
   raised one cycle after the reset ends. A cfg_clk reset that ends while
   an abandoned acknowledge is still high, followed by a read in the first

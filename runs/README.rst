@@ -11,9 +11,9 @@ without fill, taps or macros. Hold is at SS up to placement and at FF after
 the clock tree. An overflow marked (adj.) counts tracks over the capacity
 less the router's 25% reserve, on edges that still have real tracks free.
 
-====  ========  =========  ========  ========  =========  =========  ===  ==========  =================================
+====  ========  =========  ========  ========  =========  =========  ===  ==========  ======================================
 run   commit    stage      WNS (ps)  TNS (ns)  hold (ps)  overflow   DRC  area (um2)  record
-====  ========  =========  ========  ========  =========  =========  ===  ==========  =================================
+====  ========  =========  ========  ========  =========  =========  ===  ==========  ======================================
 Y1    <47ab055  synthesis  -96       .         .          .          .    21,017      01_first_synthesis.rst
 Y2    <47ab055  synthesis  -10       .         .          .          .    17,760      01_first_synthesis.rst
 P1    <2979920  placement  -79.1     -2.784    -6.4       0 (est.)   .    25,954      02_placement.rst
@@ -40,7 +40,10 @@ SO9   a57a54e   sign-off   .         .         .          .          .    .     
 SO10  a57a54e   sign-off   .         .         .          .          .    .           07_clean_checkout_and_release.rst
 RL1   a57a54e   release    .         .         .          .          .    .           07_clean_checkout_and_release.rst
 RL2   a57a54e   release    .         .         .          .          .    .           07_clean_checkout_and_release.rst
-====  ========  =========  ========  ========  =========  =========  ===  ==========  =================================
+IR-D  1bd2582   drop       .         .         .          .          .    .           08_register_file_clocks_and_supply.rst
+R5    da468b1   route      15.1      0         5.2        6          0    17,721      08_register_file_clocks_and_supply.rst
+E2    da468b1   A1 stages  15.1      0         5.2        .          0    17,721      08_register_file_clocks_and_supply.rst
+====  ========  =========  ========  ========  =========  =========  ===  ==========  ======================================
 
 The areas of P1, P2 and R3 come from stage reports that were not kept, and
 no record quotes them, so they stand unconfirmed. P2's cell count also
