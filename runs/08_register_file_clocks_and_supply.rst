@@ -178,7 +178,7 @@ cell area, and every spare type lies within 20.0 um of every core point.
 SO11: the whole sign-off of A0 in the working build
 ---------------------------------------------------
 
-SO11 ran ``make signoff`` on the layout of R5 (commit 7720cc8, with the
+SO11 ran ``make signoff`` on the layout of R5 (commit 351fb0d, with the
 views rebuilt and committed) in 38 minutes. A0's run passed every check but
 two::
 
@@ -238,3 +238,57 @@ step stopped in the compiler (``ERROR coverage``, a Verilator object
 that could not be written), so the run was stopped and A1's whole sign-off
 run again alone with ``--record`` once space was freed (SO13). The own
 checks of ``make signoff`` ran on the same build.
+
+CI in lanes
+-----------
+
+``make ci`` took 42 and over 51 minutes in release 1.0's trials, one step
+after another. It now runs its steps in lanes side by side (Makefile,
+``ci``). Each trial ran ``.ci/run`` in a fresh clone with an empty HOME:
+
+=======  ==========  ===================  ======  ============================================
+trial    commit      steps                time    finding
+=======  ==========  ===================  ======  ============================================
+CI-1     7f955ee     28 passed, 2 failed  1957 s  views and check-equivalence started together
+                                                  and raced on one stamp's temporary file
+CI-2     e8dadae     23 passed, 0 failed  1376 s  the disk filled, the function lane's count
+         (rejected)                               came out empty and its failed a1-bench was
+                                                  not counted
+CI-3     5c979b2     30 passed, 0 failed  1401 s  none
+=======  ==========  ===================  ======  ============================================
+
+CI-2's summary line is wrong: a1-bench failed for want of disk space, and
+the lane's count file could not be written, which the sum then read as no
+failure. The sum now counts a missing, empty or malformed lane count as a
+failure. In CI-3 the function lane sets the time (1401 s, of which the
+file-gate mutants take 806 s), the layout lane takes 579 s, and the
+equivalence and layer XOR lanes then end within 50 s of the function lane.
+
+SO13, A1's whole sign-off run again alone in the same clone after space
+was freed, passed and recorded its figures::
+
+    PASS  mutants      2 of 2 items passed, 2613 s
+    SIGNOFF PASS rxdsp_a1: 30 passed; not applicable: antenna, levels, faults, record
+    figures: ... cell_area_um2=17721 wire_length_um=6.4154e+05 power_mw=107.5 period_ns=0.711
+             setup_slack_ns=0.018647 hold_slack_ns=0.003266
+
+The own checks of the clean ``make signoff`` all passed: the floorplan and
+scan checks, slack, the clock tree of A0 and A1, the scan shift of both,
+the four-state reset check, the views against the committed ones,
+equivalence of both routed netlists with their RTL, the targets, the A1
+bench with its fault cases and the layer XOR, each with its fault case
+seen to fail. The whole ``make signoff`` took 1 hour 23 minutes with A1's
+first, stopped run, and its largest resident set was 14.0 GB. It ended
+with make's error, because A1's stopped run counted as a failure.
+
+=======================  ==================  ==================
+figure                   SO12 (A0)           SO13 (A1)
+=======================  ==================  ==================
+verdict                  OPEN: mutants       PASS
+checks passed            28                  30
+setup, hold (ps)         +18.6, +3.3         +18.6, +3.3
+power at SS              107.5 mW            107.5 mW
+drop VDD, VSS            0.88%, 1.07%        0.88%, 1.07%
+mutants                  24/30, 18/20        26/30, 18/20
+coverage                 100%, 98.75%        100%, 98.76%
+=======================  ==================  ==================

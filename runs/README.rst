@@ -43,6 +43,9 @@ RL2   a57a54e   release    .         .         .          .          .    .     
 IR-D  1bd2582   drop       .         .         .          .          .    .           08_register_file_clocks_and_supply.rst
 R5    da468b1   route      15.1      0         5.2        6          0    17,721      08_register_file_clocks_and_supply.rst
 E2    da468b1   A1 stages  15.1      0         5.2        .          0    17,721      08_register_file_clocks_and_supply.rst
+SO11  351fb0d   sign-off   .         .         .          .          .    .           08_register_file_clocks_and_supply.rst
+SO12  7f955ee   sign-off   .         .         .          .          .    .           08_register_file_clocks_and_supply.rst
+SO13  7f955ee   sign-off   .         .         .          .          .    .           08_register_file_clocks_and_supply.rst
 ====  ========  =========  ========  ========  =========  =========  ===  ==========  ======================================
 
 The areas of P1, P2 and R3 come from stage reports that were not kept, and
