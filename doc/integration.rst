@@ -253,6 +253,9 @@ Changes since release 1.0
 Known limitations
 =================
 
+* A0 is not signed off: its mutation draw over all modules catches 24 of 30
+  against 26 (run SO12), and stands in ``signoff/pending``. A1 is signed
+  off (run SO13). Neither affects the views.
 * The placed setup slack with ideal clocks stays listed in
   ``signoff/pending``. It is met after the clock tree and routing.
 * The GDS holds the register files as their abstracts, because the kit has
