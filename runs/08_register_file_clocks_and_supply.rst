@@ -33,9 +33,10 @@ refuses an offset, so the patches' hunk lines were written again.
 Power by unit and by macro
 --------------------------
 
-The sign-off's power step on a routed layout, before (SO9, release 1.0,
-whose instance table repeats IR-B's in the record "Power grid on M8 and M9")
-and after (IR-D, the routed layout of commit 1bd2582). The instance table holds
+The sign-off's power step on a routed layout, before (SO9, release 1.0's
+layout, in place of IR-B's earlier layout, whose table in the record "Power
+grid on M8 and M9" groups the cells by other units) and after (IR-D, the
+routed layout of commit 1bd2582). The instance table holds
 the cells and each file's Liberty power, and the analysis adds
 ``power.macro_mw`` (24 x 1.2 and 4 x 2.0 mW) on top::
 
