@@ -294,3 +294,18 @@ drop VDD, VSS            0.88%, 1.07%        0.88%, 1.07%
 mutants                  24/30, 18/20        26/30, 18/20
 coverage                 100%, 98.75%        100%, 98.76%
 =======================  ==================  ==================
+
+RL3 and RL4: make release
+-------------------------
+
+``make release`` ran as one command on the build of SO12 and SO13, at
+commit 0d6de6b with the recorded figures, its sign-off folders emptied
+first. RL3, A0's release bars::
+
+    FAIL  mutants      1 of 2 items passed, 2530 s
+          fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent) [open: tool: ...]
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL rxdsp (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+
+A pending row fails a release, so A0's open mutation draw fails its bars,
+and every other check passes, the record among them.

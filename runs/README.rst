@@ -46,6 +46,8 @@ E2    da468b1   A1 stages  15.1      0         5.2        .          0    17,721
 SO11  351fb0d   sign-off   .         .         .          .          .    .           08_register_file_clocks_and_supply.rst
 SO12  7f955ee   sign-off   .         .         .          .          .    .           08_register_file_clocks_and_supply.rst
 SO13  7f955ee   sign-off   .         .         .          .          .    .           08_register_file_clocks_and_supply.rst
+RL3   0d6de6b   release    .         .         .          .          .    .           08_register_file_clocks_and_supply.rst
+RL4   0d6de6b   release    .         .         .          .          .    .           08_register_file_clocks_and_supply.rst
 ====  ========  =========  ========  ========  =========  =========  ===  ==========  ======================================
 
 The areas of P1, P2 and R3 come from stage reports that were not kept, and
