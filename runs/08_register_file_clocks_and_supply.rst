@@ -309,3 +309,12 @@ first. RL3, A0's release bars::
 
 A pending row fails a release, so A0's open mutation draw fails its bars,
 and every other check passes, the record among them.
+
+RL4, A1's release bars, passed::
+
+    PASS  mutants      2 of 2 items passed, 2279 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rxdsp_a1: 31 passed; not applicable: antenna, levels, faults
+
+``make release`` ran both revisions in one invocation and exited with
+make's error, because RL3 failed. The two runs took 1 hour 24 minutes.
