@@ -157,6 +157,27 @@ unit-checks:
 window-mutants:
 	python3 tests/unit/window/mutate.py
 
+# proofs that named mutants of the gates change no register-file access, or
+# that they do; the sign-off's mutation check stands, and these proofs stand
+# in only for its equivalence proof where that ends undecided. The check must
+# fail where the write gate's next-cycle enable no longer predicts the write,
+# since the test pin's mutant then changes the writes.
+.PHONY: mutant-proofs mutant-proofs-fault
+MUTANT_PROOF_FAULT := build/formal/fault
+mutant-proofs:
+	python3 tests/formal/prove.py
+
+mutant-proofs-fault:
+	rm -rf $(MUTANT_PROOF_FAULT)
+	mkdir -p $(MUTANT_PROOF_FAULT)
+	cp -r rtl $(MUTANT_PROOF_FAULT)/rtl
+	sed -i 's/stage_write_next\[0\] = !rst \&\& started \&\& slot == 3.d4;/stage_write_next[0] = !rst \&\& started \&\& slot == 3'"'"'d3;/' \
+	  $(MUTANT_PROOF_FAULT)/rtl/rxdsp_tx_history.sv
+	grep -q "slot == 3'd3;" $(MUTANT_PROOF_FAULT)/rtl/rxdsp_tx_history.sv
+	! python3 tests/formal/prove.py --rtl $(MUTANT_PROOF_FAULT)/rtl --work $(MUTANT_PROOF_FAULT)/proofs \
+	  --only window_write_scan_inverted > $(MUTANT_PROOF_FAULT)/prove.log
+	grep -q "window_write_scan_inverted .* not proved equal (FAIL)" $(MUTANT_PROOF_FAULT)/prove.log
+
 # the dense canceller must also build with a partial last slice
 elaborate-100:
 	verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module rxdsp -GDENSE_TAPS=100 \
@@ -185,7 +206,8 @@ early: $(BUILD)/8_detail_place.odb
 # Lanes pass no layout thread count, since the stages' stamps hold it and
 # another count would build the layout again. The patched A1 sources are
 # made before the lanes start, because two lanes read them.
-CI_FUNCTION_STEPS := function-checks unit-checks elaborate-100 check-reset-x window-mutants
+CI_FUNCTION_STEPS := function-checks unit-checks elaborate-100 check-reset-x window-mutants \
+  mutant-proofs mutant-proofs-fault
 CI_LAYOUT_STEPS := route check-floorplan check-floorplan-fault check-slack check-targets check-targets-fault
 CI_VIEW_STEPS := views check-views check-views-fault
 CI_EQUIVALENCE_STEPS := check-equivalence check-equivalence-fault
