@@ -109,7 +109,7 @@ Rows G1 to G5 come from reading the grid that replaces T1's against the
 drop budget (Polaris-RXDSP physical plan, Power grid) before it was
 built. G5's fix changed during the layout work, after the router and the
 sign-off's checks stopped the earlier ways (Polaris-RXDSP physical plan,
-Register files). G5 gives the fix that was built, and no review of it is
+Register files on the landings). G5 gives the fix that was built, and no review of it is
 recorded.
 
 =====  =====================================================  =======  =================================================  ==========================================  ===========
@@ -138,7 +138,7 @@ G5     A window file gets a whole strap of each net over its  serious  The floor
                                                                        under every V6 cut at 0.114 um pitch, and M7 pads
                                                                        wider than 0.64 um are cut into pieces of three
                                                                        to five cuts (Polaris-RXDSP physical plan,
-                                                                       Register files).
+                                                                       Register-file stacks).
 =====  =====================================================  =======  =================================================  ==========================================  ===========
 
 Register-file clocks and supply

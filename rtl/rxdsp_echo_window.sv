@@ -133,7 +133,7 @@ module rxdsp_echo_window (
   // A file holds the word of its read address until the address changes.
   // No write may reach that address while the address stays and the window
   // checks or uses its read data, or the held word would differ from an
-  // ungated read (specification, Register files).
+  // ungated read (Polaris-RXDSP specification, Register-file clocks).
   always_ff @(posedge clk) begin
     if (!rst && read_ready) begin
       assert (!(history_write && !history_odd && history_addr == read_addr_even

@@ -2,10 +2,10 @@
 // The write gate opens in the cycle of a write. The read gate opens only in
 // the cycle that presents a new read address, so between reads the file's
 // output register holds the last word read, which equals an ungated read of
-// the same address while no write reaches it (specification, Register
-// files). Each enable is a register here, beside its gate, formed one cycle
-// ahead from the write enable and the read address that the next edge
-// brings. In shift mode scan_en opens both gates.
+// the same address while no write reaches it (Polaris-RXDSP specification,
+// Register-file clocks). Each enable is a register here, beside its gate,
+// formed one cycle ahead from the write enable and the read address that
+// the next edge brings. In shift mode scan_en opens both gates.
 module rxdsp_rf32x46 (
   input  logic        clk,
   input  logic        scan_en,
