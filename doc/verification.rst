@@ -374,13 +374,23 @@ at 1 the stage-0 write gate also opens in the first word after a reset,
 when no write follows. With SE inverted the gate stays open in function
 mode. With ``ren_in`` at 1 behind the read gate, the macro still reads only
 when its gate opens, which is exactly when ``ren_in`` would be high. The
-sign-off command's proof, held to 20 s of CPU, does not decide them on
-this design, and its rules that set aside changes at idle RAM pins and at
-clock-gate test pins held at 0 did not take them. The window and buffer
-benches check that each file clock pulses only for a new address or a
-write, which catches all three. In the control draw, mutants 93 (a read
+sign-off command proves each survivor under a CPU limit of 20 s, whatever
+the patience (its command lines stand beside the proofs in the check's
+folder). For 1 and 27 the proof ends with no answer. For 25 it reports a
+difference, since it cuts the files out and so reads their clock pins as
+outputs. Its rules that set aside changes at idle RAM pins and at
+clock-gate test pins held at 0 did not take any of the three. The check
+was run again alone at the same version of the command with the same draw
+and the same verdicts (run MU1). In the control draw, mutants 93 (a read
 gate enable stuck at 1) and 95 (``slot == 4`` stuck at 1 in the same
 write enable) are of the same kind.
+
+Two checks of the project's own stand in for the command's proof on these
+mutants. The window and buffer benches check that each file clock pulses
+only for a new address or a write, which catches all three
+(``make window-mutants``). ``make mutant-proofs`` proves that 1, 25 and 95
+change no file access, and 27 none in function mode (Proofs of the
+survivors).
 
 Mutant 23 keeps the read gate shut when a delay change moves the even
 file's address of window 5 in bit 1 alone. The locked bench never makes
@@ -417,6 +427,64 @@ both are caught (``DEC_CORR_COUNT (402) reads 00000049, want 00800049`` and
 window-mutants`` plants the gating mutants (Register-file clocks). The
 read-back fault was planted once in a copy of the A1 RTL, outside any
 script.
+
+Proofs of the survivors
+-----------------------
+
+``tests/formal/prove.py`` builds a unit twice, once from the RTL and once
+from a copy with one mutation, and proves with the PDR engine of
+SymbiYosys that both copies give the same outputs and the same
+register-file accesses in every cycle, from a start of zeros and under any
+inputs. The history unit holds the transmit history with its write bus and
+an even and an odd file of each of the four window groups, connected as
+the echo canceller and the window connect them; the files' read addresses
+are free inputs, registered as the window registers them. The script
+checks that those connections still read so in the RTL and that the
+next-cycle write enables go nowhere else, and stops otherwise. The buffer
+unit holds one codeword buffer with all of its inputs free.
+
+In the proofs a clock gate passes the coming edge of clk_dsp when ENA or SE
+is high in the cycle before it, which is what its latch holds while the
+clock is low, given enables that change only after an edge. A file access
+is an edge that the file's gate passes with its access enable high. The
+proof compares the accesses in every cycle, and the address and data pins
+at each access. Two files that see the same accesses with the same pins
+hold the same words and return the same data, so no other part of the
+design can see a difference. Each mutant that proves equal is also run
+with the file models giving their clock and enable pins in place of the
+accesses, where it must differ: it reaches the file and changes only when
+its clocks run.
+
+==================================  ========  ========================================
+proof                               scan_en   result
+==================================  ========  ========================================
+design against itself, each unit    free      equal
+mutant 1 (draw over all modules)    free      equal; differs at the write clocks
+mutant 95 (control draw)            free      equal; differs at the write clocks
+mutant 25 (draw over all modules)   free      equal; differs at the write clocks
+mutant 27 (draw over all modules)   low       equal; differs at ``ren_in``
+mutant 27                           free      differs: with scan_en high the buffer
+                                              reads at every edge
+mutant 23 (draw over all modules)   free      differs (counterexample from a move of
+                                              the read address in bit 1 alone)
+write gate one cycle late           free      differs
+buffer write gate, SE tied low      low       equal
+==================================  ========  ========================================
+
+scan_en is held low where the sign-off holds it: by case analysis in
+function mode, and at 0 for its mutation check (the scan ports' entry of
+its configuration). The fourteen proofs take about 12 s. The fault case
+(``make mutant-proofs-fault``) moves the stage-0 next-cycle write enable
+one slot early in a copy of the RTL, so that a write can find its gate
+shut; the proof of mutant 25 then ends with a counterexample, and the
+check fails as it must.
+
+The proofs leave out mutant 93, a read gate held open: it repeats reads of
+a held address, which the comparison of accesses counts as a difference,
+so its equality rests on the held-word argument (Polaris-RXDSP
+specification, Register-file clocks) and the window bench. They decide nothing
+for the sign-off command, whose draw over all modules stays at 24 of 30 on
+A0.
 
 Limits
 ======

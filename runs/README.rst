@@ -48,6 +48,7 @@ SO12  7f955ee   sign-off   .         .         .          .          .    .     
 SO13  7f955ee   sign-off   .         .         .          .          .    .           08_register_file_clocks_and_supply.rst
 RL3   0d6de6b   release    .         .         .          .          .    .           08_register_file_clocks_and_supply.rst
 RL4   0d6de6b   release    .         .         .          .          .    .           08_register_file_clocks_and_supply.rst
+MU1   f273d2e   mutants    .         .         .          .          .    .           09_mutant_proofs.rst
 ====  ========  =========  ========  ========  =========  =========  ===  ==========  ======================================
 
 The areas of P1, P2 and R3 come from stage reports that were not kept, and
