@@ -318,10 +318,12 @@ $(eval $(call stamp,gds,flow/gds_merge.py $(BUILD)/15_fill.odb,))
 $(BUILD)/rxdsp.gds: $(STAMPS)/gds.sum
 	$(PYTHON_EXE) flow/gds_merge.py $(PLATFORM)/KLayout/asap7.lyt $(BUILD)/15_fill.def $@ \
 	  $(KIT_LEFS) -- $(KIT_GDS) > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
-gds: $(BUILD)/rxdsp.gds
+# The placed timing report comes with every routed build, so that the one in
+# the build folder is always of the layout beside it.
+gds: $(BUILD)/rxdsp.gds $(BUILD)/reports/placed_timing.txt
 
 cts: $(BUILD)/11_cts_repair.odb
-route: $(BUILD)/15_fill.odb
+route: $(BUILD)/15_fill.odb $(BUILD)/reports/placed_timing.txt
 
 # hand-off views of the routed block
 # One run a corner, one at a time: with several corners loaded the fast
