@@ -142,7 +142,7 @@ cells                     122,564       122,606
 cell area (um2)           17,671.6      17,720.9
 SLVT share                6.9%          9.4%
 spares                    2.41%         2.40%
-placed setup (ps)         -194.1        -194.1
+placed setup (ps)         -194.1        -56.1
 ========================  ============  ============
 
 The worst setup paths stay inside a unit: the worst 15 span 9.4 to 52.6 um,
@@ -165,8 +165,13 @@ file clock pins (now behind their gates)::
     tt: insertion 169.9 to 189.3 ps, mean 180.5 ps, skew 19.4 ps
     ff: insertion 133.8 to 154.1 ps, mean 145.1 ps, skew 20.3 ps
 
-The placed setup slack with ideal clocks is unchanged at -194.1 ps and stays
-on the pending list, since it is not within 5% of the period.
+The placed setup slack with ideal clocks is -56.1 ps (TNS -1.02 ns, against
+-194.1 ps and -75.9 ns on R4), from the placed timing report of SO12's clean
+rebuild of R5, and stays on the pending list, since it is not within 5% of
+the period. This record first gave -194.1 ps here, read from a report that
+an earlier layout had left in the build folder, since routing did not
+rebuild that report (run record "Mutation draw again, proofs of its
+survivors, and placed timing").
 
 A1 on R5 (E2)
 -------------

@@ -1,5 +1,5 @@
-Mutation draw again, and proofs of its survivors
-================================================
+Mutation draw again, proofs of its survivors, and placed timing
+===============================================================
 
 Release 1.1 left A0's mutation draw over all modules at 24 of 30 against
 26 (SO12), on a ``tool:`` row of the pending list: three survivors change
@@ -74,6 +74,29 @@ for test pins held at 0 would set aside. Mutant 23 changes the reads, as
 the window unit bench shows; the locked bench does not reach it. These
 proofs stand in for the command's proof on these three mutants; they do
 not change its count, which stays at 24 of 30.
+
+Placed timing of R5
+-------------------
+
+The run record "Register-file clocks and the register-file supply" and the
+pending list gave R5's setup after placement, with ideal clocks, as
+-194.1 ps, unchanged from R4. The report that figure came from had been
+left in the build folder by an earlier layout: the routing targets did not
+build the placed timing report, so it stayed behind when R5 was routed. The
+report of SO12's clean rebuild of R5, whose layout equals R5's, reads
+-56.1 ps with a TNS of -1.02 ns, and the same report rebuilt from R5's
+database in the working build gives the same. Release 1.0's layout, rebuilt
+to placement from commit a57a54e in a scratch clone (run P4, 37 s at 8
+threads), reads -194.1 ps and -75.9 ns, so the run record "Respin A1 and
+the whole sign-off runs" stands for R4. The pending row and the records now give -56.1 ps. The
+routing targets now build the placed timing report too, so the one in the
+build folder is always that of the layout beside it.
+
+Six endpoints miss the 5% of the period (35.6 ps). The worst path starts at
+``u_ffe.residual_d2[13]``, a scan flop of the smallest size that drives
+13.1 fF with 152.5 ps from clock to output, into the compressor of FFE
+output 0; the repair after the clock tree sizes such drivers, and R5 meets
+setup by +15.1 ps once routed.
 
 Comments
 --------

@@ -48,6 +48,7 @@ SO12  7f955ee   sign-off   .         .         .          .          .    .     
 SO13  7f955ee   sign-off   .         .         .          .          .    .           08_register_file_clocks_and_supply.rst
 RL3   0d6de6b   release    .         .         .          .          .    .           08_register_file_clocks_and_supply.rst
 RL4   0d6de6b   release    .         .         .          .          .    .           08_register_file_clocks_and_supply.rst
+P4    a57a54e   placement  -194.1    -75.917   8.6        .          .    .           09_mutant_proofs.rst
 MU1   f273d2e   mutants    .         .         .          .          .    .           09_mutant_proofs.rst
 ====  ========  =========  ========  ========  =========  =========  ===  ==========  ======================================
 
