@@ -27,7 +27,8 @@ control logic   18 of 20 caught (90%),       18 of 20 caught (90%)
 The survivors are those of SO12: 1, 10, 23, 25, 27 and 28 over all modules,
 93 and 95 in control logic (Polaris-RXDSP verification, Mutation check).
 The folder of the check keeps each proof's command line: the proof runs
-under a CPU limit of 20 s, which the patience does not change. Its logs
+under a CPU limit of 20 s, which the patience does not change (the
+command's help says about a minute). Its logs
 are empty for mutants 1 and 27, which had no answer within the limit. For
 25 the proof ends SATISFIABLE, a difference: the files are cut out of the
 proof, so the write gate's output, a file clock pin, counts as an output,
@@ -97,6 +98,15 @@ Six endpoints miss the 5% of the period (35.6 ps). The worst path starts at
 13.1 fF with 152.5 ps from clock to output, into the compressor of FFE
 output 0; the repair after the clock tree sizes such drivers, and R5 meets
 setup by +15.1 ps once routed.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 0ffca2a with an empty HOME (CI-4):
+32 steps passed, none failed, in 1126 s. ``mutant-proofs`` took 14 s and
+its fault case 1 s in the function lane, which still sets the time
+(``window-mutants`` 634 s). The rebuilt layout's placed and finish reports
+equal R5's (-56.1 ps placed, +15.1 ps routed, 122,606 cells).
 
 Comments
 --------
