@@ -14,6 +14,12 @@ foreach port {scan_en scan_mode} {
 estimate_parasitics -placement
 repair_electrical
 
+# Setup repair with ideal clocks, so that the tree is built on a placement
+# that meets the clock. The synthesized netlist left 6 endpoints more than
+# 5% of the period short here, behind the smallest scan flops driving long
+# wires (R5: -56.1 ps); the repair after the tree used to take that up.
+repair_timing -setup
+
 detailed_placement
 check_placement
 global_connect
