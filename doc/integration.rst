@@ -81,22 +81,24 @@ with them sees it without a latency of its own.
 =========================  ======  ==============  =========  =========
 layout                     corner  insertion (ps)  mean (ps)  skew (ps)
 =========================  ======  ==============  =========  =========
-A0, run R5 (da468b1)       SS      232.4 to 253.8  242.6      21.4
-A0, run R5 (da468b1)       TT      169.9 to 189.3  180.5      19.4
-A0, run R5 (da468b1)       FF      133.8 to 154.1  145.1      20.3
-A1, run E2 (da468b1)       SS      232.4 to 253.9  242.6      21.5
-A1, run E2 (da468b1)       TT      169.9 to 189.4  180.5      19.4
-A1, run E2 (da468b1)       FF      133.8 to 154.1  145.2      20.3
+A0, run R6 (22a6f55)       SS      221.1 to 237.0  228.3      15.9
+A0, run R6 (22a6f55)       TT      163.0 to 179.7  170.8      16.6
+A0, run R6 (22a6f55)       FF      130.1 to 147.9  138.4      17.8
+A1, run E3 (22a6f55)       SS      221.2 to 237.0  228.4      15.9
+A1, run E3 (22a6f55)       TT      163.1 to 179.7  170.8      16.6
+A1, run E3 (22a6f55)       FF      130.1 to 147.9  138.4      17.8
 =========================  ======  ==============  =========  =========
 
-The top is balanced against the means of R5 (A0) and E2 (A1), which the
-respin moves by at most 0.1 ps. Release 1.0's means were 228.7, 171.4 and
-138.9 ps, so a top balanced to release 1.0 must move by 14 ps at SS.
+The top is balanced against the means of R6 (A0) and E3 (A1), which the
+respin moves by at most 0.1 ps. Release 1.1's means were 242.6, 180.5 and
+145.1 ps at SS, TT and FF, so a top balanced to release 1.1 must move by
+14.3 ps at SS; release 1.0's were 228.7, 171.4 and 138.9 ps, within 0.6 ps
+of release 1.2's.
 
-The block's worst hold slack at FF after routing is +5.2 ps in the layout
-tool's timing (runs R5 and E2) and +3.3 ps in the sign-off's own timing
-(run SO12 for A0; A1 in run SO13). No run of this project has timed the
-block inside a top. The top must time the block flat, from the netlist and
+The block's worst hold slack at FF after routing is +5.0 ps in the layout
+tool's timing (+5.1 ps for A1; runs R6 and E3) and +4.6 ps in the
+sign-off's own timing (run SO14 for A0; A1 in run SO15). No run of this
+project has timed the block inside a top. The top must time the block flat, from the netlist and
 parasitics of the hand-off views, or with its Liberty models (Hand-off
 views). Timed flat, hold inside the block may come out a few ps worse than
 in the block timed alone.
@@ -216,29 +218,46 @@ the gap between a VSS pad and the VDD pad above it in bump rows 0 and 1
 moves by more than a few microns, or a smaller pad, needs the drop
 analysed again.
 
-The block draws 107.31 mW at SS on the sign-off workload (run IR-D). The
-register files' clocks are gated, so a window file takes 0.884 mW of
-Liberty power and a codeword buffer 0.36 mW, and the analysis adds the
-stated 1.2 and 2.0 mW of each.
+The block draws 109.67 mW at SS on the sign-off workload (run IR-E, on the
+layout of R6). The register files' clocks are gated, so a window file takes
+0.883 to 0.885 mW of Liberty power and a codeword buffer 0.356 to 0.376
+mW, and the analysis adds the stated 1.2 and 2.0 mW of each. The parts
+below are summed by ``flow/power_by_unit.py`` from the power step's
+instance table.
 
 =======================================  ==========
 part                                     power (mW)
 =======================================  ==========
 24 window files, with 1.2 mW each        50.02
 4 codeword buffers, with 2.0 mW each     9.46
-clock tree and clock gates               8.27
-echo canceller registers                 13.66
+clock tree and clock gates               8.71
+echo canceller registers                 13.67
 decoder registers                        4.27
 FFE, DFE, monitor, bridges and control   2.08
-logic without a unit in its name         19.57
-total                                    107.31
+logic without a unit in its name         21.47
+total                                    109.67
 =======================================  ==========
 
-The static drop is 0.95% on VDD and 0.99% on VSS, 6.0 and 6.3 mV at the
-worst cell and 5.1 and 5.4 mV at the worst register file (run IR-D).
+The static drop is 0.86% on VDD and 1.04% on VSS, 5.4 and 6.6 mV at the
+worst cell and 5.0 and 5.8 mV at the worst register file (run IR-E).
+Release 1.1 drew 107.31 mW (run IR-D); release 1.2's placement repair adds
+1.9 mW in logic, mostly SLVT leakage, and 0.4 mW in the clock tree.
 
-Changes since release 1.0
+Changes since release 1.1
 =========================
+
+* The placement stage repairs setup with ideal clocks, so the layout
+  changed from placement on (Polaris-RXDSP physical plan, Placement). RTL,
+  ports, port traces, outline, grid, bump plan and the register files'
+  places are unchanged.
+* The mean clock insertion fell by 14.3 ps at SS, 9.7 ps at TT and 6.7 ps
+  at FF, and the skew by up to 5.5 ps (Clock insertion and skew).
+* The block draws 2.4 mW more (109.67 mW); the static drop is about as
+  before.
+* The hand-off views are rebuilt from the new layouts.
+
+Changes from release 1.0 to release 1.1
+=======================================
 
 * Every register file has a write clock gate and a read clock gate, which
   cut the block's power from 300.81 to 107.31 mW. Ports, registers and
@@ -254,10 +273,8 @@ Known limitations
 =================
 
 * A0 is not signed off: its mutation draw over all modules catches 24 of 30
-  against 26 (run SO12), and stands in ``signoff/pending``. A1 is signed
-  off (run SO13). Neither affects the views.
-* The placed setup slack with ideal clocks stays listed in
-  ``signoff/pending``. It is met after the clock tree and routing.
+  against 26 (runs SO12 and SO14), and stands in ``signoff/pending``. A1 is
+  signed off (run SO15). Neither affects the views.
 * The GDS holds the register files as their abstracts, because the kit has
   no layout for them.
 * The Liberty models cover function mode only. Shift mode at the top is

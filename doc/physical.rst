@@ -10,8 +10,9 @@ symbols leave on the east edge. The sizes are derived from the measured
 design. The flow that builds the block is in ``flow/`` and its settings in
 ``flow/settings.tcl``.
 
-Measured figures are of the routed A0 layout of run R5 (commit da468b1)
-unless another run is named.
+Measured figures are of the routed A0 layout of run R6 (commit 22a6f55)
+unless another run is named. R6 differs from release 1.1's R5 only from the
+placement stage on (Placement).
 
 Outline
 =======
@@ -34,7 +35,7 @@ die                          234.414 x 148.500 um, 34,810 um2
 
 The outline was fixed at RTL freeze (commit a9b86ca) with the figures
 above. The file clock gates, with their enable registers, add about 22 um2,
-and the floorplan of run R5 reads a start area of 16,481.9 um2 (59.9%). The floorplan holds the die and core as settings and prints the start
+and the floorplan of run R6 reads a start area of 16,481.9 um2 (59.9%). The floorplan holds the die and core as settings and prints the start
 utilization of the netlist it reads, which the floorplan check holds at 60%
 within one point.
 
@@ -105,7 +106,7 @@ Taps
 Rows beside macros are shorter than the 14 um that the stock tap command
 needs, so the flow places its own taps in every row piece at a pitch of at
 most 40 um, which keeps every cell centre within 20 um of a tap against the
-kit's 30 um. Run R5 places 3,204 taps in 1,507 row pieces.
+kit's 30 um. Run R6 places 3,204 taps in 1,507 row pieces.
 
 Power grid
 ==========
@@ -256,10 +257,26 @@ layout's build folder: stacks on each rail piece and cuts per level, the
 least cuts on V4 and V5 on any register file's supply stripe, and the
 straps under each bump. The floorplan check holds at least one stack on
 every rail piece, eight cuts on V4 and V5 on every supply stripe and two
-straps under every pad. On the grid of run R5 every rail piece has at least
+straps under every pad. On the grid of run R6 every rail piece has at least
 one stack, every rail stack three cuts on each level but V5, every supply
 stripe 13 or more cuts on V4 and V5, and every bump two or three straps of
 its net.
+
+Placement
+=========
+
+Global placement is timing and routability driven, at the density of
+``flow/settings.tcl``. The detailed placement stage buffers every
+switching port, repairs slew, capacitance and fanout, and then repairs
+setup with ideal clocks at SS on the placement's wire estimate, before it
+legalises. The tree is thus built on a placement that meets the clock:
+setup after placement is met in run R6 (no negative slack), where release
+1.1's R5 left -56.1 ps and six endpoints more than 5% of the period short,
+behind the smallest scan flops driving long wires. That repair costs 0.5%
+of cell area and raises the SLVT share from 9.4% to 15.7% of cells. After
+the tree, setup starts at -18.7 ps where R5 started at -67.4 ps, the repair
+there resizes 27,513 cells where it resized 104,842, and R6 meets setup by
++28.8 ps once routed (R5: +15.1 ps).
 
 Scan
 ====
@@ -267,7 +284,7 @@ Scan
 Every flop but the nine reset synchronizer flops is swapped to SDFH after
 the floorplan, and the chains are stitched by location after global
 placement. Chains 0 to 14 hold the clk_dsp flops (982 or 983 each when
-stitched in run R5) and chain 15 the 100 cfg_clk flops. No chain crosses a
+stitched in run R6) and chain 15 the 100 cfg_clk flops. No chain crosses a
 domain or ends on a synchronizer's first stage. SDFH has only a QN output,
 so every stage of a chain inverts. Spare flops join the nearest clk_dsp
 chain. The clock gates take scan_en on SE.
@@ -282,19 +299,21 @@ with their inputs tied, and SDFH flops on clk_dsp in the chains.
 
 The spares are set at 2.25% of the cell area (``flow/settings.tcl``), so
 that 2% stays free after A1. The spare stage takes that share of the cells
-it finds (16,931.9 um2 in run R5) and gives every cluster the same whole
-number of sets, rounded up. In run R5 that is six sets a cluster, 2,880
-cells of 425.2 um2, which is 2.40% of the routed cell area (17,720.9 um2).
+it finds (16,931.9 um2 in run R6) and gives every cluster the same whole
+number of sets, rounded up. In run R6 that is six sets a cluster, 2,880
+cells of 425.2 um2, which is 2.39% of the routed cell area (17,816.1 um2).
 Each metal-only change may use fewer than 30 spare cells. The two changes
-of A1 took 29 and 8, and 420.3 um2 (2.37%) stays free, with every spare
-type within 20.0 um of every core point (run E2).
+of A1 took 29 and 8, and 420.3 um2 (2.36%) stays free, with every spare
+type within 19.6 um of every core point (run E3).
 
 Clock tree
 ==========
 
-clk_dsp enters at the south edge centre. In run R5 it reaches 15,153
-sinks through 135 clock gates and 722 LVT buffers (BUFx4 to BUFx24) in up
-to seven levels. The tree is built under a skew bound of 40 ps, with gated
+clk_dsp enters at the south edge centre. In run R6 it reaches 15,153
+sinks through 135 clock gates and 1,126 LVT buffers (BUFx4 to BUFx24) in up
+to seven levels. Release 1.1's R5 had 722: the builder now drives about 15
+sinks a leaf where it drove about 33, with a largest slew at a register of
+38.6 ps for 46.2 ps. The tree is built under a skew bound of 40 ps, with gated
 branches balanced in the same tree.
 
 The 56 register-file clock pins stay on the register tree, each behind its
@@ -310,19 +329,20 @@ at double spacing and the least width. The kit allows M6 and M7 only at
 taper at the least width and lose its extra spacing as well.
 
 Measured by the project's clock tree check on the routed and extracted
-layout of run R5, over every sink with the file clock pins:
+layout of run R6, over every sink with the file clock pins:
 
 ======  ====================  =========  ========
 corner  insertion (ps)        mean (ps)  skew (ps)
 ======  ====================  =========  ========
-SS      232.4 to 253.8        242.6      21.4
-TT      169.9 to 189.3        180.5      19.4
-FF      133.8 to 154.1        145.1      20.3
+SS      221.1 to 237.0        228.3      15.9
+TT      163.0 to 179.7        170.8      16.6
+FF      130.1 to 147.9        138.4      17.8
 ======  ====================  =========  ========
 
-At SS both the earliest and the latest sink are file clock pins, each
-behind its gate and that gate's buffer. Release 1.0 read 14.5 ps of skew at
-SS, with the pins on plain leaf buffers.
+At SS the earliest sink is a Berlekamp register and the latest a window
+register. In release 1.1's R5 both were file clock pins, each behind its
+gate and that gate's buffer, with 21.4 ps of skew; release 1.0 read 14.5 ps
+at SS, with the pins on plain leaf buffers.
 
 The plan aimed at 300 ps at SS. No delay was added to reach it, because
 it would only widen the derated spread inside the block, so the top

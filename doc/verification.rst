@@ -347,8 +347,8 @@ Mutation check
 The sign-off command draws 30 mutants over all modules and 20 more in
 control logic, and the bench must catch 26 and 14 of them. The draw of
 release 1.1 lands four of its thirty on the file clock gates. On A0 the
-twelve runs catch 24 of 30 and 18 of 20 (runs SO11 and SO12), so the draw
-over all modules fails and stands on the pending list. Every survivor has a
+twelve runs catch 24 of 30 and 18 of 20 (runs SO11, SO12 and SO14), so the
+draw over all modules fails and stands on the pending list. Every survivor has a
 test that kills it:
 
 ========  ============================================================  ===================================

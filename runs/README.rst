@@ -50,6 +50,11 @@ RL3   0d6de6b   release    .         .         .          .          .    .     
 RL4   0d6de6b   release    .         .         .          .          .    .           08_register_file_clocks_and_supply.rst
 P4    a57a54e   placement  -194.1    -75.917   8.6        .          .    .           09_mutant_proofs.rst
 MU1   f273d2e   mutants    .         .         .          .          .    .           09_mutant_proofs.rst
+R6    22a6f55   route      28.8      0         5.0        7          0    17,816      10_placement_repair.rst
+E3    22a6f55   A1 stages  28.8      0         5.1        .          0    17,816      10_placement_repair.rst
+IR-E  22a6f55   drop       .         .         .          .          .    .           10_placement_repair.rst
+SO14  d8ea5bc   sign-off   .         .         .          .          .    .           10_placement_repair.rst
+SO15  d8ea5bc   sign-off   .         .         .          .          .    .           10_placement_repair.rst
 ====  ========  =========  ========  ========  =========  =========  ===  ==========  ======================================
 
 The areas of P1, P2 and R3 come from stage reports that were not kept, and
