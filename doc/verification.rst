@@ -381,7 +381,7 @@ difference, since it cuts the files out and so reads their clock pins as
 outputs. Its rules that set aside changes at idle RAM pins and at
 clock-gate test pins held at 0 did not take any of the three. The check
 was run again alone at the same version of the command with the same draw
-and the same verdicts (run MU1). In the control draw, mutants 93 (a read
+and the same verdicts (runs MU1 and MU2). In the control draw, mutants 93 (a read
 gate enable stuck at 1) and 95 (``slot == 4`` stuck at 1 in the same
 write enable) are of the same kind.
 

@@ -159,3 +159,54 @@ of both revisions, scan of both, reset, views, equivalence of both, targets,
 the A1 bench runs with their fault cases, and the layer XOR, which again
 finds changes on M2 to M7 and V1 to V6 only (``runs/a1_layer_xor.txt``).
 The figures were recorded in ``runs/signoff.csv``.
+
+MU2: the mutation check alone, once more
+----------------------------------------
+
+``signoff run signoff/rxdsp.toml --only mutants -j 4`` at commit 0fbe429,
+with its own output folder, on the same version of the command (1.6d);
+604 s, beside a layout build. The RTL and the bench are those of SO14, and
+the draw and verdicts are those of MU1 and SO14: 24 of 30 caught over all
+modules (1 other proved equivalent) and 18 of 20 in control logic, with
+survivors 1, 10, 23, 25, 27 and 28, and 93 and 95. The proofs ran under
+the same CPU limit of 20 s; the logs of 1 and 27 are empty again and 25
+again ends SATISFIABLE. The pending row and its ``tool:`` reason stand.
+
+RL5 to RL8: make release
+------------------------
+
+RL5 and RL6 were ``make release`` on the build of SO14 and SO15, at commit
+dc029d1 with the recorded figures. RL5, A0's release bars, ended SIGNOFF
+FAIL on the mutation draw alone, with 29 checks passed, the record among
+them. RL6, A1's release bars, was still running when the machine was shut
+down, and it left no result; the build went with the machine.
+
+RL7 and RL8 are ``make release`` as one command in a fresh clone of commit
+0fbe429 with ``build/`` empty (from dc029d1 only the documents changed),
+on 4 cores for each sign-off run: it built both revisions, their
+netlists and views, and ran both release runs. The rebuilt layout repeats
+R6's stage reports exactly (122,957 cells, 17,816.1 um2, +28.8 ps setup
+at SS, +5.0 ps hold at FF). RL7, A0's release bars::
+
+    FAIL  mutants      1 of 2 items passed, 5026 s
+          fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent) [open: tool: ...]
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL rxdsp (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+
+A pending row fails a release, so A0's open mutation draw fails its bars,
+and every other check passes, the record among them: its figures equal
+those recorded from SO14 (setup +30.6 ps, hold +4.6 ps, 109.67 mW, 1.041%
+drop, payload 10.189 Gb/s).
+
+RL8, A1's release bars, passed::
+
+    PASS  mutants      2 of 2 items passed, 4643 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rxdsp_a1: 31 passed; not applicable: antenna, levels, faults
+
+Its draw caught 26 of 30 and 18 of 20 with A1's design-file runs alone
+(survivors 1, 23, 25 and 27, and 93 and 95), and its figures equal SO15's
+(setup +30.6 ps, hold +4.6 ps, 109.67 mW, 1.041% drop). ``make release``
+ran both revisions in one invocation and exited with make's error,
+because RL7 failed; with the build of both revisions from an empty
+``build/`` it took 3 hours 4 minutes.

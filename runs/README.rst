@@ -55,6 +55,11 @@ E3    22a6f55   A1 stages  28.8      0         5.1        .          0    17,816
 IR-E  22a6f55   drop       .         .         .          .          .    .           10_placement_repair.rst
 SO14  d8ea5bc   sign-off   .         .         .          .          .    .           10_placement_repair.rst
 SO15  d8ea5bc   sign-off   .         .         .          .          .    .           10_placement_repair.rst
+RL5   dc029d1   release    .         .         .          .          .    .           10_placement_repair.rst
+RL6   dc029d1   release    .         .         .          .          .    .           10_placement_repair.rst
+MU2   0fbe429   mutants    .         .         .          .          .    .           10_placement_repair.rst
+RL7   0fbe429   release    .         .         .          .          .    .           10_placement_repair.rst
+RL8   0fbe429   release    .         .         .          .          .    .           10_placement_repair.rst
 ====  ========  =========  ========  ========  =========  =========  ===  ==========  ======================================
 
 The areas of P1, P2 and R3 come from stage reports that were not kept, and
