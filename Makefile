@@ -154,8 +154,10 @@ unit-checks:
 # hand-written mutants of the register-file clock gates against the window
 # and codeword buffer benches
 .PHONY: window-mutants
+# Each mutant's build uses 4 threads, and up to three mutants run side by side.
+WINDOW_MUTANT_JOBS ?= 3
 window-mutants:
-	python3 tests/unit/window/mutate.py
+	python3 tests/unit/window/mutate.py --jobs $(WINDOW_MUTANT_JOBS)
 
 # proofs that named mutants of the gates change no register-file access, or
 # that they do; the sign-off's mutation check stands, and these proofs stand

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import os
 import re
 import shutil
@@ -206,9 +207,12 @@ DECODER_FILES = ["tb/cells/asap7_cells.sv", "tb/models/fakeregfile_64x64.sv", "r
 def run(command, log, seconds, env=None):
     # each command runs in its own process group, so that a time-out or an
     # interrupt also ends the compiler and simulator under it
+    if STOPPING:
+        raise RuntimeError("stopped")
     with open(log, "w") as out:
         process = subprocess.Popen(command, stdout=out, stderr=subprocess.STDOUT, cwd=ROOT, env=env,
                                    start_new_session=True)
+        ACTIVE.add(process)
         try:
             return process.wait(timeout=seconds)
         except subprocess.TimeoutExpired:
@@ -219,6 +223,23 @@ def run(command, log, seconds, env=None):
             os.killpg(process.pid, signal.SIGTERM)
             process.wait()
             raise
+        finally:
+            ACTIVE.discard(process)
+
+
+# processes that the workers have started, ended when the script is stopped
+ACTIVE = set()
+STOPPING = False
+
+
+def stop_all():
+    global STOPPING
+    STOPPING = True
+    for process in list(ACTIVE):
+        try:
+            os.killpg(process.pid, signal.SIGTERM)
+        except ProcessLookupError:
+            pass
 
 
 def read(path):
@@ -347,8 +368,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--only", nargs="*", help="mutant names")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--jobs", type=int, default=1, help="mutants run side by side")
     args = parser.parse_args()
 
+    if args.jobs < 1:
+        print(f"FAIL: --jobs {args.jobs} is not a count")
+        return 1
     chosen = [m for m in MUTANTS if not args.only or m[0] in args.only]
     if not chosen:
         print("FAIL: no mutant chosen")
@@ -373,9 +398,10 @@ def main():
         print(f"FAIL: a bench did not build on the design itself, see {failure}")
         return 1
 
-    rows = []
-    failed = False
-    for name, changed, old, new, kind, reason in chosen:
+    # Each mutant builds and runs in a folder of its own, so several run side
+    # by side; the table keeps the order of the list.
+    def plant(mutant):
+        name, changed, old, new, kind, reason = mutant
         work = os.path.join(SCRATCH, name)
         shutil.rmtree(work, ignore_errors=True)
         rtl = os.path.join(work, "rtl")
@@ -384,24 +410,38 @@ def main():
             shutil.copy(os.path.join(ROOT, "rtl", f), rtl)
         text = read(os.path.join(rtl, changed))
         if text.count(old) != 1:
-            print(f"FAIL: {name}: the text to change occurs {text.count(old)} times in {changed}")
-            failed = True
-            continue
+            return None, f"FAIL: {name}: the text to change occurs {text.count(old)} times in {changed}"
         with open(os.path.join(rtl, changed), "w") as f:
             f.write(text.replace(old, new))
-
         began = time.time()
         try:
             found = benches(rtl, work, changed, args.seed)
         except BuildFailure as failure:
-            print(f"FAIL: {name} did not build, see {failure}")
-            failed = True
-            continue
+            return None, f"FAIL: {name} did not build, see {failure}"
         result, expected = verdict(kind, found)
-        failed |= not expected
-        rows.append((name, changed, kind, ", ".join(sorted(found)) or "-", result, reason))
-        print(f"{name:28} {kind:10} {', '.join(sorted(found)) or '-':28} {result}  ({time.time() - began:.0f} s)",
-              flush=True)
+        row = (name, changed, kind, ", ".join(sorted(found)) or "-", result, reason, expected)
+        return row, (f"{name:28} {kind:10} {', '.join(sorted(found)) or '-':28} {result}  "
+                     f"({time.time() - began:.0f} s)")
+
+    results = {}
+    failed = False
+    pool = concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs)
+    try:
+        futures = {pool.submit(plant, m): m[0] for m in chosen}
+        for future in concurrent.futures.as_completed(futures):
+            row, line = future.result()
+            print(line, flush=True)
+            if row is None:
+                failed = True
+            else:
+                results[futures[future]] = row
+                failed |= not row[6]
+    except BaseException:
+        pool.shutdown(wait=False, cancel_futures=True)
+        stop_all()
+        raise
+    pool.shutdown()
+    rows = [results[m[0]][:6] for m in chosen if m[0] in results]
 
     print()
     print(f"{'mutant':28} {'file':22} {'kind':10} {'failing checks':28} verdict")
