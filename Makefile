@@ -203,8 +203,9 @@ early: $(BUILD)/8_detail_place.odb
 # CI runs its steps in lanes side by side, each lane in order, with threads
 # pinned so that the lanes together stay within 15 cores. The function
 # lane needs no layout. The layout lane builds both revisions and runs the
-# quick checks on them, and the views, equivalence, check and layer XOR
-# lanes follow it.
+# quick checks on them, and the views, equivalence, check and two layer XOR
+# lanes follow it, with 2, 4, 4, 3 and 2 threads; the XOR and its fault case
+# run side by side, since together they took longer than any other lane.
 # Lanes pass no layout thread count, since the stages' stamps hold it and
 # another count would build the layout again. The patched A1 sources are
 # made before the lanes start, because two lanes read them.
@@ -240,11 +241,12 @@ ci:
 	  ( $(call ci_lane,views,$(CI_VIEW_STEPS),) ) & \
 	  ( $(call ci_lane,equivalence,$(CI_EQUIVALENCE_STEPS),EQUIVALENCE_THREADS=4) ) & \
 	  ( $(call ci_lane,checks,$(CI_CHECK_STEPS),SIGNOFF_CORES=4) ) & \
-	  ( $(call ci_lane,xor,$(CI_XOR_STEPS),) ) & \
+	  ( $(call ci_lane,xor,$(CI_XOR_STEPS),LAYER_XOR_THREADS=3) ) & \
+	  ( $(call ci_lane,xor-fault,$(CI_XOR_FAULT_STEPS),LAYER_XOR_THREADS=2) ) & \
 	  wait ) & \
 	wait; \
 	passed=0; failed=0; \
-	for lane in function layout views equivalence checks xor; do \
+	for lane in function layout views equivalence checks xor xor-fault; do \
 	  p=; f=; \
 	  [ -f $(CI_DIR)/$$lane.count ] && read p f < $(CI_DIR)/$$lane.count; \
 	  case "$$p.$$f" in \
@@ -622,6 +624,7 @@ include eco/a1.mk
 include flow/a1.mk
 CI_FUNCTION_STEPS += a1-rtl-fault a1-bench
 CI_LAYOUT_STEPS += a1-gds a1-gate-limit-fault
-CI_XOR_STEPS := check-layer-xor check-layer-xor-fault
+CI_XOR_STEPS := check-layer-xor
+CI_XOR_FAULT_STEPS := check-layer-xor-fault
 CI_EQUIVALENCE_STEPS += check-equivalence-a1 check-equivalence-a1-fault
 CI_CHECK_STEPS += check-scan-a1 check-clock-tree-a1
