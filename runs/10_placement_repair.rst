@@ -210,3 +210,29 @@ Its draw caught 26 of 30 and 18 of 20 with A1's design-file runs alone
 ran both revisions in one invocation and exited with make's error,
 because RL7 failed; with the build of both revisions from an empty
 ``build/`` it took 3 hours 4 minutes.
+
+CI-5 to CI-7
+------------
+
+Each is ``.ci/run`` in a fresh clone with an empty HOME.
+
+CI-5, at commit b96780a: 32 steps passed, none failed, in 2401 s, against
+1126 s for the same steps in CI-4. Every step of the function lane took
+longer than in CI-4 with the same scripts (``window-mutants`` 1515 s for
+634, ``mutant-proofs`` 36 s for 14), and that lane set the time.
+
+Commit 59519f8 runs the gating mutants three side by side, each in its own
+folder. CI-6, at that commit: ``window-mutants`` took 642 s and the
+function lane ended after 1570 s, but the layer XOR lane, which runs the
+XOR (719 s in CI-5) and then its fault case (562 s) behind a layout lane of
+1163 s, would then set the time. CI-6 was stopped after 1778 s with 24
+steps passed and none failed, and commit 648d433 gives the fault case a
+lane of its own.
+
+CI-7, at commit 648d433: 32 steps passed, none failed, in 2364 s. The
+gating mutants took 605 s, and the XOR and its fault case 635 and 771 s
+side by side. The layout lane ended after 1006 s, and the equivalence
+lane, whose four proofs in order (145, 621, 117 and 475 s) ran behind it,
+set the time. CI stays above the aim of 30 minutes on this machine; the
+next step is to give the proofs of the two revisions lanes of their own,
+which no run has tried.
