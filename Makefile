@@ -201,17 +201,20 @@ early: $(BUILD)/8_detail_place.odb
 	$(SIGNOFF) run signoff/rxdsp.toml --early $(BUILD)/8_detail_place.def --out build/signoff/early
 
 # CI runs its steps in lanes side by side, each lane in order, with threads
-# pinned so that the lanes together stay within 15 cores. The function
-# lane needs no layout. The layout lane builds both revisions and runs the
-# quick checks on them, and the views, equivalence, check and two layer XOR
-# lanes follow it, with 2, 4, 4, 3 and 2 threads; the XOR and its fault case
-# run side by side, since together they took longer than any other lane.
+# pinned so that the lanes together stay near 15 cores. The function lane
+# needs no layout. The layout lane routes A0, and the A0 equivalence lane
+# starts from it at once while the respin lane builds A1 and the layout
+# checks lane runs the quick checks on A0. The views, A1 equivalence, check
+# and two layer XOR lanes follow the respin lane, with 2, 3, 4, 3 and 2
+# threads, and each equivalence lane has 3. The two equivalence pairs ran in
+# one lane before and set CI's time.
 # Lanes pass no layout thread count, since the stages' stamps hold it and
 # another count would build the layout again. The patched A1 sources are
 # made before the lanes start, because two lanes read them.
 CI_FUNCTION_STEPS := function-checks unit-checks elaborate-100 check-reset-x window-mutants \
   mutant-proofs mutant-proofs-fault
-CI_LAYOUT_STEPS := route check-floorplan check-floorplan-fault check-slack check-targets check-targets-fault
+CI_LAYOUT_STEPS := route
+CI_LAYOUT_CHECK_STEPS := check-floorplan check-floorplan-fault check-slack check-targets check-targets-fault
 CI_VIEW_STEPS := views check-views check-views-fault
 CI_EQUIVALENCE_STEPS := check-equivalence check-equivalence-fault
 CI_CHECK_STEPS := early check-clock-tree check-clock-tree-fault check-scan
@@ -238,15 +241,19 @@ ci:
 	@start=$$(date +%s); \
 	( $(call ci_lane,function,$(CI_FUNCTION_STEPS),SIGNOFF_CORES=4 SIM_THREADS=2) ) & \
 	( $(call ci_lane,layout,$(CI_LAYOUT_STEPS),) ; \
-	  ( $(call ci_lane,views,$(CI_VIEW_STEPS),) ) & \
-	  ( $(call ci_lane,equivalence,$(CI_EQUIVALENCE_STEPS),EQUIVALENCE_THREADS=4) ) & \
-	  ( $(call ci_lane,checks,$(CI_CHECK_STEPS),SIGNOFF_CORES=4) ) & \
-	  ( $(call ci_lane,xor,$(CI_XOR_STEPS),LAYER_XOR_THREADS=3) ) & \
-	  ( $(call ci_lane,xor-fault,$(CI_XOR_FAULT_STEPS),LAYER_XOR_THREADS=2) ) & \
+	  ( $(call ci_lane,equivalence,$(CI_EQUIVALENCE_STEPS),EQUIVALENCE_THREADS=3) ) & \
+	  ( $(call ci_lane,layout-checks,$(CI_LAYOUT_CHECK_STEPS),) ) & \
+	  ( $(call ci_lane,respin,$(CI_RESPIN_STEPS),) ; \
+	    ( $(call ci_lane,views,$(CI_VIEW_STEPS),) ) & \
+	    ( $(call ci_lane,equivalence-a1,$(CI_EQUIVALENCE_A1_STEPS),EQUIVALENCE_THREADS=3) ) & \
+	    ( $(call ci_lane,checks,$(CI_CHECK_STEPS),SIGNOFF_CORES=4) ) & \
+	    ( $(call ci_lane,xor,$(CI_XOR_STEPS),LAYER_XOR_THREADS=3) ) & \
+	    ( $(call ci_lane,xor-fault,$(CI_XOR_FAULT_STEPS),LAYER_XOR_THREADS=2) ) & \
+	    wait ) & \
 	  wait ) & \
 	wait; \
 	passed=0; failed=0; \
-	for lane in function layout views equivalence checks xor xor-fault; do \
+	for lane in function layout equivalence layout-checks respin views equivalence-a1 checks xor xor-fault; do \
 	  p=; f=; \
 	  [ -f $(CI_DIR)/$$lane.count ] && read p f < $(CI_DIR)/$$lane.count; \
 	  case "$$p.$$f" in \
@@ -623,8 +630,8 @@ release: gds a1-gds a1-synth a1-design views
 include eco/a1.mk
 include flow/a1.mk
 CI_FUNCTION_STEPS += a1-rtl-fault a1-bench
-CI_LAYOUT_STEPS += a1-gds a1-gate-limit-fault
+CI_RESPIN_STEPS := a1-gds a1-gate-limit-fault
 CI_XOR_STEPS := check-layer-xor
 CI_XOR_FAULT_STEPS := check-layer-xor-fault
-CI_EQUIVALENCE_STEPS += check-equivalence-a1 check-equivalence-a1-fault
+CI_EQUIVALENCE_A1_STEPS := check-equivalence-a1 check-equivalence-a1-fault
 CI_CHECK_STEPS += check-scan-a1 check-clock-tree-a1
