@@ -32,15 +32,15 @@ DENSE_TAPS             24       specification, introduction
 D_MIN                  78       Memories, Window history, ``max(16+N, 78)``
 D_MAX                  1305     Memories, Window history
 first window edge      332      Memories, Readiness
-first output edge      1363     Decoder, Output, one edge early (below)
+first output edge      1364     Decoder, Output, and Pipeline (below)
 =====================  =======  =========================================
 
 The first codeword ends in block 449. Block ``b`` is loaded into the
 decoder's input register at ``D_b = b + 7`` (Polaris-RXDSP specification,
-Pipeline), so the first symbol is loaded at edge ``D_449 + 908 = 1364``.
-The generator's constant ``FIRST_OUTPUT_EDGE`` is one edge early. It only
-places script accesses, and the bench waits on ``pcs_cw_start`` itself, so
-no check depends on it.
+Pipeline), so the first symbol is loaded at edge ``D_449 + 908 = 1364``,
+the generator's ``FIRST_OUTPUT_EDGE``. The constant only places script
+accesses, and the bench waits on ``pcs_cw_start`` itself, so no check
+depends on it.
 
 ``tests/model/test_model.py`` checks the field and the code (generator
 roots, systematic form, correction up to 17 errors, detection of 18 and

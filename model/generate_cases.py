@@ -51,7 +51,7 @@ OP = {
 
 # one access every seven cfg_clk cycles (interface, Protocol), 98.4 edges
 ACCESS_EDGES = 100
-FIRST_OUTPUT_EDGE = 1363
+FIRST_OUTPUT_EDGE = 1364
 ECHO_CTRL = 0x010
 WINDOW_ENABLE = 0x011
 SLICER_LEVEL = 0x309
