@@ -542,7 +542,38 @@ def case_delays():
     for tap in range(4):
         script.read(window_coef(0, tap), 0)
     script.read(window_delay(0), 500)
+
+    one_bit_moves(case)
+    script.read(PARITY_STATUS, 0)
+    script.read(STATUS, 1)
     return case
+
+
+def one_bit_moves(case, phases=4):
+    """Delay changes of 40 * 2^k symbols on every window, which move each file's read address by 2^k.
+
+    Both directions change bit k alone only while bit k at the base delay is 0 and the address does not
+    step on at that edge, so each k has rounds each way at spread phases of the bit.
+    """
+    geometry = case.geometry
+    script = case.script
+    base = [720 + 47 * window for window in range(WINDOWS)]
+    if min(base) - (40 << 4) < geometry.delay_min or max(base) > geometry.delay_max:
+        raise ValueError("delays: a one-bit move leaves the delay range")
+    for window in range(WINDOWS):
+        script.write(window_delay(window), base[window], model=False)
+    for k in range(5):
+        period = 20 << k
+        for index in range(2 * phases):
+            down = index % 2 == 0
+            offset = (index // 2) * period // phases + (0 if down else period // (2 * phases) + 3)
+            start = script.edge + 20
+            script.wait_edge(start + (offset - start) % period)
+            for window in range(WINDOWS):
+                script.write(window_delay(window), base[window] - (40 << k) if down else base[window],
+                             model=False)
+    for window in range(WINDOWS):
+        script.read(window_delay(window), base[window])
 
 
 def case_decoder():
