@@ -167,6 +167,12 @@ class Script:
         for _ in range(4):
             self._access()
 
+    def reset_cfg_read(self, address, value, phase, low_edges, read_address):
+        """A cfg_clk reset of low_edges edges over a write, and a read raised as the reset ends."""
+        self._add("reset_cfg", address, value, phase | (low_edges << 8) | (1 << 16) | (read_address << 20))
+        for _ in range(6):
+            self._access()
+
     def end(self):
         self._add("end")
 
@@ -685,6 +691,19 @@ def case_resets():
     script.traffic(1)
     case.configure(BASE_CONFIG)
     script.wait_cw(case.last - 1)
+
+    # short cfg_clk resets, most of them ending while the abandoned write's acknowledge is still up, each
+    # followed by a read on the port at once, of the written register or of ID
+    value = 4
+    for low_edges in (1, 2, 3):
+        for phase in (0, 1, 2, 3):
+            read_address = 0x000 if (phase + low_edges) % 2 else 0x340
+            if read_address == 0x000:
+                script.read(0x000, reset_value(0x000, case.geometry))
+            script.reset_cfg_read(0x340, value, phase, low_edges, read_address)
+            value += 1
+    script.write(0x340, 0, model=False)
+    script.read(0x340, 0)
     return case
 
 

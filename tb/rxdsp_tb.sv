@@ -316,8 +316,13 @@ module rxdsp_tb;
   bit  previous_ack = 1'b0;
   int  cfg_low_edges = 0;
 
+  int  cfg_high_edges = 0;
+
   always @(posedge cfg_clk)
     cfg_low_edges = rst_cfg_n ? 0 : cfg_low_edges + 1;
+
+  always @(posedge cfg_clk)
+    cfg_high_edges = !rst_cfg_n ? 0 : cfg_high_edges < 100 ? cfg_high_edges + 1 : cfg_high_edges;
 
   // the bridge may load cfg_ack at the second edge that samples rst_cfg_n low, not later
   always @(negedge cfg_clk) begin
@@ -455,6 +460,93 @@ module rxdsp_tb;
     if (acked ? new_value != data : (new_value != old_value && new_value != data))
       fail($sformatf("0x%03h reads 0x%08h after a cfg_clk reset at phase %0d of its write of 0x%08h (before 0x%08h)",
                      address, new_value, phase, data, old_value));
+  endtask
+
+  // A short cfg_clk reset over a write, with a read on the port from the cycle before R, the second edge
+  // that samples rst_cfg_n high. The read must be taken at R+2 or later, so its cfg_ack is loaded at R+5
+  // at the earliest and seen at the seventh high edge. Short pulses end R while the abandoned write's
+  // acknowledge level is still high in one of the two domains.
+  task automatic cfg_reset_then_read(input logic [11:0] address, input logic [31:0] data, input int phase,
+                                     input int low_edges, input logic [11:0] read_address);
+    logic [31:0] old_value;
+    logic [31:0] other_value;
+    logic [31:0] seen;
+    logic [31:0] after;
+    bit write_acked;
+    int acks;
+    int ack_high_edges;
+    int waited;
+    reg_read(address, old_value);
+    other_value = old_value;
+    if (read_address != address)
+      reg_read(read_address, other_value);
+
+    // the write, and the reset from the edge that phase counts
+    @(negedge cfg_clk);
+    raise(1'b1, address, data);
+    write_acked = 1'b0;
+    repeat (phase) begin
+      @(negedge cfg_clk);
+      if (cfg_ack) begin
+        write_acked = 1'b1;
+        drop();
+      end
+    end
+    // the write stays on the port up to the first edge that samples the reset, so that phase 0 is taken too
+    rst_cfg_n <= 1'b0;
+    repeat (low_edges) begin
+      @(negedge cfg_clk);
+      drop();
+      if (cfg_ack)
+        write_acked = 1'b1;
+    end
+    rst_cfg_n <= 1'b1;
+
+    // the read, raised after the first high edge
+    @(negedge cfg_clk);
+    if (cfg_ack)
+      write_acked = 1'b1;
+    raise(1'b0, read_address, 32'h0);
+    acks = 0;
+    ack_high_edges = 0;
+    seen = '0;
+    waited = 0;
+    while (waited < ACK_TIMEOUT && !(acks > 0 && cfg_high_edges > ack_high_edges + 10)) begin
+      @(negedge cfg_clk);
+      waited = waited + 1;
+      if (cfg_ack) begin
+        acks = acks + 1;
+        if (acks == 1) begin
+          seen = cfg_rdata;
+          ack_high_edges = cfg_high_edges;
+        end
+      end
+      if (acks > 0 && cfg_high_edges == ack_high_edges + 1) begin
+        cfg_outstanding = 0;
+        drop();
+      end
+    end
+    cfg_outstanding = 0;
+    drop();
+
+    if (acks != 1)
+      fail($sformatf("%0d acknowledges for the read of 0x%03h after a cfg_clk reset of %0d edges at phase %0d of a write",
+                     acks, read_address, low_edges, phase));
+    else if (ack_high_edges < 7)
+      fail($sformatf("cfg_ack for the read of 0x%03h loaded at R+%0d after a cfg_clk reset of %0d edges at phase %0d, before R+5",
+                     read_address, ack_high_edges - 2, low_edges, phase));
+    if (read_address == address
+        ? (write_acked ? seen != data : seen != old_value && seen != data)
+        : seen != other_value)
+      fail($sformatf("0x%03h reads 0x%08h at once after a cfg_clk reset of %0d edges at phase %0d of a write of 0x%08h to 0x%03h (before 0x%08h)",
+                     read_address, seen, low_edges, phase, data, address,
+                     read_address == address ? old_value : other_value));
+    if (read_address != address) begin
+      reg_read(address, after);
+      if (write_acked ? after != data : after != old_value && after != data)
+        fail($sformatf("0x%03h reads 0x%08h after a cfg_clk reset of %0d edges at phase %0d of its write of 0x%08h (before 0x%08h)",
+                       address, after, low_edges, phase, data, old_value));
+    end
   endtask
 
   task automatic dsp_reset_during_write(input logic [11:0] address, input logic [31:0] data,
@@ -628,7 +720,11 @@ module rxdsp_tb;
           fail($sformatf("entry %0d: 0x%03h reads %0d, expected %0d within %0d", index, address,
                          $signed(data), $signed(value), bound));
       end
-      OP_RESET_CFG: cfg_reset_during_write(address, held_write(address, value), int'(aux[7:0]));
+      OP_RESET_CFG:
+        if (aux[16])
+          cfg_reset_then_read(address, held_write(address, value), int'(aux[7:0]), int'(aux[15:8]), aux[31:20]);
+        else
+          cfg_reset_during_write(address, held_write(address, value), int'(aux[7:0]));
       OP_RESET_DSP_WRITE:
         dsp_reset_during_write(address, held_write(address, value), int'($signed(aux[31:24])),
                                held_read(address, {8'h00, aux[23:0]}));
