@@ -118,6 +118,66 @@ follows at once raises its own request there with ``cfg_req`` still high.
 A bridge that takes the held request a second time gives an acknowledge
 without a request or returns the wrong read data.
 
+A short cfg_clk reset holds a write on the port, pulls ``rst_cfg_n`` low for
+one to three cfg_clk edges from the edge that its phase counts, and raises a
+read after the first edge that samples ``rst_cfg_n`` high again. With R the
+second such edge, the read is on the port at R and at R+1. It must be taken
+at R+2 at the earliest (Polaris-RXDSP interface, Reset of cfg_clk alone), so
+the bench requires exactly one ``cfg_ack`` for it, loaded at R+5 or later,
+and none in the ten cycles after that. The read returns the written value
+if the write was acknowledged, and otherwise the old or the written value.
+A read of ID must return the value read just before the write, and the
+written register is then read with the same rule.
+
+The abandoned write is sampled at edge ``c`` and taken at ``c+1``, and its
+acknowledge level in clk_dsp is high before ``c+2`` (Protocol). A pulse
+whose first low edge is ``c+p`` holds the cfg_clk half in reset from
+``c+p+2`` to ``R = c+p+L+1``, where L is the number of low edges. For p up to
+2 the reset clears the request at ``c+p+2``, no later than the edge
+``c+4`` that would load its acknowledge, and the acknowledge level follows
+within three clk_dsp cycles. Its copy through the two-stage synchronizer
+in cfg_clk is then high at the edges ``c+4`` to ``c+p+4``. At p = 3 the write is acknowledged at ``c+4``
+and the copy is high at ``c+4`` to ``c+6``. The bridge takes the read at the
+second of two edges in a row that see the copy low, and not before R+2.
+These cycle counts of the RTL give the following table for the twelve
+resets of the ``resets`` run. Seven of them end R while the acknowledge
+level or its copy is still high, and there the read is taken one or two
+edges after R+2.
+
+======  ===  ============  ==========  ==============  ==========  ==========
+p       L    write         level at R  copy high at    read taken  ``cfg_ack``
+                                                                   loaded
+======  ===  ============  ==========  ==============  ==========  ==========
+0       1    abandoned     high        R+2             R+4         R+7
+1, 2    1    abandoned     high        R+1 and R+2     R+4         R+7
+3       1    acknowledged  low         R+1             R+3         R+6
+0 to 2  2    abandoned     low         R+1             R+3         R+6
+3       2    acknowledged  low         none after R    R+2         R+5
+0 to 2  3    abandoned     low         none after R    R+2         R+5
+3       3    acknowledged  low         none after R    R+2         R+5
+======  ===  ============  ==========  ==============  ==========  ==========
+
+An instrumented copy of the bench outside the repository showed the same
+edges for all twelve. The bench itself checks only R+5, the bound that the
+interface states.
+
+The new checks failed once on bad inputs, each a copy made in the build
+folder. With the acknowledge guard left out of the bridge's idle condition,
+so that a request is taken whenever none is held, ``resets`` reports
+``cfg_ack without a request`` from its first held accesses on, and each of
+the twelve short resets reports two acknowledges for its read (first
+``2 acknowledges for the read of 0x000 after a cfg_clk reset of 1 edges at
+phase 0 of a write``). With the guard's reset value at 1 instead of 0, only
+the short resets fail: the reset of one low edge at phase 0 reports
+``cfg_ack for the read of 0x000 loaded at R+2 after a cfg_clk reset of 1
+edges at phase 0, before R+5``, and the five resets whose copy is low from
+R on report R+4. The early acknowledge carried the right read data, so the
+data compare did not fire there. A copy of the ``resets``
+case whose write at phase 3 of one low edge carries 0x17, of which
+MON_CTRL stores 0x7, reports ``0x340 reads 0x00000007 at once after a
+cfg_clk reset of 1 edges at phase 3 of a write of 0x00000017 to 0x340
+(before 0x00000006)``. The compare for a read of ID was not seen to fail.
+
 The bench checks these at every cycle after the first reset:
 
 * every symbol of the compared codewords, with its uncorrectable flag;
@@ -151,18 +211,22 @@ workload       FFE pre- and post-cursor taps, all windows, 24 codewords,       2
                ``FIGURE payload_gbps`` and ``FIGURE cycles``
 converge       far-end traffic alone, then an echo at edge 2148, monitor       9,700
                totals of every window, ``FIGURE echo_converge_cycles``
-delays         windows written 0, 2047, D_MIN-1, D_MAX+1 and in range,         9,500
+delays         windows written 0, 2047, D_MIN-1, D_MAX+1 and in range,         63,200
                reflections at both ends, clamp read-back, delay change clears
-               a disabled window
+               a disabled window, then delay changes of ``40 * 2^k`` symbols
+               (k = 0 to 4) on every window, four rounds down and four back
+               for each k, and PARITY_STATUS and STATUS after them
 decoder        codewords with 0, 1, 5, 16, 17 (spread and burst), 18, 20 and   9,400
                34 symbol errors, counter deltas
 gaps           one-cycle gaps at the eight token phases, gaps of 2, 3 and 5    14,100
                cycles and one of 1,100 cycles, monitor counts
 slip           far-end codewords at position 3, three slips, codewords before  8,600
                (uncorrectable) and after (clean) compared
-resets         cfg_clk reset at three phases of a write during compared        14,800
+resets         cfg_clk reset at three phases of a write during compared        21,600
                traffic, clk_dsp reset at ten phases of a write with an access
-               at its end, then a compared segment
+               at its end, then a compared segment, during whose last
+               codeword twelve short cfg_clk resets over a write, each with a
+               read at once
 registers      ID, reset values, held and chained accesses, stored bits,       46,400
                clamps, sign extension, unmapped addresses and the one-bit
                aliases of registers that hold a non-zero value, distinct
@@ -187,9 +251,12 @@ steps          STEP 0, 1, 2, 3, 4 and 6 in turn, each written in a pause of    1
                and window accumulator after the traffic
 =============  ==============================================================  ======
 
-The twelve runs took 8.8 s together on the RTL in Verilator 5.046 (built
-with ``--binary --timing``), each between 0.3 and 2.2 s. These times were
-recorded with commit 70458f2 from a run that is not in the runs table. The
+The twelve runs took 19.7 s together on the RTL in Verilator 5.046 (built
+with ``--binary --timing``), one after another on the shared machine, with
+``delays`` the longest at 5.0 s and ``resets`` at 1.6 s. Before the one-bit
+moves and the short cfg_clk resets, the same runs took 14.7 s there
+(``delays`` 0.8 s, ``resets`` 1.2 s). These times were recorded with commit
+6f03245 from a run that is not in the runs table. The
 runs also pass from a random start of every register and from all ones
 (``--x-initial unique``, ``+verilator+rand+reset+2`` and ``+1``).
 
@@ -348,8 +415,10 @@ The sign-off command draws 30 mutants over all modules and 20 more in
 control logic, and the bench must catch 26 and 14 of them. The draw of
 release 1.1 lands four of its thirty on the file clock gates. On A0 the
 twelve runs catch 24 of 30 and 18 of 20 (runs SO11, SO12 and SO14), so the
-draw over all modules fails and stands on the pending list. Every survivor has a
-test that kills it:
+draw over all modules fails and stands on the pending list. The ``delays``
+run has since been extended to catch mutant 23 as well (below), which would
+give 25 of 30, still short of 26. The mutation check has not been run again
+with it. Every survivor has a test that kills it:
 
 ========  ============================================================  ===================================
 survivor  mutant                                                        killed by
@@ -358,8 +427,8 @@ survivor  mutant                                                        killed b
           bus stage 0
 10        ``u_decoder.counter`` bit 55, which is bit 23 of              decoder unit bench, counter presets
           DEC_CORR_COUNT, stuck at 0
-23        bit 1 of the next read address stuck at 0 in the read-gate    window unit bench, one-bit address
-          compare of window 5's even file                               moves
+23        bit 1 of the next read address stuck at 0 in the read-gate    ``delays``; window unit bench,
+          compare of window 5's even file                               one-bit address moves
 25        ``scan_en`` inverted at the SE pin of window 9's odd write    window unit bench, file clock check
           gate
 27        ``u_decoder.u_readout.read_enable[0]`` stuck at 1 at pin      buffer unit bench, file clock check;
@@ -392,10 +461,28 @@ only for a new address or a write, which catches all three
 change no file access, and 27 none in function mode (Proofs of the
 survivors).
 
-Mutant 23 keeps the read gate shut when a delay change moves the even
-file's address of window 5 in bit 1 alone. The locked bench never makes
-such a move on that window, while the window unit bench makes every one-bit
-move of every file's address and catches it.
+Mutant 23 keeps the read gate of window 5's even file shut when a delay
+change moves that file's address up in bit 1 alone, so the file keeps the
+old word. Bit 45 of that word then fails against the parity of the
+registered address, and PARITY_STATUS bit 5 is set. Before, no run of the
+top-level bench made such a move on that window. ``delays`` now makes every
+one-bit move of every file's address in both directions, as the window unit
+bench does, and reads PARITY_STATUS after them. A move of ``2^k`` changes
+bit k alone only when bit k of the address at the base delay is 0 at the
+edge of the change and the address does not step on at that edge. Each k
+therefore has four rounds down and four back, at phases spread over the
+``20 * 2^k`` cycles of that bit. The instrumented copy of the bench counted
+at least one such move of each file of each window, for each k and in both
+directions, and three of the move that mutant 23 misses. The phases depend
+on the bench's clocks, so at another clk_dsp period some of these moves may
+meet a carry instead.
+
+The sign-off's mutated bench of A0, run from the project root with
+``+verilator+seed+1 +verilator+rand+reset+1 +test=delays``, fails with
+mutant 23 (``delays: entry 599: 0x420 reads 0x00000020, expected
+0x00000000``, then ``BENCH FAIL``) and passes with mutant 150, which plants
+nothing. Mutants 1, 25 and 27 still pass that run, since they change no
+port trace.
 
 DEC_CORR_COUNT adds the locator degree of each corrected codeword, at most
 17 every 450 cycles, so its bit 23 is first set after about 2.2e8 cycles,
@@ -417,7 +504,8 @@ four mutants are not shown to be caught.
 
 On the RTL of A1 the same draw, with the A1 runs, catches 26 of 30 and 18 of
 20, the figures that bind at a release. Mutants 10 and 28 are caught there,
-and 1, 23, 25 and 27 survive as on A0.
+and 1, 23, 25 and 27 survived as on A0. The extended ``delays`` run was not
+tried against mutant 23 on A1.
 
 ``tests/unit/decoder/run.sh`` plants the counter fault and a codeword
 buffer that reads at every edge (its read gate and ``ren_in`` both open,
@@ -497,11 +585,12 @@ Limits
 * The file clock gates, the read enables of the codeword buffers and the
   A1 inputs of the kept gates cannot be seen at the ports of A0, and A0's
   mutation draw misses its bar (Mutation check).
-* A cfg_clk reset is applied during a write, and the access after it is
-  raised one cycle after the reset ends. A cfg_clk reset that ends while
-  an abandoned acknowledge is still high, followed by a read in the first
-  cycle the bridge allows, is not run. The held accesses in registers reach
-  the same guard in normal operation.
+* A read raised as a short cfg_clk reset ends is checked for one
+  acknowledge from R+5 on and for its data, not for the one or two edges
+  that the acknowledge guard adds in seven of the twelve resets, because
+  the acknowledge level is not at the ports. A bridge that took the read at
+  R+2 in those resets would pass, since the clk_dsp half has dropped the
+  level by then.
 * The threshold compare of A1 is run at ERR_THRESHOLD 0xF and 2 only, with
   errors whose upper bits are at most 5. A copy of A1 whose compare sees
   bit 0 of the threshold stuck at 1 passed every run, and from the same
