@@ -256,15 +256,15 @@ with ``--binary --timing``), one after another on the shared machine, with
 ``delays`` the longest at 5.0 s and ``resets`` at 1.6 s. Before the one-bit
 moves and the short cfg_clk resets, the same runs took 14.7 s there
 (``delays`` 0.8 s, ``resets`` 1.2 s). These times were recorded with commit
-6f03245 from a run that is not in the runs table. The
-runs also pass from a random start of every register and from all ones
-(``--x-initial unique``, ``+verilator+rand+reset+2`` and ``+1``).
-With the window's held-address assertion compiled in (Register-file
-clocks), a run from all ones stops at time 0, before the first reset,
-because the clk_dsp domain then starts out of reset with ``read_ready`` and
-a history write high. ``delays``, ``resets`` and ``registers`` passed from
-a random start (``+2``) at commit 6f03245, and ``workload`` stopped in the
-same way from all ones, so this does not come from the new runs.
+6f03245 from a run that is not in the runs table. At commit 70458f2 the
+runs also passed from a random start of every register and from all ones
+(``--x-initial unique``, ``+verilator+rand+reset+2`` and ``+1``). With the
+window's held-address assertion compiled in (Register-file clocks), a run
+from all ones now stops at time 0, before the first reset, because the
+clk_dsp domain then starts out of reset with ``read_ready`` and a history
+write high. ``delays``, ``resets`` and ``registers`` passed from a random
+start (``+2``) at commit 6f03245, and ``workload`` stopped in the same way
+from all ones, so this does not come from the new runs.
 
 Runs on A1
 ==========
