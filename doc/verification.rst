@@ -167,16 +167,16 @@ so that a request is taken whenever none is held, ``resets`` reports
 ``cfg_ack without a request`` from its first held accesses on, and each of
 the twelve short resets reports two acknowledges for its read (first
 ``2 acknowledges for the read of 0x000 after a cfg_clk reset of 1 edges at
-phase 0 of a write``). With the guard's reset value at 1 instead of 0, only
+phase 0``). With the guard's reset value at 1 instead of 0, only
 the short resets fail: the reset of one low edge at phase 0 reports
 ``cfg_ack for the read of 0x000 loaded at R+2 after a cfg_clk reset of 1
-edges at phase 0, before R+5``, and the five resets whose copy is low from
-R on report R+4. The early acknowledge carried the right read data, so the
+edges at phase 0``, and the five resets whose copy is low from R on report
+R+4. The early acknowledge carried the right read data, so the
 data compare did not fire there. A copy of the ``resets``
 case whose write at phase 3 of one low edge carries 0x17, of which
 MON_CTRL stores 0x7, reports ``0x340 reads 0x00000007 at once after a
-cfg_clk reset of 1 edges at phase 3 of a write of 0x00000017 to 0x340
-(before 0x00000006)``. The compare for a read of ID was not seen to fail.
+cfg_clk reset of 1 edges at phase 3 (write acknowledged, 0x00000006
+before)``. The compare for a read of ID was not seen to fail.
 
 The bench checks these at every cycle after the first reset:
 

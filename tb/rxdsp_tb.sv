@@ -530,22 +530,22 @@ module rxdsp_tb;
     drop();
 
     if (acks != 1)
-      fail($sformatf("%0d acknowledges for the read of 0x%03h after a cfg_clk reset of %0d edges at phase %0d of a write",
+      fail($sformatf("%0d acknowledges for the read of 0x%03h after a cfg_clk reset of %0d edges at phase %0d",
                      acks, read_address, low_edges, phase));
     else if (ack_high_edges < 7)
-      fail($sformatf("cfg_ack for the read of 0x%03h loaded at R+%0d after a cfg_clk reset of %0d edges at phase %0d, before R+5",
+      fail($sformatf("cfg_ack for the read of 0x%03h loaded at R+%0d after a cfg_clk reset of %0d edges at phase %0d",
                      read_address, ack_high_edges - 2, low_edges, phase));
     if (read_address == address
         ? (write_acked ? seen != data : seen != old_value && seen != data)
         : seen != other_value)
-      fail($sformatf("0x%03h reads 0x%08h at once after a cfg_clk reset of %0d edges at phase %0d of a write of 0x%08h to 0x%03h (before 0x%08h)",
-                     read_address, seen, low_edges, phase, data, address,
+      fail($sformatf("0x%03h reads 0x%08h at once after a cfg_clk reset of %0d edges at phase %0d (%s0x%08h before)",
+                     read_address, seen, low_edges, phase, write_acked ? "write acknowledged, " : "",
                      read_address == address ? old_value : other_value));
     if (read_address != address) begin
       reg_read(address, after);
       if (write_acked ? after != data : after != old_value && after != data)
-        fail($sformatf("0x%03h reads 0x%08h after a cfg_clk reset of %0d edges at phase %0d of its write of 0x%08h (before 0x%08h)",
-                       address, after, low_edges, phase, data, old_value));
+        fail($sformatf("0x%03h reads 0x%08h after a cfg_clk reset of %0d edges at phase %0d (0x%08h before)",
+                       address, after, low_edges, phase, old_value));
     end
   endtask
 
@@ -722,7 +722,8 @@ module rxdsp_tb;
       end
       OP_RESET_CFG:
         if (aux[16])
-          cfg_reset_then_read(address, held_write(address, value), int'(aux[7:0]), int'(aux[15:8]), aux[31:20]);
+          cfg_reset_then_read(address, held_write(address, value), int'(aux[7:0]), int'(aux[15:8]),
+                              aux[31:20]);
         else
           cfg_reset_during_write(address, held_write(address, value), int'(aux[7:0]));
       OP_RESET_DSP_WRITE:
