@@ -51,7 +51,7 @@ OP = {
 
 # one access every seven cfg_clk cycles (interface, Protocol), 98.4 edges
 ACCESS_EDGES = 100
-FIRST_OUTPUT_EDGE = 1363
+FIRST_OUTPUT_EDGE = 1364
 ECHO_CTRL = 0x010
 WINDOW_ENABLE = 0x011
 SLICER_LEVEL = 0x309
@@ -165,6 +165,12 @@ class Script:
     def reset_cfg(self, address, value, phase):
         self._add("reset_cfg", address, value, phase)
         for _ in range(4):
+            self._access()
+
+    def reset_cfg_read(self, address, value, phase, low_edges, read_address):
+        """A cfg_clk reset of low_edges edges over a write, and a read raised as the reset ends."""
+        self._add("reset_cfg", address, value, phase | (low_edges << 8) | (1 << 16) | (read_address << 20))
+        for _ in range(6):
             self._access()
 
     def end(self):
@@ -542,7 +548,38 @@ def case_delays():
     for tap in range(4):
         script.read(window_coef(0, tap), 0)
     script.read(window_delay(0), 500)
+
+    one_bit_moves(case)
+    script.read(PARITY_STATUS, 0)
+    script.read(STATUS, 1)
     return case
+
+
+def one_bit_moves(case, phases=4):
+    """Delay changes of 40 * 2^k symbols on every window, which move each file's read address by 2^k.
+
+    Both directions change bit k alone only while bit k at the base delay is 0 and the address does not
+    step on at that edge, so each k has rounds each way at spread phases of the bit.
+    """
+    geometry = case.geometry
+    script = case.script
+    base = [720 + 47 * window for window in range(WINDOWS)]
+    if min(base) - (40 << 4) < geometry.delay_min or max(base) > geometry.delay_max:
+        raise ValueError("delays: a one-bit move leaves the delay range")
+    for window in range(WINDOWS):
+        script.write(window_delay(window), base[window], model=False)
+    for k in range(5):
+        period = 20 << k
+        for index in range(2 * phases):
+            down = index % 2 == 0
+            offset = (index // 2) * period // phases + (0 if down else period // (2 * phases) + 3)
+            start = script.edge + 20
+            script.wait_edge(start + (offset - start) % period)
+            for window in range(WINDOWS):
+                script.write(window_delay(window), base[window] - (40 << k) if down else base[window],
+                             model=False)
+    for window in range(WINDOWS):
+        script.read(window_delay(window), base[window])
 
 
 def case_decoder():
@@ -654,6 +691,19 @@ def case_resets():
     script.traffic(1)
     case.configure(BASE_CONFIG)
     script.wait_cw(case.last - 1)
+
+    # short cfg_clk resets, most of them ending while the abandoned write's acknowledge is still up, each
+    # followed by a read on the port at once, of the written register or of ID
+    value = 4
+    for low_edges in (1, 2, 3):
+        for phase in (0, 1, 2, 3):
+            read_address = 0x000 if (phase + low_edges) % 2 else 0x340
+            if read_address == 0x000:
+                script.read(0x000, reset_value(0x000, case.geometry))
+            script.reset_cfg_read(0x340, value, phase, low_edges, read_address)
+            value += 1
+    script.write(0x340, 0, model=False)
+    script.read(0x340, 0)
     return case
 
 
