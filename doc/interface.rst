@@ -109,7 +109,13 @@ for ``cfg_ack``, since a clk_dsp reset holds an access back.
 
 In clk_dsp the access lasts four cycles. ``reg_addr`` and ``reg_wdata`` are
 stable for all four, ``reg_write`` is high in the first, and the read data
-is sampled at the end of the fourth.
+is sampled at the end of the fourth. With ``s`` the first clk_dsp rising
+edge after ``c+1``, the clk_dsp half samples the request level at ``s`` and
+``s+1`` in its two-flop synchronizer and loads ``reg_write`` at ``s+2``. The
+edge ``t`` that samples ``reg_write`` high, at which the specification
+places the effect of a write, is therefore ``s+3``. In silicon ``s`` may
+fall one clk_dsp cycle later when the request level changes close to a
+clk_dsp edge.
 
 Ordering and collisions
 -----------------------

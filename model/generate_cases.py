@@ -46,7 +46,7 @@ OP = {
     "end": 0x00, "write": 0x01, "read": 0x02,
     "wait_edge": 0x05, "wait_cw": 0x06, "snap": 0x07, "read_delta": 0x08, "read_near": 0x09,
     "reset_cfg": 0x0A, "reset_dsp_write": 0x0B, "reset_dsp": 0x0C, "traffic": 0x0D,
-    "monitor": 0x0E, "mark": 0x0F, "read_held": 0x10, "write_held": 0x11,
+    "monitor": 0x0E, "mark": 0x0F, "read_held": 0x10, "write_held": 0x11, "write_at": 0x12,
 }
 
 # one access every seven cfg_clk cycles (interface, Protocol), 98.4 edges
@@ -83,6 +83,36 @@ def ffe_coef(tap):
     return 0x300 + tap
 
 
+# clocks of the testbench in femtoseconds: clk_dsp low at time 0, cfg_clk rising first at 5,000,250
+CLK_DSP_PERIOD_FS = 711000
+CFG_CLK_PERIOD_FS = 10000000
+CFG_CLK_RISE_FS = 5000250
+# the fifth cfg_clk edge that samples rst_dsp_n high after power-up, edge -3
+POWER_UP_RELEASE_FS = 125000250
+
+
+def clk_dsp_rise(index):
+    return CLK_DSP_PERIOD_FS // 2 + CLK_DSP_PERIOD_FS * index
+
+
+def landing_edge(wait):
+    """Edge t that samples reg_write high for a write raised after edge wait, in the edges of power-up.
+
+    The bench raises the request at the first cfg_clk fall after the fall that follows edge wait. The
+    port registers hold it at c, the bridge takes it at c+1, the clk_dsp half synchronizes it at the
+    first clk_dsp edge s after c+1 and at s+1, strobes reg_write at s+2, and t is s+3 (interface,
+    Protocol).
+    """
+    before_release = -(-(POWER_UP_RELEASE_FS - clk_dsp_rise(0)) // CLK_DSP_PERIOD_FS)
+    edge_zero = before_release + 2
+    now = clk_dsp_rise(edge_zero + wait) + CLK_DSP_PERIOD_FS // 2
+    fall_offset = CFG_CLK_RISE_FS + CFG_CLK_PERIOD_FS // 2
+    raised = fall_offset + CFG_CLK_PERIOD_FS * ((now - fall_offset) // CFG_CLK_PERIOD_FS + 1)
+    taken = raised + CFG_CLK_PERIOD_FS // 2 + CFG_CLK_PERIOD_FS
+    last = (taken - clk_dsp_rise(0)) // CLK_DSP_PERIOD_FS
+    return last - edge_zero + 4
+
+
 class Script:
     """Register port script with a conservative estimate of its edges."""
 
@@ -91,6 +121,8 @@ class Script:
         self.edge = 60
         self.elapsed = 200
         self.model_writes = []
+        self.landing_writes = []
+        self.phase_known = True
 
     def _add(self, name, address=0, value=0, aux=0):
         self.entries.append((OP[name], address & 0xFFF, value & 0xFFFFFFFF, aux & 0xFFFFFFFF))
@@ -103,6 +135,21 @@ class Script:
         if model:
             self.model_writes.append((self.edge, address, value))
         self._access()
+
+    def write_at(self, address, value, wait):
+        """Write raised after edge wait, handed to the model at the edge t that the bench checks."""
+        if not self.phase_known:
+            raise ValueError("write_at after a clk_dsp reset of the script, whose clock phase is not tracked")
+        if self.edge >= wait:
+            raise ValueError(f"script reaches edge {self.edge} before its write at edge {wait}")
+        landing = landing_edge(wait)
+        if landing >= 1 << 16:
+            raise ValueError(f"landing edge {landing} does not fit the script entry")
+        self._add("write_at", address, value, wait | landing << 16)
+        self.landing_writes.append((landing, address, value))
+        self.edge = wait + 14
+        self._access()
+        return landing
 
     def read(self, address, value, mask=0xFFFFFFFF):
         self._add("read", address, value, mask)
@@ -154,11 +201,15 @@ class Script:
 
     def reset_dsp(self, cycles=5):
         self._add("reset_dsp", 0, 0, cycles)
+        self.phase_known = False
+        self.landing_writes = []
         self.elapsed += self.edge + 200
         self.edge = 60
 
     def reset_dsp_write(self, address, value, phase, reset):
         self._add("reset_dsp_write", address, value, ((phase & 0xFF) << 24) | (reset & 0xFFFFFF))
+        self.phase_known = False
+        self.landing_writes = []
         self.elapsed += self.edge + 400
         self.edge = 60 + 2 * ACCESS_EDGES
 
@@ -279,6 +330,7 @@ class Case:
         self.preset = 0
         self.a1 = False
         self.limits = {}
+        self.splits = {}
 
     def configure(self, writes):
         for address, value in writes:
@@ -304,6 +356,7 @@ class Case:
             if cycle >= self.t0 - 8 and not quiet:
                 raise ValueError(f"{self.name}: configuration write {index} of {count} reaches the traffic")
             timed.append(Write(cycle, address, value))
+        timed += [Write(edge, address, value, landing=True) for edge, address, value in self.script.landing_writes]
         return timed
 
     def run_model(self, timed, a1=None):
@@ -316,7 +369,7 @@ class Case:
         results = [self.run_model(self.timed_writes(variant)) for variant in range(variants)]
         base = results[0]
         self.result = base
-        self.codewords = {offset: decode_stream(base.decisions, offset, limits=self.limits)
+        self.codewords = {offset: decode_stream(base.decisions, offset, limits=self.limits, splits=self.splits)
                           for offset, _, _ in self.offsets}
         for other in results[1:]:
             start = 4 * self.t0
@@ -328,7 +381,7 @@ class Case:
             if other.monitor != base.monitor:
                 raise ValueError(f"{self.name}: monitor depends on the configuration timing")
             for offset, _, _ in self.offsets:
-                words = decode_stream(other.decisions, offset, limits=self.limits)
+                words = decode_stream(other.decisions, offset, limits=self.limits, splits=self.splits)
                 for mine, theirs in zip(self.codewords[offset], words):
                     if (mine.uncorrectable, mine.degree) != (theirs.uncorrectable, theirs.degree):
                         if mine.index >= self.first:
@@ -411,8 +464,8 @@ class Case:
             for codeword in self.codewords[offset][first:first + count]:
                 lines.append(f"// codeword {codeword.index} at position {codeword.start}, "
                              + ("uncorrectable" if codeword.uncorrectable else f"{codeword.degree} corrected"))
-                flag = 0x400 if codeword.uncorrectable else 0
-                lines.extend(f"{flag | symbol:03x}" for symbol in codeword.output)
+                flags = codeword.flags or [codeword.uncorrectable] * len(codeword.output)
+                lines.extend(f"{0x400 * flag | symbol:03x}" for flag, symbol in zip(flags, codeword.output))
         (folder / f"{self.name}.pcs.hex").write_text("\n".join(lines) + "\n")
 
         lines = [HEADER, "// operation, address, value, auxiliary"]

@@ -341,9 +341,11 @@ def reset_value(address, geometry, a1=False):
 
 @dataclass
 class Write:
+    """A register write at a model cycle, or with landing set, at the edge t that samples reg_write."""
     cycle: int
     address: int
     data: int
+    landing: bool = False
 
 
 @dataclass
@@ -355,6 +357,8 @@ class Codeword:
     uncorrectable: bool
     degree: int
     degree_ambiguous: bool
+    # uncorrectable flag of each message symbol when a limit change splits the codeword
+    flags: list = None
 
 
 @dataclass
@@ -389,7 +393,7 @@ class DataPath:
         tx = np.asarray(tx, dtype=np.int64).reshape(cycles, 4)
 
         settings = Settings(delays=geometry.reset_delays())
-        pending = sorted(writes, key=lambda item: item.cycle)
+        pending = sorted((self._model_write(item) for item in writes), key=lambda item: item.cycle)
         pending_index = 0
 
         pad = max(geometry.delay_max + WINDOW_TAPS, 16 + taps) + 8
@@ -476,7 +480,7 @@ class DataPath:
 
             # adaptation
             enabled = bool(valid[n] and settings.adapt_enable)
-            if enabled and self.a1 and (int(emag[n]) >> 4) > settings.err_threshold:
+            if enabled and self.a1 and self.threshold_skips(int(emag[n]), settings.err_threshold):
                 skipped.append(n)
                 enabled = False
             if enabled:
@@ -512,10 +516,29 @@ class DataPath:
         return Result(cycles, decisions, error, emag, monitor, dense_acc, window_acc,
                       list(settings.delays), settings, geometry, skipped)
 
+    @staticmethod
+    def threshold_skips(magnitude, threshold):
+        return (magnitude >> 4) > threshold
+
+    def _model_write(self, item):
+        """Model cycle of a write. A write at edge t is in the canceller's registers at t+1, where the
+        threshold judges the update of cycle t-4 first (specification, Echo canceller, Registers).
+        ADAPT_EN and STEP take effect at other cycles, so a landing write must keep them."""
+        if not item.landing:
+            return item
+        if item.address == 0x010:
+            return Write(item.cycle - 4, item.address, item.data, True)
+        if item.address == 0x400:
+            return item
+        raise ValueError(f"no landing cycle is modelled for a write of 0x{item.address:03x}")
+
     def _apply_write(self, item, settings, coef_writes, delay_cleared):
         geometry = self.geometry
         address = item.address
         data = item.data & 0xFFFFFFFF
+        if item.landing and address == 0x010 and \
+                (data & 0x71) != (settings.adapt_enable | settings.step << 4):
+            raise ValueError("a landing write of ECHO_CTRL may change ERR_THRESHOLD alone")
         if address == 0x010:
             settings.adapt_enable = data & 1
             settings.step = (data >> 4) & 7
@@ -550,13 +573,45 @@ def correction_limit(limit15):
     return LIMIT15_CORRECTION_LIMIT if limit15 else CORRECTION_LIMIT
 
 
-def decode_stream(decisions, offset=0, limit=CORRECTION_LIMIT, limits=None):
+def first_symbol_edge(start):
+    """Edge that loads the first message symbol of the codeword at position start (Decoder, Output)."""
+    block = (start + POSITIONS_PER_CODEWORD - 1) // 4
+    return block + 7 + 908
+
+
+def split_output(received, limit_before, limit_after, switch):
+    """Message symbols and flags of a codeword whose limit changes from symbol switch on.
+
+    The read-out walks the error positions in line order and moves on only when it corrects one, so a
+    position that passes while the codeword is uncorrectable stops every later correction.
+    """
+    raw = rs_decode(received, CORRECTION_LIMIT)
+    positions = raw.error_positions
+    head = 0
+    output = []
+    flags = []
+    for symbol in range(MESSAGE_LENGTH):
+        limit = limit_after if symbol >= switch else limit_before
+        correctable = not raw.uncorrectable and raw.degree <= limit
+        value = received[symbol]
+        if correctable and head < len(positions) and positions[head] == symbol:
+            value = raw.word[symbol]
+            head += 1
+        output.append(value)
+        flags.append(not correctable)
+    return output, flags
+
+
+def decode_stream(decisions, offset=0, limit=CORRECTION_LIMIT, limits=None, splits=None):
     """Codewords of a decision stream whose boundaries sit at offset mod 1800.
 
     limits maps a codeword index to the correction limit in force when that
-    codeword is output, for codewords that differ from limit.
+    codeword is output, for codewords that differ from limit. splits maps a
+    codeword index to (symbol, limit) when the limit changes during its
+    output, from that message symbol on.
     """
     limits = limits or {}
+    splits = splits or {}
     codewords = []
     index = 0
     while True:
@@ -567,8 +622,12 @@ def decode_stream(decisions, offset=0, limit=CORRECTION_LIMIT, limits=None):
         received = [codes_to_symbol(chunk[5 * s:5 * s + 5]) for s in range(CODE_LENGTH)]
         result = rs_decode(received, limits.get(index, limit))
         output = (received if result.uncorrectable else result.word)[:MESSAGE_LENGTH]
+        flags = None
+        if index in splits:
+            switch, after = splits[index]
+            output, flags = split_output(received, limits.get(index, limit), after, switch)
         codewords.append(Codeword(index, start, received, output, result.uncorrectable,
-                                  result.degree, result.degree_ambiguous))
+                                  result.degree, result.degree_ambiguous, flags))
         index += 1
     return codewords
 

@@ -50,6 +50,7 @@ module rxdsp_tb;
   localparam logic [7:0] OP_MARK = 8'h0F;
   localparam logic [7:0] OP_READ_HELD = 8'h10;
   localparam logic [7:0] OP_WRITE_HELD = 8'h11;
+  localparam logic [7:0] OP_WRITE_AT = 8'h12;
 
   localparam logic [11:0] ADDR_MON_SUM = 12'h341;
   localparam logic [11:0] ADDR_MON_COUNT = 12'h342;
@@ -535,6 +536,36 @@ module rxdsp_tb;
     wait_segment();
   endtask
 
+  // A write raised at the first cfg_clk fall after edge w is taken at cfg_clk edge c+1, and clk_dsp
+  // samples reg_write high at edge t = s+3, where s is the first clk_dsp edge after c+1. The model places
+  // such a write at t, so the bench checks both the edge and that the bridge took it at c+1.
+  task automatic write_landing(input int index, input logic [11:0] address, input logic [31:0] data,
+                               input int wait_edge, input int landing);
+    int seen;
+    if (!tracking || edge_now >= wait_edge) begin
+      fail($sformatf("entry %0d: script late, edge %0d is not before %0d", index, edge_now, wait_edge));
+      return;
+    end
+    while (edge_now < wait_edge)
+      @(negedge clk_dsp);
+    seen = -1;
+    fork
+      reg_write(address, data);
+      begin
+        @(negedge cfg_clk);
+        repeat (2) @(posedge cfg_clk);
+        seen = edge_now + 4;
+        repeat (3) @(posedge cfg_clk);
+        @(negedge cfg_clk);
+        if (!cfg_ack)
+          fail($sformatf("entry %0d: write of 0x%03h not acknowledged at cfg_clk edge c+4", index, address));
+      end
+    join
+    if (seen != landing)
+      fail($sformatf("entry %0d: write of 0x%03h lands at edge %0d, the script expects %0d", index, address,
+                     seen, landing));
+  endtask
+
   // monitor and convergence
   int onset = -1;
   int converged_edge = -1;
@@ -584,6 +615,7 @@ module rxdsp_tb;
     case (op)
       OP_END: ;
       OP_WRITE: reg_write(address, held_write(address, value));
+      OP_WRITE_AT: write_landing(index, address, held_write(address, value), int'(aux[15:0]), int'(aux[31:16]));
       OP_WRITE_HELD: begin
         hold_request = 1'b1;
         reg_write(address, held_write(address, value));
