@@ -12,7 +12,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from rxdsp_model import (  # noqa: E402
     CYCLES_PER_CODEWORD, LEVEL_OF_CODE, MESSAGE_LENGTH, POSITIONS_PER_CODEWORD, WINDOWS,
     DataPath, Geometry, Write, coefficient_read, correction_limit, counter_values, decode_stream,
-    is_mapped, reset_value, rs_encode, to_signed, word_to_codes, written_value,
+    first_symbol_edge, is_mapped, reset_value, rs_encode, to_signed, word_to_codes, written_value,
 )
 
 MAGIC = 0x52584443
@@ -1048,19 +1048,35 @@ def output_edge(index):
 
 
 def case_a1_limit():
-    case = Case("a1_limit", 24, 600, 10)
+    case = Case("a1_limit", 24, 600, 14)
     case.a1 = True
     first_clean = case.first + 3
-    patterns = [15, 16, 17, 15, 16, 17, 16]
+    patterns = [15, 16, 17, 15, 16, 17, 16, 16, 17, 16, 16]
     set_after = first_clean + 2
     clear_after = first_clean + 5
+    set_split, passed_split, kept_split = first_clean + 7, first_clean + 8, first_clean + 9
+
+    # writes during the output of a codeword of degree 16 or 17, each raised after edge wait
+    def start_edge(index):
+        return first_symbol_edge(index * POSITIONS_PER_CODEWORD)
+
+    waits = {set_split: start_edge(set_split) + 100, passed_split: start_edge(passed_split) + 200,
+             kept_split: start_edge(kept_split) + 60}
+    switches = {index: landing_edge(wait) + 1 - start_edge(index) for index, wait in waits.items()}
     rng = np.random.default_rng(98)
     errors = {}
     for offset, count in enumerate(patterns):
-        positions = [int(p) for p in rng.choice(360, count, replace=False)]
-        errors[first_clean + offset] = {p: int(rng.integers(1, 1024)) for p in positions}
+        index = first_clean + offset
+        # the codeword cleared without a passed error holds its errors behind the switch
+        low = switches[kept_split] + 5 if index == kept_split else 0
+        positions = [int(p) for p in rng.choice(np.arange(low, 360), count, replace=False)]
+        errors[index] = {p: int(rng.integers(1, 1024)) for p in positions}
     case.channel.errors = errors
-    case.limits = {index: correction_limit(True) for index in range(set_after + 1, clear_after + 1)}
+    limited = list(range(set_after + 1, clear_after + 1)) + [passed_split, kept_split]
+    case.limits = {index: correction_limit(True) for index in limited}
+    case.splits = {set_split: (switches[set_split], correction_limit(True)),
+                   passed_split: (switches[passed_split], correction_limit(False)),
+                   kept_split: (switches[kept_split], correction_limit(False))}
     script = case.script
     script.read(DEC_CTRL, 0)
     case.configure(A1_BASE_CONFIG)
@@ -1069,17 +1085,36 @@ def case_a1_limit():
     for offset, count in enumerate(patterns):
         index = first_clean + offset
         codeword = case.codewords[0][index]
-        expect_uncorrectable = count > correction_limit(set_after < index <= clear_after)
+        expect_uncorrectable = count > case.limits.get(index, correction_limit(False))
         if codeword.uncorrectable != expect_uncorrectable or (not expect_uncorrectable and codeword.degree != count):
             raise ValueError(f"a1_limit: codeword {index} does not carry its {count} errors alone")
 
-    # LIMIT15 is written in the gap after a codeword's output, so that it holds for whole codewords
+    # each split must show its rule: flags from the switch on, and corrections after a clear
+    for index, (switch, _) in case.splits.items():
+        codeword = case.codewords[0][index]
+        if patterns[index - first_clean] < 16 or not 0 < switch < MESSAGE_LENGTH:
+            raise ValueError(f"a1_limit: the write does not split codeword {index}")
+        positions = sorted(errors[index])
+        message = case.channel.messages[index]
+        passed = any(p < switch for p in positions)
+        late = [p for p in positions if switch <= p < MESSAGE_LENGTH]
+        if not late or passed != (index != kept_split):
+            raise ValueError(f"a1_limit: errors of codeword {index} do not separate its rule")
+        resumed = codeword.output[switch:] == message[switch:]
+        if index != set_split and resumed != (index == kept_split):
+            raise ValueError(f"a1_limit: corrections of codeword {index} after the clear are not as required")
+
+    # LIMIT15 is first written in the gap after a codeword's output, so that it holds for whole codewords
     def deltas(index):
         before = case.counters(first_clean - 1)
         after = case.counters(index)
         script.read(DEC_CW_COUNT, after[0])
         script.read_delta(DEC_CORR_COUNT, after[1] - before[1], 0)
         script.read_delta(DEC_UNCORR_COUNT, after[2] - before[2], 1)
+
+    def write_at(index, value):
+        if script.write_at(DEC_CTRL, value, waits[index]) + 1 - start_edge(index) != switches[index]:
+            raise ValueError(f"a1_limit: the write during codeword {index} lands elsewhere")
 
     script.wait_cw(first_clean - 1)
     script.snap(DEC_CORR_COUNT, 0)
@@ -1097,6 +1132,19 @@ def case_a1_limit():
     script.wait_cw(clear_after + 1)
     script.read(DEC_CTRL, 0)
     deltas(clear_after + 1)
+
+    # set during a codeword, clear during one whose error passed, set in a gap, clear before any error
+    script.wait_cw(set_split)
+    write_at(set_split, 0x10)
+    deltas(set_split)
+    write_at(passed_split, 0)
+    script.wait_edge(output_edge(passed_split) + 330)
+    script.write(DEC_CTRL, 0x10, model=False)
+    script.wait_cw(kept_split)
+    write_at(kept_split, 0)
+    deltas(kept_split)
+    script.wait_cw(kept_split + 1)
+    deltas(kept_split + 1)
     end_reads(case, range(0, case.geometry.dense_taps, 4))
     return case
 
