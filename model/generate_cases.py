@@ -992,53 +992,139 @@ def codeword_outputs(case):
     return [(c.output, c.uncorrectable) for c in case.codewords[offset][first:first + count]]
 
 
+# compares of A1's threshold with one bit wrong, each as the upper bits of emag against ERR_THRESHOLD
+THRESHOLD_FAULTS = {
+    "threshold_bit0_high": lambda upper, threshold: upper > threshold | 1,
+    "emag_bit4_dropped": lambda upper, threshold: upper & ~1 > threshold,
+    "emag_bit5_dropped": lambda upper, threshold: upper & ~2 > threshold,
+    "emag_bit7_dropped": lambda upper, threshold: upper & ~8 > threshold,
+}
+
+
+def checked_values(case, result, windows, window_taps):
+    """What the script compares of a run: monitor windows, accumulators read and codeword outputs."""
+    monitor = [entry for entry in result.monitor if entry[0] // 256 - 1 in windows]
+    codewords = decode_stream(result.decisions, 0)[case.first:case.last]
+    return (monitor, [int(v) for v in result.dense_acc], [int(result.window_acc[w, j]) for w, j in window_taps],
+            [(c.output, c.uncorrectable) for c in codewords])
+
+
 def case_a1_threshold():
     case = Case("a1_threshold", 23, 600, 6)
     case.a1 = True
     script = case.script
-    threshold = 2
+    geometry = case.geometry
+    channel = case.channel
 
-    # two single samples replaced after convergence: the first gives an error whose upper bits equal the
-    # threshold, the second one above it
+    # The first segment doubles the equalizer's gain so that a sample can reach an error of 128, and
+    # writes ERR_THRESHOLD 0 during adaptation. Spikes on the two cycles before the landing's first
+    # judged update (t-4) and on it separate the landing edge, and later spikes of emag 128, 16 to 31
+    # and 32 to 47 separate every bit of the compare.
+    gain_config = [(ffe_coef(2), 127), (SLICER_LEVEL, 40), (DFE_TAP, 8)]
+    wait = 2300
+    first_judged = landing_edge(wait) - 4
     level_spike, high_spike = 2903, 3305
-    case.channel.spikes = {level_spike: 100, high_spike: 127}
+    magnitude_spike = 2503
+    small_spikes = {2601: 12, 2702: 20}
+    channel.build()
+    unspiked = channel.adc[:, 0].copy()
+    channel.spikes = {first_judged - 1: 127, first_judged: 127, level_spike: 100, high_spike: 127,
+                      magnitude_spike: 120}
+    channel.spikes.update({cycle: min(int(unspiked[cycle]) + step, 127) for cycle, step in small_spikes.items()})
+    windows_first = [9, 10, 11, 12]
+    all_window_taps = [(w, j) for w in range(WINDOWS) for j in range(4)]
+
+    script.read(ECHO_CTRL, reset_value(ECHO_CTRL, geometry, a1=True))
+    case.configure([(ECHO_CTRL, 0xF51)] + gain_config)
+    script.traffic(1)
+    if script.write_at(ECHO_CTRL, 0x051, wait) != first_judged + 4:
+        raise ValueError("a1_threshold: the threshold write lands elsewhere")
+
+    # With the main tap at 127 a residual of 65 to 127 gives an even FFE output, and the error of a positive
+    # spike rises by two for each step of its sample, so 128 is reached unless the sample would have to
+    # pass 127; the next cycle is tried then.
+    for _ in range(8):
+        magnitude = 0
+        for _ in range(5):
+            channel.build()
+            magnitude = int(case.run_model(case.timed_writes(0)).emag[magnitude_spike])
+            value = channel.spikes[magnitude_spike]
+            if magnitude == 128 or (magnitude < 128 and value == 127):
+                break
+            channel.spikes[magnitude_spike] = min(value + int(np.trunc((128 - magnitude) / 2)), 127)
+        if magnitude == 128:
+            break
+        channel.spikes[magnitude_spike + 1] = 120
+        del channel.spikes[magnitude_spike]
+        magnitude_spike += 1
+
+    # the small spikes move their sample until the upper bits of the error are 1 and 2
+    for cycle, upper in zip(small_spikes, (1, 2)):
+        for _ in range(6):
+            channel.build()
+            found = int(case.run_model(case.timed_writes(0)).emag[cycle]) >> 4
+            if found == upper:
+                break
+            channel.spikes[cycle] = min(channel.spikes[cycle] + (4 if found < upper else -4), 127)
+    case.simulate()
+    result = case.result
+    emag = [int(result.emag[n]) for n in sorted(channel.spikes)]
+    if int(result.emag[magnitude_spike]) != 128:
+        raise ValueError(f"a1_threshold: the magnitude spike gives {result.emag[magnitude_spike]}, not 128")
+    for cycle, upper in [(first_judged - 1, 1), (first_judged, 1)] + list(zip(small_spikes, (1, 2))):
+        if int(result.emag[cycle]) >> 4 < upper or (cycle in small_spikes and int(result.emag[cycle]) >> 4 != upper):
+            raise ValueError(f"a1_threshold: the error at {cycle} is {result.emag[cycle]}, emag {emag}")
+    if first_judged not in result.skipped or min(result.skipped) != first_judged:
+        raise ValueError(f"a1_threshold: first skipped update {min(result.skipped)}, not {first_judged}")
+    checked = checked_values(case, result, windows_first, all_window_taps)
+
+    # a landing one edge early or late, or any of the compare faults, must change what the script reads
+    timed = case.timed_writes(0)
+    for shift in (-1, 1):
+        moved = [Write(w.cycle + shift, w.address, w.data, True) if w.landing else w for w in timed]
+        if checked_values(case, case.run_model(moved), windows_first, all_window_taps) == checked:
+            raise ValueError(f"a1_threshold: a landing {shift:+d} edge away gives the same reads")
+    for name, skips in THRESHOLD_FAULTS.items():
+        path = DataPath(geometry, a1=True)
+        path.threshold_skips = lambda magnitude, threshold, skips=skips: skips(magnitude >> 4, threshold)
+        faulty = path.run(channel.valid, channel.adc.reshape(-1), channel.tx.reshape(-1), timed)
+        if checked_values(case, faulty, windows_first, all_window_taps) == checked:
+            raise ValueError(f"a1_threshold: the first segment does not separate {name}")
+    first_outputs = codeword_outputs(case)
+    monitor_reads(case, windows_first)
+    end_reads(case, range(geometry.dense_taps), all_window_taps)
+    script.read(ECHO_CTRL, 0x051)
+
+    # ERR_THRESHOLD 2 from the traffic start: the level spike's error is at the threshold and adapts, and
+    # the high spike's is above it
+    threshold = 2
     window_taps = [(w, high_spike % 4) for w in range(WINDOWS)]
     window_taps += [(w, j) for w in (0, 11) for j in range(4) if j != high_spike % 4]
-
-    def segment(echo_ctrl):
-        script.read(ECHO_CTRL, reset_value(ECHO_CTRL, case.geometry, a1=True))
-        case.configure([(ECHO_CTRL, echo_ctrl)] + A1_BASE_CONFIG[1:])
-        script.traffic(1)
-        case.simulate()
-        monitor_reads(case, [level_spike // 256, high_spike // 256])
-        end_reads(case, range(case.geometry.dense_taps), window_taps)
-        script.read(ECHO_CTRL, written_value(ECHO_CTRL, echo_ctrl, case.geometry, a1=True))
-
-    # reset values: the trace of A0, and the second sample adapts
-    segment(0xF51)
-    if case.result.skipped or not same_trace(case.result, case.run_model(case.timed_writes(0), a1=False)):
-        raise ValueError("a1_threshold: A1 at the reset threshold differs from A0")
-    reset_outputs = codeword_outputs(case)
-
-    # threshold 2: only the update of the second sample is skipped
     script.reset_dsp()
     script.model_writes = []
-    segment(0x051 | threshold << 8)
+    script.read(ECHO_CTRL, reset_value(ECHO_CTRL, geometry, a1=True))
+    case.configure([(ECHO_CTRL, 0x051 | threshold << 8)] + A1_BASE_CONFIG[1:])
+    script.traffic(1)
+    case.simulate()
     result = case.result
-    if result.skipped != [high_spike]:
-        raise ValueError(f"a1_threshold: updates skipped at {result.skipped}, not at {high_spike} alone")
+    if not set(result.skipped) <= set(channel.spikes) or high_spike not in result.skipped \
+            or level_spike in result.skipped:
+        raise ValueError(f"a1_threshold: updates skipped at {result.skipped}")
     if int(result.emag[level_spike]) >> 4 != threshold:
         raise ValueError(f"a1_threshold: the error at {level_spike} is not at the threshold")
     a0 = case.run_model(case.timed_writes(0), a1=False)
-    if np.array_equal(a0.dense_acc, result.dense_acc) or np.array_equal(a0.window_acc, result.window_acc):
+    if a0.skipped or np.array_equal(a0.dense_acc, result.dense_acc) or np.array_equal(a0.window_acc, result.window_acc):
         raise ValueError("a1_threshold: the skipped update leaves no trace in the accumulators")
-    if codeword_outputs(case) != reset_outputs:
-        raise ValueError("a1_threshold: the skipped update changes the codewords")
+    if codeword_outputs(case) != first_outputs:
+        raise ValueError("a1_threshold: the two segments give different codewords")
+    monitor_reads(case, [level_spike // 256, high_spike // 256])
+    end_reads(case, range(geometry.dense_taps), window_taps)
+    script.read(ECHO_CTRL, written_value(ECHO_CTRL, 0x051 | threshold << 8, geometry, a1=True))
 
     # stored bits of ECHO_CTRL
     for value in (0xFFFFFFFF, 0x00000A00, 0xFFFFF0FF):
         script.write(ECHO_CTRL, value, model=False)
-        script.read(ECHO_CTRL, written_value(ECHO_CTRL, value, case.geometry, a1=True))
+        script.read(ECHO_CTRL, written_value(ECHO_CTRL, value, geometry, a1=True))
     return case
 
 
