@@ -163,3 +163,47 @@ built = "build/rxdsp_a1/views/*.sdc"
 committed = "views/rxdsp_a1/*.gz"
 built = "build/rxdsp_a1/views/*.gz"
 
+
+# faults of the A1 fields, each one line of the patched RTL in build/a1/rtl
+# (make a1-rtl first): the threshold compare with one bit wrong, caught by
+# a1_threshold, and input a of a read-back gate stuck at 0, caught by the
+# first read of the field with the bit set
+[[fault]]
+name = "threshold_bit0_high"
+build = "sh tests/cases/a1_fault.sh threshold_bit0_high"
+fails = "bench"
+
+[[fault]]
+name = "emag_bit4_dropped"
+build = "sh tests/cases/a1_fault.sh emag_bit4_dropped"
+fails = "bench"
+
+[[fault]]
+name = "emag_bit5_dropped"
+build = "sh tests/cases/a1_fault.sh emag_bit5_dropped"
+fails = "bench"
+
+[[fault]]
+name = "emag_bit7_dropped"
+build = "sh tests/cases/a1_fault.sh emag_bit7_dropped"
+fails = "bench"
+
+[[fault]]
+name = "threshold_readback_1"
+build = "sh tests/cases/a1_fault.sh threshold_readback_1"
+fails = "bench"
+
+[[fault]]
+name = "threshold_readback_2"
+build = "sh tests/cases/a1_fault.sh threshold_readback_2"
+fails = "bench"
+
+[[fault]]
+name = "threshold_readback_3"
+build = "sh tests/cases/a1_fault.sh threshold_readback_3"
+fails = "bench"
+
+[[fault]]
+name = "limit_readback"
+build = "sh tests/cases/a1_fault.sh limit_readback"
+fails = "bench"
