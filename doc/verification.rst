@@ -82,6 +82,25 @@ cycles of any landing edge is valid, because no update is made without a
 valid sample. The generator runs the model three times with the writes
 landing early, late and in between, and rejects a case whose compared
 results differ between the three runs.
+
+A write can also be placed at an exact edge. The bench's clocks have fixed
+phases and its synchronizers never go metastable, so the edge ``t`` that
+samples the write (Polaris-RXDSP interface, Protocol) follows from the
+edge after which the bench raises the request. ``Script.write_at`` computes
+``t`` in integer femtoseconds from the clocks of the bench: clk_dsp of
+711 ps starting low at time 0, cfg_clk of 10 ns rising first at
+5,000,250 fs, and edge -3 at the fifth cfg_clk edge that samples
+``rst_dsp_n`` high after power-up, at 125,000,250 fs. The script entry
+carries both the edge to wait for and ``t``, and the bench fails a run in
+which the write is sampled at another edge or is not acknowledged at
+``c+4``. The model takes such a write at ``t``. A write of ECHO_CTRL then
+judges the update of cycle ``t-4`` first (Polaris-RXDSP specification, Echo
+canceller, Registers) and may change ERR_THRESHOLD alone, because ADAPT_EN
+and STEP take effect at other cycles. A write of DEC_CTRL switches LIMIT15
+for the symbols loaded from ``t+1`` on (Decoder, Output). The model refuses
+a landing write of any other register, and the script refuses ``write_at``
+after a clk_dsp reset of its own, whose phase it does not track.
+
 Traffic starts at a fixed edge, and every later result is compared bit for
 bit. Where the timing of a write is not known to the cycle (writes during
 traffic, resets), the bench checks the outcome that Polaris-RXDSP
@@ -210,25 +229,38 @@ refuses the plusarg with an A1 case.
 =============  ==============================================================  ======
 run            content                                                         cycles
 =============  ==============================================================  ======
-a1_threshold   one stimulus twice: at the reset threshold, where the           17,018
-               generator requires the trace of A0, and after a clk_dsp reset
-               at ERR_THRESHOLD 2, where only the update of one sample is
-               skipped; one far-end sample is replaced so that the upper bits
-               of its error equal the threshold and a later one so that they
-               exceed it; the monitor windows of both, every dense
-               accumulator, every window accumulator of the skipped sample's
-               phase and all of windows 0 and 11, the reset value and stored
-               bits of ECHO_CTRL
-a1_limit       codewords of 15, 16 and 17 symbol errors with LIMIT15 clear,    7,693
-               again with it set, then 16 with it clear; flags, uncorrected
-               symbols passed on, counter deltas after each part, DEC_CTRL
-               read-back, LIMIT15 written between two codewords' outputs
+a1_threshold   one stimulus twice. First with the FFE main tap at 127, so      19,972
+               that an error can reach 128, and ERR_THRESHOLD 0 written
+               during adaptation at a checked edge; far-end samples are
+               replaced on the cycles ``t-5`` and ``t-4``, so that a landing
+               one edge early or late changes the reads, and later for errors
+               of 128, 16 to 31 and 32 to 47; monitor windows 9 to 12 and
+               every accumulator. Then after a clk_dsp reset at
+               ERR_THRESHOLD 2 from the start, where a sample whose upper
+               error bits equal the threshold adapts and those above it do
+               not; both monitor windows, every dense accumulator, every
+               window accumulator of the high sample's phase and all of
+               windows 0 and 11. The reset value and stored bits of
+               ECHO_CTRL
+a1_limit       codewords of 15, 16 and 17 symbol errors with LIMIT15 clear,    9,381
+               again with it set, then 16 with it clear, LIMIT15 written
+               between two codewords' outputs; then LIMIT15 set during the
+               output of a codeword of degree 16, cleared during one of
+               degree 17 after one of its errors passed, and cleared during
+               one of degree 16 before any of its errors, each at a checked
+               edge; flags and symbols, counter deltas after each part,
+               DEC_CTRL read-back
 =============  ==============================================================  ======
 
 The A1 set is these two runs and the twelve A0 cases with the fields held.
 Together they took about 11 s in Verilator, a1_threshold 0.9 s and a1_limit
 0.4 s, recorded with commit 6139003 from a run that is not in the runs
-table. A bench of the sign-off command has twelve runs at most, so its A1
+table. The landing writes and the runs at threshold 0 lengthened
+a1_threshold from 17,018 to 19,972 cycles and a1_limit from 7,693 to 9,381.
+On a machine shared with other work, both versions run one after the other
+took 1.41 and 1.69 s for a1_threshold and 0.75 and 0.94 s for a1_limit,
+and ``tb/run_a1.sh`` took 21.8 s for its fourteen runs on A1, 20.0 s of
+them for the twelve of the design file, against the bench limit of 40 s. A bench of the sign-off command has twelve runs at most, so its A1
 configuration lists the two A1 runs and ten held A0 cases in the A1 design
 file, and ``converge`` and ``collide`` as a second bench, which counts for
 coverage and mutants but not for the bench check. On the A1 RTL the design
@@ -238,8 +270,9 @@ runs table. SO6 later passed the sign-off's coverage check on A1.
 
 Every new check failed once on a bad input. ``tb/run_a1.sh`` runs the
 fourteen runs on A1 and then the first seven cases of the table, and fails
-unless each reports its miss. The last two were run once on scratch
-copies, outside the script. ``make ci`` runs the script in its ``a1-bench`` step.
+unless each reports its miss. The rest were run once on scratch copies or
+with a plusarg, outside the script, the two on the threshold and the limit
+with the cases before the landing writes. ``make ci`` runs the script in its ``a1-bench`` step.
 
 ====================  ==============================================  =============================================
 check                 bad input                                       first miss
@@ -252,15 +285,20 @@ hold refused          ``a1_limit`` with ``+hold_a1_fields``           refused be
 ECHO_CTRL read-back   ``a1_threshold`` on A0                          entry 0, ECHO_CTRL reads 0x00000050 for
                                                                       0x00000f50
 DEC_CTRL read-back    ``a1_limit`` on A0                              entry 15, DEC_CTRL reads 0 for 0x00000010
-skip of one update    ``a1_threshold`` on A1 with input ``b`` of      monitor window 12, then 38 accumulator reads
-                      ``u_dfe.u_update_gate`` tied high again         (dense tap 0 0x580 for 0x600)
-flags, pass-through,  ``a1_limit`` on A1 with input ``b`` of          codewords 9 and 10 not flagged (652 symbol
-counters              ``u_correctable_gate`` tied high again          misses), DEC_CORR_COUNT moved by 96 for 63,
+skip of updates       ``a1_threshold`` on A1 with input ``b`` of      monitor window 9, MON_SUM 2337 for 2309, then
+                      ``u_dfe.u_update_gate`` tied high again         accumulator reads (111 misses in all)
+flags, pass-through,  ``a1_limit`` on A1 with input ``b`` of          codeword 9 not flagged, then 1,169 symbol
+counters              ``u_correctable_gate`` tied high again          misses, DEC_CORR_COUNT moved by 96 for 63,
                                                                       DEC_UNCORR_COUNT by 0 for 2
 skip only above the   ``a1_threshold`` on A1 skipping also at         monitor window 11, then the accumulators
 threshold             equality
 limit from degree 16  ``a1_limit`` on A1 limiting from degree 15      codeword 8, of 15 errors, flagged,
                                                                       DEC_CORR_COUNT 15 short
+landing edge          copy of ``a1_limit`` whose entry 28 expects     entry 28, write of 0x400 lands at edge 6893,
+                      edge 6894                                       the script expects 6894
+acknowledge at        ``a1_limit`` with ``+period_ns=2.0``, where     entry 28, write of 0x400 not acknowledged at
+``c+4``               the clk_dsp half needs more than a cfg_clk      cfg_clk edge c+4
+                      cycle
 ====================  ==============================================  =============================================
 
 Running
@@ -412,8 +450,9 @@ is 0 whatever input ``a`` does, and no test at the ports of A0 can tell the
 mutant apart. On A1, ``b`` carries bit 0 of ERR_THRESHOLD, and a1_threshold
 catches the mutant at its first read of ECHO_CTRL (0x00000e50 for
 0x00000f50). The same fault on input ``a`` of the other three gates of
-ECHO_CTRL and of ``u_decoder.u_limit_readback`` was not planted, so these
-four mutants are not shown to be caught.
+ECHO_CTRL and of ``u_decoder.u_limit_readback`` is planted by the sign-off
+command itself, with the four faults of the threshold compare (A1 faults
+below).
 
 On the RTL of A1 the same draw, with the A1 runs, catches 26 of 30 and 18 of
 20, the figures that bind at a release. Mutants 10 and 28 are caught there,
@@ -425,8 +464,40 @@ since either alone now guards a read) each time it runs, and fails unless
 both are caught (``DEC_CORR_COUNT (402) reads 00000049, want 00800049`` and
 ``read data after the address moved without a read``). ``make
 window-mutants`` plants the gating mutants (Register-file clocks). The
-read-back fault was planted once in a copy of the A1 RTL, outside any
-script.
+read-back fault of mutant 28 was planted once in a copy of the A1 RTL,
+outside any script.
+
+A1 faults
+---------
+
+The A1 configuration of the sign-off command declares eight faults. For
+each, ``tests/cases/a1_fault.sh`` changes one line of the patched RTL in
+``build/a1/rtl`` and fails unless exactly that line changed, and the
+command builds the bench on the copy and requires a run to fail. The check
+needs ``make a1-rtl a1-design`` first. Run alone
+(``--only faults -j 4``), it passed all eight in 476 s, with the clean
+bench passing its 16 items.
+
+====================  ==========================================  ==============  ==========================================
+fault                 line changed                                failing runs    first miss
+====================  ==========================================  ==============  ==========================================
+threshold_bit0_high   compare against ``err_threshold | 1``       a1_threshold    monitor window 9, MON_SUM 2339 for 2309
+emag_bit4_dropped     bit 4 of the error magnitude taken as 0     a1_threshold    monitor window 9, MON_SUM 2339 for 2309
+emag_bit5_dropped     bit 5 of the error magnitude taken as 0     a1_threshold    monitor window 10, MON_SUM 2091 for 2107
+emag_bit7_dropped     bit 7 of the error magnitude taken as 0     a1_threshold    monitor window 9, MON_SUM 2311 for 2309
+threshold_readback_1  input ``a`` of ``g_threshold[1]`` at 0      a1_threshold,   entry 0, ECHO_CTRL reads 0x00000d50 for
+                                                                  registers,      0x00000f50
+                                                                  resets
+threshold_readback_2  input ``a`` of ``g_threshold[2]`` at 0      as above        entry 0, 0x00000b50 for 0x00000f50
+threshold_readback_3  input ``a`` of ``g_threshold[3]`` at 0      as above        entry 0, 0x00000750 for 0x00000f50
+limit_readback        input ``a`` of ``u_limit_readback`` at 0    a1_limit        entry 15, DEC_CTRL reads 0 for 0x00000010
+====================  ==========================================  ==============  ==========================================
+
+The four compare faults are caught in the first segment of a1_threshold, at
+threshold 0. The generator runs the model with each of them and stops
+unless the monitor windows, accumulators or codewords that the script
+reads differ, so a change of the case that loses one of them fails at
+generation.
 
 Proofs of the survivors
 -----------------------
@@ -502,23 +573,29 @@ Limits
   an abandoned acknowledge is still high, followed by a read in the first
   cycle the bridge allows, is not run. The held accesses in registers reach
   the same guard in normal operation.
-* The threshold compare of A1 is run at ERR_THRESHOLD 0xF and 2 only, with
-  errors whose upper bits are at most 5. A copy of A1 whose compare sees
-  bit 0 of the threshold stuck at 1 passed every run, and from the same
-  values a compare that drops bit 4, 5 or 7 of emag would pass too. A run
-  at threshold 0 with one error of 128 would catch them.
-* On A1, ERR_THRESHOLD is written only before the traffic and LIMIT15 only
-  between two codewords' outputs. A write of ERR_THRESHOLD during
-  adaptation and a write of LIMIT15 during the output of a codeword of
-  degree 16 or 17, which splits that codeword, are not run.
+* The threshold compare of A1 is run at ERR_THRESHOLD 0, 2 and 0xF. The
+  first segment of a1_threshold, which runs at threshold 0, has its FFE
+  main tap at 127 so that an error can reach 128, and it does not compare
+  A1 at the reset threshold with A0. The twelve held A0 cases do that.
+* A landing edge is exact only in simulation. In silicon the synchronizer
+  may take the request one clk_dsp cycle later, so ``t`` moves by one
+  edge. The bench checks the RTL's count, not the spread of the
+  synchronizer.
+* The model places a landing write of ECHO_CTRL only when it keeps ADAPT_EN
+  and STEP, and of DEC_CTRL. The landing cycles of the other registers are
+  not modelled, so their writes during traffic are checked as outcomes.
+* LIMIT15 is set during one split codeword and cleared during two, one with
+  an error passed before the clear and one without. A write that leaves
+  LIMIT15 as it was during such a codeword is not run.
 * The effect of a register write during traffic is checked as an outcome
   (a bound on the accumulator, a cleared window, a frozen coefficient), not
   bit for bit, and a collision of a write with an update is reached only by
   the drift of the two clock phases.
 * FFE_COEF, DFE_TAP and SLICER_LEVEL are expected to read back with bits
   31:8 at zero, from the rule that unused bits read zero.
-* The model applies a register write at one given cycle. The documented
-  landing edges of writes during traffic (Register timing, Delay change)
-  are not repeated, which is why such writes are only checked as outcomes.
+* The model applies a register write at one given cycle. Apart from the
+  landing writes above, the documented landing edges of writes during
+  traffic (Register timing, Delay change) are not repeated, which is why
+  such writes are only checked as outcomes.
 * The bench accepts ``cfg_ack`` at the second cfg_clk edge that samples
   ``rst_cfg_n`` low and requires it low from the third.
