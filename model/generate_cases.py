@@ -98,10 +98,9 @@ def clk_dsp_rise(index):
 def landing_edge(wait):
     """Edge t that samples reg_write high for a write raised after edge wait, in the edges of power-up.
 
-    The bench raises the request at the first cfg_clk fall after the fall that follows edge wait. The
-    port registers hold it at c, the bridge takes it at c+1, the clk_dsp half synchronizes it at the
-    first clk_dsp edge s after c+1 and at s+1, strobes reg_write at s+2, and t is s+3 (interface,
-    Protocol).
+    The bench raises the request at the first cfg_clk fall after the clk_dsp fall that follows edge
+    wait. The port registers hold it at c, the bridge takes it at c+1, and t is s+3, with s the first
+    clk_dsp edge after c+1.
     """
     before_release = -(-(POWER_UP_RELEASE_FS - clk_dsp_rise(0)) // CLK_DSP_PERIOD_FS)
     edge_zero = before_release + 2
@@ -1016,10 +1015,9 @@ def case_a1_threshold():
     geometry = case.geometry
     channel = case.channel
 
-    # The first segment doubles the equalizer's gain so that a sample can reach an error of 128, and
-    # writes ERR_THRESHOLD 0 during adaptation. Spikes on the two cycles before the landing's first
-    # judged update (t-4) and on it separate the landing edge, and later spikes of emag 128, 16 to 31
-    # and 32 to 47 separate every bit of the compare.
+    # The first segment doubles the equalizer's gain so that an error can reach 128, and writes
+    # ERR_THRESHOLD 0 during adaptation. Spikes on cycles t-5 and t-4 separate the landing edge, and later
+    # ones with errors of 128, 16 to 31 and 32 to 47 separate each bit of the compare.
     gain_config = [(ffe_coef(2), 127), (SLICER_LEVEL, 40), (DFE_TAP, 8)]
     wait = 2300
     first_judged = landing_edge(wait) - 4

@@ -521,9 +521,8 @@ class DataPath:
         return (magnitude >> 4) > threshold
 
     def _model_write(self, item):
-        """Model cycle of a write. A write at edge t is in the canceller's registers at t+1, where the
-        threshold judges the update of cycle t-4 first (specification, Echo canceller, Registers).
-        ADAPT_EN and STEP take effect at other cycles, so a landing write must keep them."""
+        """A write sampled at edge t loads ERR_THRESHOLD at t+1, which first judges the update of cycle
+        t-4. ADAPT_EN and STEP take effect at other cycles, so a landing write must keep them."""
         if not item.landing:
             return item
         if item.address == 0x010:
@@ -574,7 +573,7 @@ def correction_limit(limit15):
 
 
 def first_symbol_edge(start):
-    """Edge that loads the first message symbol of the codeword at position start (Decoder, Output)."""
+    """Edge that loads the first message symbol of the codeword at position start."""
     block = (start + POSITIONS_PER_CODEWORD - 1) // 4
     return block + 7 + 908
 
@@ -582,8 +581,8 @@ def first_symbol_edge(start):
 def split_output(received, limit_before, limit_after, switch):
     """Message symbols and flags of a codeword whose limit changes from symbol switch on.
 
-    The read-out walks the error positions in line order and moves on only when it corrects one, so a
-    position that passes while the codeword is uncorrectable stops every later correction.
+    After a clear, corrections resume only if none of the error positions passed while the codeword
+    was uncorrectable, so the positions are taken in line order and one that passes stops the rest.
     """
     raw = rs_decode(received, CORRECTION_LIMIT)
     positions = raw.error_positions

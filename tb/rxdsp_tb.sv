@@ -536,9 +536,8 @@ module rxdsp_tb;
     wait_segment();
   endtask
 
-  // A write raised at the first cfg_clk fall after edge w is taken at cfg_clk edge c+1, and clk_dsp
-  // samples reg_write high at edge t = s+3, where s is the first clk_dsp edge after c+1. The model places
-  // such a write at t, so the bench checks both the edge and that the bridge took it at c+1.
+  // The model places this write at t = s+3, with s the first clk_dsp edge after cfg_clk edge c+1, so the
+  // bench checks t and that the bridge took the request at c+1 (its acknowledge at c+4).
   task automatic write_landing(input int index, input logic [11:0] address, input logic [31:0] data,
                                input int wait_edge, input int landing);
     int seen;
