@@ -257,9 +257,9 @@ Together they took about 11 s in Verilator, a1_threshold 0.9 s and a1_limit
 0.4 s, recorded with commit 6139003 from a run that is not in the runs
 table. The landing writes and the runs at threshold 0 lengthened
 a1_threshold from 17,018 to 19,972 cycles and a1_limit from 7,693 to 9,381.
-On a machine shared with other work, both versions run one after the other
-took 1.41 and 1.69 s for a1_threshold and 0.75 and 0.94 s for a1_limit,
-and ``tb/run_a1.sh`` took 21.8 s for its fourteen runs on A1, 20.0 s of
+On a machine shared with other work (load about 15), the two versions run
+in turn took 1.38 and 1.70 s for a1_threshold and 0.64 and 0.81 s for
+a1_limit (medians of three runs), and ``tb/run_a1.sh`` took 21.8 s for its fourteen runs on A1, 20.0 s of
 them for the twelve of the design file, against the bench limit of 40 s. A bench of the sign-off command has twelve runs at most, so its A1
 configuration lists the two A1 runs and ten held A0 cases in the A1 design
 file, and ``converge`` and ``collide`` as a second bench, which counts for
