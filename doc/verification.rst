@@ -599,3 +599,10 @@ Limits
   such writes are only checked as outcomes.
 * The bench accepts ``cfg_ack`` at the second cfg_clk edge that samples
   ``rst_cfg_n`` low and requires it low from the third.
+* On the A1 RTL built with ``--x-initial unique``, a1_threshold and
+  a1_limit pass from a random start (``+verilator+rand+reset+2``). From all
+  ones (``+verilator+rand+reset+1``) the window's assertion stops them at
+  time 0, before the first reset, with a write to the held read address 31
+  of window 0's odd file, and it stops ``workload`` with the fields held
+  in the same way. The all-ones start therefore no longer passes as the Runs
+  section records, and the cause is older than the landing writes.
