@@ -12,7 +12,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from rxdsp_model import (  # noqa: E402
     CYCLES_PER_CODEWORD, LEVEL_OF_CODE, MESSAGE_LENGTH, POSITIONS_PER_CODEWORD, WINDOWS,
     DataPath, Geometry, Write, coefficient_read, correction_limit, counter_values, decode_stream,
-    is_mapped, reset_value, rs_encode, to_signed, word_to_codes, written_value,
+    first_symbol_edge, is_mapped, reset_value, rs_encode, to_signed, word_to_codes, written_value,
 )
 
 MAGIC = 0x52584443
@@ -46,7 +46,7 @@ OP = {
     "end": 0x00, "write": 0x01, "read": 0x02,
     "wait_edge": 0x05, "wait_cw": 0x06, "snap": 0x07, "read_delta": 0x08, "read_near": 0x09,
     "reset_cfg": 0x0A, "reset_dsp_write": 0x0B, "reset_dsp": 0x0C, "traffic": 0x0D,
-    "monitor": 0x0E, "mark": 0x0F, "read_held": 0x10, "write_held": 0x11,
+    "monitor": 0x0E, "mark": 0x0F, "read_held": 0x10, "write_held": 0x11, "write_at": 0x12,
 }
 
 # one access every seven cfg_clk cycles (interface, Protocol), 98.4 edges
@@ -83,6 +83,35 @@ def ffe_coef(tap):
     return 0x300 + tap
 
 
+# clocks of the testbench in femtoseconds: clk_dsp low at time 0, cfg_clk rising first at 5,000,250
+CLK_DSP_PERIOD_FS = 711000
+CFG_CLK_PERIOD_FS = 10000000
+CFG_CLK_RISE_FS = 5000250
+# the fifth cfg_clk edge that samples rst_dsp_n high after power-up, edge -3
+POWER_UP_RELEASE_FS = 125000250
+
+
+def clk_dsp_rise(index):
+    return CLK_DSP_PERIOD_FS // 2 + CLK_DSP_PERIOD_FS * index
+
+
+def landing_edge(wait):
+    """Edge t that samples reg_write high for a write raised after edge wait, in the edges of power-up.
+
+    The bench raises the request at the first cfg_clk fall after the clk_dsp fall that follows edge
+    wait. The port registers hold it at c, the bridge takes it at c+1, and t is s+3, with s the first
+    clk_dsp edge after c+1.
+    """
+    before_release = -(-(POWER_UP_RELEASE_FS - clk_dsp_rise(0)) // CLK_DSP_PERIOD_FS)
+    edge_zero = before_release + 2
+    now = clk_dsp_rise(edge_zero + wait) + CLK_DSP_PERIOD_FS // 2
+    fall_offset = CFG_CLK_RISE_FS + CFG_CLK_PERIOD_FS // 2
+    raised = fall_offset + CFG_CLK_PERIOD_FS * ((now - fall_offset) // CFG_CLK_PERIOD_FS + 1)
+    taken = raised + CFG_CLK_PERIOD_FS // 2 + CFG_CLK_PERIOD_FS
+    last = (taken - clk_dsp_rise(0)) // CLK_DSP_PERIOD_FS
+    return last - edge_zero + 4
+
+
 class Script:
     """Register port script with a conservative estimate of its edges."""
 
@@ -91,6 +120,8 @@ class Script:
         self.edge = 60
         self.elapsed = 200
         self.model_writes = []
+        self.landing_writes = []
+        self.phase_known = True
 
     def _add(self, name, address=0, value=0, aux=0):
         self.entries.append((OP[name], address & 0xFFF, value & 0xFFFFFFFF, aux & 0xFFFFFFFF))
@@ -103,6 +134,21 @@ class Script:
         if model:
             self.model_writes.append((self.edge, address, value))
         self._access()
+
+    def write_at(self, address, value, wait):
+        """Write raised after edge wait, handed to the model at the edge t that the bench checks."""
+        if not self.phase_known:
+            raise ValueError("write_at after a clk_dsp reset of the script, whose clock phase is not tracked")
+        if self.edge >= wait:
+            raise ValueError(f"script reaches edge {self.edge} before its write at edge {wait}")
+        landing = landing_edge(wait)
+        if landing >= 1 << 16:
+            raise ValueError(f"landing edge {landing} does not fit the script entry")
+        self._add("write_at", address, value, wait | landing << 16)
+        self.landing_writes.append((landing, address, value))
+        self.edge = wait + 14
+        self._access()
+        return landing
 
     def read(self, address, value, mask=0xFFFFFFFF):
         self._add("read", address, value, mask)
@@ -154,11 +200,15 @@ class Script:
 
     def reset_dsp(self, cycles=5):
         self._add("reset_dsp", 0, 0, cycles)
+        self.phase_known = False
+        self.landing_writes = []
         self.elapsed += self.edge + 200
         self.edge = 60
 
     def reset_dsp_write(self, address, value, phase, reset):
         self._add("reset_dsp_write", address, value, ((phase & 0xFF) << 24) | (reset & 0xFFFFFF))
+        self.phase_known = False
+        self.landing_writes = []
         self.elapsed += self.edge + 400
         self.edge = 60 + 2 * ACCESS_EDGES
 
@@ -285,6 +335,7 @@ class Case:
         self.preset = 0
         self.a1 = False
         self.limits = {}
+        self.splits = {}
 
     def configure(self, writes):
         for address, value in writes:
@@ -310,6 +361,7 @@ class Case:
             if cycle >= self.t0 - 8 and not quiet:
                 raise ValueError(f"{self.name}: configuration write {index} of {count} reaches the traffic")
             timed.append(Write(cycle, address, value))
+        timed += [Write(edge, address, value, landing=True) for edge, address, value in self.script.landing_writes]
         return timed
 
     def run_model(self, timed, a1=None):
@@ -322,7 +374,7 @@ class Case:
         results = [self.run_model(self.timed_writes(variant)) for variant in range(variants)]
         base = results[0]
         self.result = base
-        self.codewords = {offset: decode_stream(base.decisions, offset, limits=self.limits)
+        self.codewords = {offset: decode_stream(base.decisions, offset, limits=self.limits, splits=self.splits)
                           for offset, _, _ in self.offsets}
         for other in results[1:]:
             start = 4 * self.t0
@@ -334,7 +386,7 @@ class Case:
             if other.monitor != base.monitor:
                 raise ValueError(f"{self.name}: monitor depends on the configuration timing")
             for offset, _, _ in self.offsets:
-                words = decode_stream(other.decisions, offset, limits=self.limits)
+                words = decode_stream(other.decisions, offset, limits=self.limits, splits=self.splits)
                 for mine, theirs in zip(self.codewords[offset], words):
                     if (mine.uncorrectable, mine.degree) != (theirs.uncorrectable, theirs.degree):
                         if mine.index >= self.first:
@@ -417,8 +469,8 @@ class Case:
             for codeword in self.codewords[offset][first:first + count]:
                 lines.append(f"// codeword {codeword.index} at position {codeword.start}, "
                              + ("uncorrectable" if codeword.uncorrectable else f"{codeword.degree} corrected"))
-                flag = 0x400 if codeword.uncorrectable else 0
-                lines.extend(f"{flag | symbol:03x}" for symbol in codeword.output)
+                flags = codeword.flags or [codeword.uncorrectable] * len(codeword.output)
+                lines.extend(f"{0x400 * flag | symbol:03x}" for flag, symbol in zip(flags, codeword.output))
         (folder / f"{self.name}.pcs.hex").write_text("\n".join(lines) + "\n")
 
         lines = [HEADER, "// operation, address, value, auxiliary"]
@@ -989,53 +1041,138 @@ def codeword_outputs(case):
     return [(c.output, c.uncorrectable) for c in case.codewords[offset][first:first + count]]
 
 
+# compares of A1's threshold with one bit wrong, each as the upper bits of emag against ERR_THRESHOLD
+THRESHOLD_FAULTS = {
+    "threshold_bit0_high": lambda upper, threshold: upper > threshold | 1,
+    "emag_bit4_dropped": lambda upper, threshold: upper & ~1 > threshold,
+    "emag_bit5_dropped": lambda upper, threshold: upper & ~2 > threshold,
+    "emag_bit7_dropped": lambda upper, threshold: upper & ~8 > threshold,
+}
+
+
+def checked_values(case, result, windows, window_taps):
+    """What the script compares of a run: monitor windows, accumulators read and codeword outputs."""
+    monitor = [entry for entry in result.monitor if entry[0] // 256 - 1 in windows]
+    codewords = decode_stream(result.decisions, 0)[case.first:case.last]
+    return (monitor, [int(v) for v in result.dense_acc], [int(result.window_acc[w, j]) for w, j in window_taps],
+            [(c.output, c.uncorrectable) for c in codewords])
+
+
 def case_a1_threshold():
     case = Case("a1_threshold", 23, 600, 6)
     case.a1 = True
     script = case.script
-    threshold = 2
+    geometry = case.geometry
+    channel = case.channel
 
-    # two single samples replaced after convergence: the first gives an error whose upper bits equal the
-    # threshold, the second one above it
+    # The first segment doubles the equalizer's gain so that an error can reach 128, and writes
+    # ERR_THRESHOLD 0 during adaptation. Spikes on cycles t-5 and t-4 separate the landing edge, and later
+    # ones with errors of 128, 16 to 31 and 32 to 47 separate each bit of the compare.
+    gain_config = [(ffe_coef(2), 127), (SLICER_LEVEL, 40), (DFE_TAP, 8)]
+    wait = 2300
+    first_judged = landing_edge(wait) - 4
     level_spike, high_spike = 2903, 3305
-    case.channel.spikes = {level_spike: 100, high_spike: 127}
+    magnitude_spike = 2503
+    small_spikes = {2601: 12, 2702: 20}
+    channel.build()
+    unspiked = channel.adc[:, 0].copy()
+    channel.spikes = {first_judged - 1: 127, first_judged: 127, level_spike: 100, high_spike: 127,
+                      magnitude_spike: 120}
+    channel.spikes.update({cycle: min(int(unspiked[cycle]) + step, 127) for cycle, step in small_spikes.items()})
+    windows_first = [9, 10, 11, 12]
+    all_window_taps = [(w, j) for w in range(WINDOWS) for j in range(4)]
+
+    script.read(ECHO_CTRL, reset_value(ECHO_CTRL, geometry, a1=True))
+    case.configure([(ECHO_CTRL, 0xF51)] + gain_config)
+    script.traffic(1)
+    if script.write_at(ECHO_CTRL, 0x051, wait) != first_judged + 4:
+        raise ValueError("a1_threshold: the threshold write lands elsewhere")
+
+    # With the main tap at 127 a residual of 65 to 127 gives an even FFE output, and the error of a positive
+    # spike rises by two for each step of its sample, so 128 is reached unless the sample would have to
+    # pass 127; the next cycle is tried then.
+    for _ in range(8):
+        magnitude = 0
+        for _ in range(5):
+            channel.build()
+            magnitude = int(case.run_model(case.timed_writes(0)).emag[magnitude_spike])
+            value = channel.spikes[magnitude_spike]
+            if magnitude == 128 or (magnitude < 128 and value == 127):
+                break
+            channel.spikes[magnitude_spike] = min(value + int(np.trunc((128 - magnitude) / 2)), 127)
+        if magnitude == 128:
+            break
+        channel.spikes[magnitude_spike + 1] = 120
+        del channel.spikes[magnitude_spike]
+        magnitude_spike += 1
+
+    # the small spikes move their sample until the upper bits of the error are 1 and 2
+    for cycle, upper in zip(small_spikes, (1, 2)):
+        for _ in range(6):
+            channel.build()
+            found = int(case.run_model(case.timed_writes(0)).emag[cycle]) >> 4
+            if found == upper:
+                break
+            channel.spikes[cycle] = min(channel.spikes[cycle] + (4 if found < upper else -4), 127)
+    case.simulate()
+    result = case.result
+    emag = [int(result.emag[n]) for n in sorted(channel.spikes)]
+    if int(result.emag[magnitude_spike]) != 128:
+        raise ValueError(f"a1_threshold: the magnitude spike gives {result.emag[magnitude_spike]}, not 128")
+    for cycle, upper in [(first_judged - 1, 1), (first_judged, 1)] + list(zip(small_spikes, (1, 2))):
+        if int(result.emag[cycle]) >> 4 < upper or (cycle in small_spikes and int(result.emag[cycle]) >> 4 != upper):
+            raise ValueError(f"a1_threshold: the error at {cycle} is {result.emag[cycle]}, emag {emag}")
+    if first_judged not in result.skipped or min(result.skipped) != first_judged:
+        raise ValueError(f"a1_threshold: first skipped update {min(result.skipped)}, not {first_judged}")
+    checked = checked_values(case, result, windows_first, all_window_taps)
+
+    # a landing one edge early or late, or any of the compare faults, must change what the script reads
+    timed = case.timed_writes(0)
+    for shift in (-1, 1):
+        moved = [Write(w.cycle + shift, w.address, w.data, True) if w.landing else w for w in timed]
+        if checked_values(case, case.run_model(moved), windows_first, all_window_taps) == checked:
+            raise ValueError(f"a1_threshold: a landing {shift:+d} edge away gives the same reads")
+    for name, skips in THRESHOLD_FAULTS.items():
+        path = DataPath(geometry, a1=True)
+        path.threshold_skips = lambda magnitude, threshold, skips=skips: skips(magnitude >> 4, threshold)
+        faulty = path.run(channel.valid, channel.adc.reshape(-1), channel.tx.reshape(-1), timed)
+        if checked_values(case, faulty, windows_first, all_window_taps) == checked:
+            raise ValueError(f"a1_threshold: the first segment does not separate {name}")
+    first_outputs = codeword_outputs(case)
+    monitor_reads(case, windows_first)
+    end_reads(case, range(geometry.dense_taps), all_window_taps)
+    script.read(ECHO_CTRL, 0x051)
+
+    # ERR_THRESHOLD 2 from the traffic start: the level spike's error is at the threshold and adapts, and
+    # the high spike's is above it
+    threshold = 2
     window_taps = [(w, high_spike % 4) for w in range(WINDOWS)]
     window_taps += [(w, j) for w in (0, 11) for j in range(4) if j != high_spike % 4]
-
-    def segment(echo_ctrl):
-        script.read(ECHO_CTRL, reset_value(ECHO_CTRL, case.geometry, a1=True))
-        case.configure([(ECHO_CTRL, echo_ctrl)] + A1_BASE_CONFIG[1:])
-        script.traffic(1)
-        case.simulate()
-        monitor_reads(case, [level_spike // 256, high_spike // 256])
-        end_reads(case, range(case.geometry.dense_taps), window_taps)
-        script.read(ECHO_CTRL, written_value(ECHO_CTRL, echo_ctrl, case.geometry, a1=True))
-
-    # reset values: the trace of A0, and the second sample adapts
-    segment(0xF51)
-    if case.result.skipped or not same_trace(case.result, case.run_model(case.timed_writes(0), a1=False)):
-        raise ValueError("a1_threshold: A1 at the reset threshold differs from A0")
-    reset_outputs = codeword_outputs(case)
-
-    # threshold 2: only the update of the second sample is skipped
     script.reset_dsp()
     script.model_writes = []
-    segment(0x051 | threshold << 8)
+    script.read(ECHO_CTRL, reset_value(ECHO_CTRL, geometry, a1=True))
+    case.configure([(ECHO_CTRL, 0x051 | threshold << 8)] + A1_BASE_CONFIG[1:])
+    script.traffic(1)
+    case.simulate()
     result = case.result
-    if result.skipped != [high_spike]:
-        raise ValueError(f"a1_threshold: updates skipped at {result.skipped}, not at {high_spike} alone")
+    if not set(result.skipped) <= set(channel.spikes) or high_spike not in result.skipped \
+            or level_spike in result.skipped:
+        raise ValueError(f"a1_threshold: updates skipped at {result.skipped}")
     if int(result.emag[level_spike]) >> 4 != threshold:
         raise ValueError(f"a1_threshold: the error at {level_spike} is not at the threshold")
     a0 = case.run_model(case.timed_writes(0), a1=False)
-    if np.array_equal(a0.dense_acc, result.dense_acc) or np.array_equal(a0.window_acc, result.window_acc):
+    if a0.skipped or np.array_equal(a0.dense_acc, result.dense_acc) or np.array_equal(a0.window_acc, result.window_acc):
         raise ValueError("a1_threshold: the skipped update leaves no trace in the accumulators")
-    if codeword_outputs(case) != reset_outputs:
-        raise ValueError("a1_threshold: the skipped update changes the codewords")
+    if codeword_outputs(case) != first_outputs:
+        raise ValueError("a1_threshold: the two segments give different codewords")
+    monitor_reads(case, [level_spike // 256, high_spike // 256])
+    end_reads(case, range(geometry.dense_taps), window_taps)
+    script.read(ECHO_CTRL, written_value(ECHO_CTRL, 0x051 | threshold << 8, geometry, a1=True))
 
     # stored bits of ECHO_CTRL
     for value in (0xFFFFFFFF, 0x00000A00, 0xFFFFF0FF):
         script.write(ECHO_CTRL, value, model=False)
-        script.read(ECHO_CTRL, written_value(ECHO_CTRL, value, case.geometry, a1=True))
+        script.read(ECHO_CTRL, written_value(ECHO_CTRL, value, geometry, a1=True))
     return case
 
 
@@ -1045,19 +1182,35 @@ def output_edge(index):
 
 
 def case_a1_limit():
-    case = Case("a1_limit", 24, 600, 10)
+    case = Case("a1_limit", 24, 600, 14)
     case.a1 = True
     first_clean = case.first + 3
-    patterns = [15, 16, 17, 15, 16, 17, 16]
+    patterns = [15, 16, 17, 15, 16, 17, 16, 16, 17, 16, 16]
     set_after = first_clean + 2
     clear_after = first_clean + 5
+    set_split, passed_split, kept_split = first_clean + 7, first_clean + 8, first_clean + 9
+
+    # writes during the output of a codeword of degree 16 or 17, each raised after edge wait
+    def start_edge(index):
+        return first_symbol_edge(index * POSITIONS_PER_CODEWORD)
+
+    waits = {set_split: start_edge(set_split) + 100, passed_split: start_edge(passed_split) + 200,
+             kept_split: start_edge(kept_split) + 60}
+    switches = {index: landing_edge(wait) + 1 - start_edge(index) for index, wait in waits.items()}
     rng = np.random.default_rng(98)
     errors = {}
     for offset, count in enumerate(patterns):
-        positions = [int(p) for p in rng.choice(360, count, replace=False)]
-        errors[first_clean + offset] = {p: int(rng.integers(1, 1024)) for p in positions}
+        index = first_clean + offset
+        # the codeword cleared without a passed error holds its errors behind the switch
+        low = switches[kept_split] + 5 if index == kept_split else 0
+        positions = [int(p) for p in rng.choice(np.arange(low, 360), count, replace=False)]
+        errors[index] = {p: int(rng.integers(1, 1024)) for p in positions}
     case.channel.errors = errors
-    case.limits = {index: correction_limit(True) for index in range(set_after + 1, clear_after + 1)}
+    limited = list(range(set_after + 1, clear_after + 1)) + [passed_split, kept_split]
+    case.limits = {index: correction_limit(True) for index in limited}
+    case.splits = {set_split: (switches[set_split], correction_limit(True)),
+                   passed_split: (switches[passed_split], correction_limit(False)),
+                   kept_split: (switches[kept_split], correction_limit(False))}
     script = case.script
     script.read(DEC_CTRL, 0)
     case.configure(A1_BASE_CONFIG)
@@ -1066,17 +1219,36 @@ def case_a1_limit():
     for offset, count in enumerate(patterns):
         index = first_clean + offset
         codeword = case.codewords[0][index]
-        expect_uncorrectable = count > correction_limit(set_after < index <= clear_after)
+        expect_uncorrectable = count > case.limits.get(index, correction_limit(False))
         if codeword.uncorrectable != expect_uncorrectable or (not expect_uncorrectable and codeword.degree != count):
             raise ValueError(f"a1_limit: codeword {index} does not carry its {count} errors alone")
 
-    # LIMIT15 is written in the gap after a codeword's output, so that it holds for whole codewords
+    # each split must show its rule: flags from the switch on, and corrections after a clear
+    for index, (switch, _) in case.splits.items():
+        codeword = case.codewords[0][index]
+        if patterns[index - first_clean] < 16 or not 0 < switch < MESSAGE_LENGTH:
+            raise ValueError(f"a1_limit: the write does not split codeword {index}")
+        positions = sorted(errors[index])
+        message = case.channel.messages[index]
+        passed = any(p < switch for p in positions)
+        late = [p for p in positions if switch <= p < MESSAGE_LENGTH]
+        if not late or passed != (index != kept_split):
+            raise ValueError(f"a1_limit: errors of codeword {index} do not separate its rule")
+        resumed = codeword.output[switch:] == message[switch:]
+        if index != set_split and resumed != (index == kept_split):
+            raise ValueError(f"a1_limit: corrections of codeword {index} after the clear are not as required")
+
+    # LIMIT15 is first written in the gap after a codeword's output, so that it holds for whole codewords
     def deltas(index):
         before = case.counters(first_clean - 1)
         after = case.counters(index)
         script.read(DEC_CW_COUNT, after[0])
         script.read_delta(DEC_CORR_COUNT, after[1] - before[1], 0)
         script.read_delta(DEC_UNCORR_COUNT, after[2] - before[2], 1)
+
+    def write_at(index, value):
+        if script.write_at(DEC_CTRL, value, waits[index]) + 1 - start_edge(index) != switches[index]:
+            raise ValueError(f"a1_limit: the write during codeword {index} lands elsewhere")
 
     script.wait_cw(first_clean - 1)
     script.snap(DEC_CORR_COUNT, 0)
@@ -1094,6 +1266,19 @@ def case_a1_limit():
     script.wait_cw(clear_after + 1)
     script.read(DEC_CTRL, 0)
     deltas(clear_after + 1)
+
+    # set during a codeword, clear during one whose error passed, set in a gap, clear before any error
+    script.wait_cw(set_split)
+    write_at(set_split, 0x10)
+    deltas(set_split)
+    write_at(passed_split, 0)
+    script.wait_edge(output_edge(passed_split) + 330)
+    script.write(DEC_CTRL, 0x10, model=False)
+    script.wait_cw(kept_split)
+    write_at(kept_split, 0)
+    deltas(kept_split)
+    script.wait_cw(kept_split + 1)
+    deltas(kept_split + 1)
     end_reads(case, range(0, case.geometry.dense_taps, 4))
     return case
 
