@@ -336,6 +336,10 @@ class Case:
         self.a1 = False
         self.limits = {}
         self.splits = {}
+        # landing writes moved in the model alone, in edges by write index
+        self.landing_shifts = {}
+        # model timing changed on purpose, to show that the case tells it apart
+        self.model_changes = {}
 
     def configure(self, writes):
         for address, value in writes:
@@ -361,11 +365,15 @@ class Case:
             if cycle >= self.t0 - 8 and not quiet:
                 raise ValueError(f"{self.name}: configuration write {index} of {count} reaches the traffic")
             timed.append(Write(cycle, address, value))
-        timed += [Write(edge, address, value, landing=True) for edge, address, value in self.script.landing_writes]
+        timed += [Write(edge + self.landing_shifts.get(index, 0), address, value, landing=True)
+                  for index, (edge, address, value) in enumerate(self.script.landing_writes)]
         return timed
 
     def run_model(self, timed, a1=None):
-        return DataPath(self.geometry, self.a1 if a1 is None else a1).run(
+        path = DataPath(self.geometry, self.a1 if a1 is None else a1)
+        for name, value in self.model_changes.items():
+            setattr(path, name, value)
+        return path.run(
             self.channel.valid, self.channel.adc.reshape(-1), self.channel.tx.reshape(-1), timed)
 
     def simulate(self, variants=3):
@@ -464,19 +472,27 @@ class Case:
             lines.append(f"{word:011x}")
         (folder / f"{self.name}.stim.hex").write_text("\n".join(lines) + "\n")
 
-        lines = [HEADER]
-        for offset, first, count in self.offsets:
-            for codeword in self.codewords[offset][first:first + count]:
-                lines.append(f"// codeword {codeword.index} at position {codeword.start}, "
-                             + ("uncorrectable" if codeword.uncorrectable else f"{codeword.degree} corrected"))
-                flags = codeword.flags or [codeword.uncorrectable] * len(codeword.output)
-                lines.extend(f"{0x400 * flag | symbol:03x}" for flag, symbol in zip(flags, codeword.output))
+        lines = [HEADER] + self.pcs_lines()
         (folder / f"{self.name}.pcs.hex").write_text("\n".join(lines) + "\n")
 
         lines = [HEADER, "// operation, address, value, auxiliary"]
         for op, address, value, aux in entries:
             lines.append(f"{op:02x}{address:03x}{value:08x}{aux:08x}")
         (folder / f"{self.name}.script.hex").write_text("\n".join(lines) + "\n")
+
+    def pcs_lines(self):
+        lines = []
+        for offset, first, count in self.offsets:
+            for codeword in self.codewords[offset][first:first + count]:
+                lines.append(f"// codeword {codeword.index} at position {codeword.start}, "
+                             + ("uncorrectable" if codeword.uncorrectable else f"{codeword.degree} corrected"))
+                flags = codeword.flags or [codeword.uncorrectable] * len(codeword.output)
+                lines.extend(f"{0x400 * flag | symbol:03x}" for flag, symbol in zip(flags, codeword.output))
+        return lines
+
+    def compared(self):
+        """Everything the bench compares: expected symbols and flags, and the script with its read values."""
+        return [line for line in self.pcs_lines() if not line.startswith("//")], list(self.script.entries)
 
     def check_lengths(self):
         for offset, first, count in self.offsets:
@@ -541,6 +557,40 @@ def monitor_reads(case, windows, length=256):
         case.script.monitor(window, total, count)
 
 
+def monitor_later(case, window):
+    """A monitor read whose totals are filled in once the case has run, so that landing writes may come first."""
+    case.script.wait_edge(256 * (window + 1) + 8)
+    case.script.monitor(window, 0, 0)
+    return len(case.script.entries) - 1, window
+
+
+def fill_monitors(case, pending):
+    for index, window in pending:
+        total, count = case.monitor_window(window)
+        case.script.entries[index] = (OP["monitor"], window, total, count)
+
+
+def pinned(builder, changes=()):
+    """The case, after each of its landing writes was moved one edge either way in the model alone.
+
+    Every move must change what the bench compares, or the run would not pin the landing edge, and so
+    must each of the given changes of the model's timing.
+    """
+    def build():
+        case = builder()
+        expected = case.compared()
+        for index, (edge, address, _) in enumerate(case.script.landing_writes):
+            for shift in (-1, 1):
+                if builder(shifts={index: shift}).compared() == expected:
+                    raise ValueError(f"{case.name}: the write of 0x{address:03x} landing at edge {edge + shift} "
+                                     f"instead of {edge} gives the same results")
+        for name, value in changes:
+            if builder(model={name: value}).compared() == expected:
+                raise ValueError(f"{case.name}: the model with {name} at {value} gives the same results")
+        return case
+    return build
+
+
 def case_workload():
     case = Case("workload", 11, 600, 24)
     case.flags = FLAG_PAYLOAD | FLAG_CYCLES
@@ -576,8 +626,10 @@ def case_converge():
     return case
 
 
-def case_delays():
+def case_delays(shifts=None, model=None):
     case = Case("delays", 13, 1500, 10)
+    case.landing_shifts = shifts or {}
+    case.model_changes = model or {}
     geometry = case.geometry
     writes = BASE_CONFIG + [
         (window_delay(0), 0), (window_delay(1), 0x7FF), (window_delay(2), geometry.delay_min),
@@ -587,10 +639,18 @@ def case_delays():
     case.configure(writes)
     case.channel.reflect_windows = [0, 1, 4, 5, 8]
     case.script.traffic(1)
-    case.simulate()
     script = case.script
     for window in range(8):
         script.read(window_delay(window), case.delays[window])
+
+    # A reflecting window moved away from its reflection after the canceller has converged. The monitor
+    # window that holds the change sees the estimate of the first edge whose window coefficients are zero.
+    window = 11
+    script.write_at(window_delay(5), 1105, 256 * window + 20)
+    script.read(window_delay(5), 1105)
+    pending = [monitor_later(case, window)]
+    case.simulate()
+    fill_monitors(case, pending)
     counter_reads(case, case.first + 4)
     end_reads(case, range(0, case.geometry.dense_taps, 5), [(w, j) for w in (0, 1, 4, 5) for j in range(4)])
 
@@ -675,8 +735,10 @@ def case_decoder():
     return case
 
 
-def case_gaps():
+def case_gaps(shifts=None, model=None):
     case = Case("gaps", 15, 600, 18)
+    case.landing_shifts = shifts or {}
+    case.model_changes = model or {}
     start = case.first * CYCLES_PER_CODEWORD
     gaps = [(start + 2000 + 37 * phase, 1) for phase in range(8)]
     gaps += [(start + 2400, 2), (start + 2500, 3), (start + 2611, 5)]
@@ -684,7 +746,15 @@ def case_gaps():
     case.channel.gaps = gaps
     case.configure(BASE_CONFIG)
     case.script.traffic(1)
+
+    # equalizer settings changed with valid samples, each read back and followed by its monitor window
+    pending = []
+    for address, value, window in [(ffe_coef(1), 2, 4), (DFE_TAP, 5, 6), (SLICER_LEVEL, 21, 8)]:
+        case.script.write_at(address, value, 256 * window + 40)
+        case.script.read(address, value)
+        pending.append(monitor_later(case, window))
     case.simulate()
+    fill_monitors(case, pending)
     monitor_reads(case, [(start + 2000) // 256, (start + 2600) // 256, (start + 3500) // 256])
     counter_reads(case, case.last - 1)
     end_reads(case, range(case.geometry.dense_taps), [(w, j) for w in (0, 6, 11) for j in range(4)])
@@ -1286,9 +1356,10 @@ def case_a1_limit():
 CASES = {
     "workload": case_workload,
     "converge": case_converge,
-    "delays": case_delays,
+    "delays": pinned(case_delays, [("DELAY_HELD", (-7, 11)), ("DELAY_HELD", (-5, 11)), ("DELAY_HELD", (-6, 10)),
+                                   ("DELAY_HELD", (-6, 12)), ("DELAY_SWITCH", 13)]),
     "decoder": case_decoder,
-    "gaps": case_gaps,
+    "gaps": pinned(case_gaps),
     "slip": case_slip,
     "resets": case_resets,
     "registers": case_registers,

@@ -380,6 +380,11 @@ class Result:
 class DataPath:
     """Echo canceller, equalizer and slicer, one clk_dsp cycle at a time."""
 
+    # landing window delay change, in cycles from the edge t that samples the write: the updates whose
+    # accumulators read zero, and the first cycle of the new delay
+    DELAY_HELD = (-6, 11)
+    DELAY_SWITCH = 12
+
     def __init__(self, geometry=None, a1=False):
         self.geometry = geometry or Geometry()
         self.a1 = a1
@@ -416,6 +421,9 @@ class DataPath:
         zero_state = (dense_acc.copy(), window_acc.copy())
         history = [zero_state] * (COEF_DELAY + 1)
 
+        # landing delay changes: window -> (last cycle held at zero, cycle of the new delay, delay)
+        delay_changes = {}
+
         skipped = []
         monitor = []
         monitor_sum = 0
@@ -431,9 +439,12 @@ class DataPath:
             while pending_index < len(pending) and pending[pending_index].cycle == n:
                 item = pending[pending_index]
                 pending_index += 1
-                self._apply_write(item, settings, coef_writes, delay_cleared)
+                self._apply_write(item, settings, coef_writes, delay_cleared, delay_changes, n)
             for window in delay_cleared:
                 window_acc[window, :] = 0
+            for window, (_, switch, delay) in delay_changes.items():
+                if switch == n:
+                    settings.delays[window] = delay
 
             # echo estimate with the accumulators of cycle n-12
             if n >= COEF_DELAY:
@@ -501,6 +512,11 @@ class DataPath:
                     dense_acc[index] = value
                 else:
                     window_acc[index // WINDOW_TAPS, index % WINDOW_TAPS] = value
+            for window, (last_held, switch, _) in list(delay_changes.items()):
+                if n <= last_held:
+                    window_acc[window, :] = 0
+                elif n >= switch:
+                    del delay_changes[window]
             history[n % (COEF_DELAY + 1)] = (dense_acc.copy(), window_acc.copy())
 
             # error monitor
@@ -522,16 +538,25 @@ class DataPath:
 
     def _model_write(self, item):
         """A write sampled at edge t loads ERR_THRESHOLD at t+1, which first judges the update of cycle
-        t-4. ADAPT_EN and STEP take effect at other cycles, so a landing write must keep them."""
+        t-4. ADAPT_EN and STEP take effect at other cycles, so a landing write must keep them.
+
+        The equalizer settings load at t and serve block t-1 on. A window delay loads at t+1, and its
+        accumulators read zero after every edge from t+2 to t+19, which are the updates of cycles t-6 to
+        t+11, so the landing write is placed at the first of them.
+        """
         if not item.landing:
             return item
         if item.address == 0x010:
             return Write(item.cycle - 4, item.address, item.data, True)
         if item.address == 0x400:
             return item
+        if 0x300 <= item.address <= 0x309:
+            return Write(item.cycle - 1, item.address, item.data, True)
+        if 0x040 <= item.address < 0x040 + WINDOWS:
+            return Write(item.cycle + self.DELAY_HELD[0], item.address, item.data, True)
         raise ValueError(f"no landing cycle is modelled for a write of 0x{item.address:03x}")
 
-    def _apply_write(self, item, settings, coef_writes, delay_cleared):
+    def _apply_write(self, item, settings, coef_writes, delay_cleared, delay_changes, cycle):
         geometry = self.geometry
         address = item.address
         data = item.data & 0xFFFFFFFF
@@ -545,6 +570,10 @@ class DataPath:
                 settings.err_threshold = (data >> 8) & 0xF
         elif address == 0x011:
             settings.window_enable = data & 0xFFF
+        elif 0x040 <= address < 0x040 + WINDOWS and item.landing:
+            edge = cycle - self.DELAY_HELD[0]
+            delay_changes[address - 0x040] = (edge + self.DELAY_HELD[1], edge + self.DELAY_SWITCH,
+                                              geometry.clamp_delay(data))
         elif 0x040 <= address < 0x040 + WINDOWS:
             window = address - 0x040
             settings.delays[window] = geometry.clamp_delay(data)
