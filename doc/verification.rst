@@ -97,9 +97,51 @@ which the write is sampled at another edge or is not acknowledged at
 judges the update of cycle ``t-4`` first (Polaris-RXDSP specification, Echo
 canceller, Registers) and may change ERR_THRESHOLD alone, because ADAPT_EN
 and STEP take effect at other cycles. A write of DEC_CTRL switches LIMIT15
-for the symbols loaded from ``t+1`` on (Decoder, Output). The model refuses
-a landing write of any other register, and the script refuses ``write_at``
-after a clk_dsp reset of its own, whose phase it does not track.
+for the symbols loaded from ``t+1`` on (Decoder, Output). FFE_COEF, DFE_TAP
+and SLICER_LEVEL serve the outputs, decisions and slicer error of block
+``t-1`` and every later block (Equalizer and decisions, Register timing).
+WINDOW_DELAY[w] loads at ``t+1``, and the window's accumulators then read
+zero after every edge from ``t+2`` to ``t+19``. The updates of cycles ``t-6``
+to ``t+11`` are therefore lost, and so is a coefficient write that lands in
+that span. The samples of edge ``t+12`` and later, and the update of cycle
+``t+12``, use the new delay (Memories, Window history, Delay change). The
+model refuses a landing write of any other register, and the script refuses
+``write_at`` after a clk_dsp reset of its own, whose phase it does not track.
+
+A landing write must show its edge in the compared results. For ``gaps`` and
+``delays`` the generator builds the case again with each landing write moved
+one edge early and one edge late in the model alone, and stops unless an
+expected symbol or a script value changes. For the delay change it also
+moves each end of the held span one edge either way and the switch to the
+new delay one edge late, each on its own. A switch one edge early cannot be
+seen at the ports, because the window's coefficients are still zero for the
+samples of edge ``t+11`` and the update of that cycle is lost. The equalizer
+writes are small changes of settings that match the channel (FFE tap 1 from
+0 to 2, DFE_TAP 4 to 5, SLICER_LEVEL 20 to 21), so the link stays as it was.
+
+Both checks failed on bad inputs. The bench ran scratch copies of the two
+cases whose model had one landing write, or one part of the delay change,
+one edge off. The generator was run from scratch copies with one write
+changed.
+
+==================  ==============================================  ==============================================
+check               bad input                                       first miss
+==================  ==============================================  ==============================================
+bench               ``gaps``, FFE_COEF one edge late                monitor window 4, MON_SUM 1377 for 1375
+bench               ``gaps``, DFE_TAP one edge early                monitor window 6, MON_SUM 1145 for 1144
+bench               ``gaps``, SLICER_LEVEL one edge late            monitor window 8, MON_SUM 1129 for 1128
+bench               ``delays``, WINDOW_DELAY one edge early         monitor window 11, MON_SUM 934 for 957, then
+                                                                    20 accumulator reads
+bench               ``delays``, WINDOW_DELAY one edge late          entry 29, 0x100 reads 0x00000720 for
+                                                                    0x00000660, then 16 accumulator reads
+bench               ``delays``, held span from one edge late        monitor window 11, MON_SUM 934 for 936
+bench               ``delays``, held span to one edge late          monitor window 11, MON_SUM 934 for 943
+bench               ``delays``, new delay one edge late             monitor window 11, MON_SUM 934 for 943
+generator           ``gaps`` writing SLICER_LEVEL 20, its value     ``gaps: the write of 0x309 landing at edge
+                                                                    2124 instead of 2125 gives the same results``
+generator           ``delays`` moving window 5 to 1101              ``delays: the model with DELAY_SWITCH at 13
+                                                                    gives the same results``
+==================  ==============================================  ==============================================
 
 Traffic starts at a fixed edge, and every later result is compared bit for
 bit. Where the timing of a write is not known to the cycle (writes during
@@ -234,11 +276,17 @@ delays         windows written 0, 2047, D_MIN-1, D_MAX+1 and in range,         6
                reflections at both ends, clamp read-back, delay change clears
                a disabled window, then delay changes of ``40 * 2^k`` symbols
                (k = 0 to 4) on every window, four rounds down and four back
-               for each k, and PARITY_STATUS and STATUS after them
+               for each k, and PARITY_STATUS and STATUS after them; during
+               the traffic reflecting window 5 is moved from 1001 to 1105
+               at a checked edge (2870), with its monitor window and its
+               accumulators compared
 decoder        codewords with 0, 1, 5, 16, 17 (spread and burst), 18, 20 and   9,400
                34 symbol errors, counter deltas
 gaps           one-cycle gaps at the eight token phases, gaps of 2, 3 and 5    14,100
-               cycles and one of 1,100 cycles, monitor counts
+               cycles and one of 1,100 cycles, monitor counts; before the
+               gaps FFE tap 1, DFE_TAP and SLICER_LEVEL written at checked
+               edges (1098, 1604 and 2125) with valid samples, each read back
+               and followed by its monitor window
 slip           far-end codewords at position 3, three slips, codewords before  8,600
                (uncorrectable) and after (clean) compared
 resets         cfg_clk reset at three phases of a write during compared        21,600
@@ -284,6 +332,14 @@ clk_dsp domain then starts out of reset with ``read_ready`` and a history
 write high. ``delays``, ``resets`` and ``registers`` passed from a random
 start (``+2``) at commit 6f03245, and ``workload`` stopped in the same way
 from all ones, so this does not come from the new runs.
+
+The landing writes of ``gaps`` and ``delays`` add script entries and no
+cycles. The twelve runs took 23.1 s one after another with them and 24.3 s
+with the cases before, measured in turn on the shared machine at a load of
+about 9 (``delays`` 6.4 and 6.8 s, ``gaps`` 1.7 and 2.1 s). With these
+cases the sign-off command's design and bench groups passed (16 of 16 bench
+items, 67 s with its build), and so did ``tb/run_a1.sh`` on A1 with its
+fault cases.
 
 Runs on A1
 ==========
@@ -676,22 +732,29 @@ Limits
   may take the request one clk_dsp cycle later, so ``t`` moves by one
   edge. The bench checks the RTL's count, not the spread of the
   synchronizer.
-* The model places a landing write of ECHO_CTRL only when it keeps ADAPT_EN
-  and STEP, and of DEC_CTRL. The landing cycles of the other registers are
-  not modelled, so their writes during traffic are checked as outcomes.
+* The model places landing writes of ECHO_CTRL (ERR_THRESHOLD alone),
+  DEC_CTRL, FFE_COEF, DFE_TAP, SLICER_LEVEL and WINDOW_DELAY. The landing
+  cycles of the other registers are not modelled, so writes of ADAPT_EN,
+  STEP, WINDOW_ENABLE, MON_CTRL and the accumulators during traffic are
+  checked as outcomes. A coefficient write into the held span of a delay
+  change is not run at a checked edge.
+* Each equalizer setting is pinned by one landing write in ``gaps``, and
+  only FFE tap 1 of the eight FFE taps is written during traffic. A one-edge
+  move of these writes was seen only in MON_SUM of its window, by one or
+  two, so each pin rests on the error of one sample. The generator keeps it
+  visible for the present stimulus only.
 * LIMIT15 is set during one split codeword and cleared during two, one with
   an error passed before the clear and one without. A write that leaves
   LIMIT15 as it was during such a codeword is not run.
-* The effect of a register write during traffic is checked as an outcome
-  (a bound on the accumulator, a cleared window, a frozen coefficient), not
-  bit for bit, and a collision of a write with an update is reached only by
-  the drift of the two clock phases.
+* Apart from the landing writes, the effect of a register write during
+  traffic is checked as an outcome (a bound on the accumulator, a cleared
+  window, a frozen coefficient), not bit for bit, and a collision of a write
+  with an update is reached only by the drift of the two clock phases.
 * FFE_COEF, DFE_TAP and SLICER_LEVEL are expected to read back with bits
   31:8 at zero, from the rule that unused bits read zero.
-* The model applies a register write at one given cycle. Apart from the
-  landing writes above, the documented landing edges of writes during
-  traffic (Register timing, Delay change) are not repeated, which is why
-  such writes are only checked as outcomes.
+* One delay change runs at a checked edge with valid samples, that of
+  window 5 in ``delays``. The delay writes of ``collide`` and ``registers``
+  and the one-bit moves of ``delays`` are checked as outcomes.
 * The bench accepts ``cfg_ack`` at the second cfg_clk edge that samples
   ``rst_cfg_n`` low and requires it low from the third.
 * On the A1 RTL built with ``--x-initial unique``, a1_threshold and
