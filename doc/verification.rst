@@ -237,7 +237,11 @@ data compare did not fire there. A copy of the ``resets``
 case whose write at phase 3 of one low edge carries 0x17, of which
 MON_CTRL stores 0x7, reports ``0x340 reads 0x00000007 at once after a
 cfg_clk reset of 1 edges at phase 3 (write acknowledged, 0x00000006
-before)``. The compare for a read of ID was not seen to fail.
+before)``. The compare for a read of ID was not seen to fail. A bridge copy
+whose held address loads on writes only fails 31 checks of ``resets``, but
+not that compare, because the read of ID just before the write returns the
+same wrong value and the compare takes that read as its reference, not the
+value of ID.
 
 The bench checks these at every cycle after the first reset:
 
@@ -513,12 +517,12 @@ Mutation check
 
 The sign-off command draws 30 mutants over all modules and 20 more in
 control logic, and the bench must catch 26 and 14 of them. The draw of
-release 1.1 lands four of its thirty on the file clock gates. On A0 the
-twelve runs catch 24 of 30 and 18 of 20 (runs SO11, SO12 and SO14), so the
-draw over all modules fails and stands on the pending list. The ``delays``
-run has since been extended to catch mutant 23 as well (below), which would
-give 25 of 30, still short of 26. The mutation check has not been run again
-with it. Every survivor has a test that kills it:
+release 1.1 lands four of its thirty on the file clock gates. With the
+bench of release 1.2 the twelve runs of A0 caught 24 of 30 and 18 of 20
+(runs SO11, SO12 and SO14). With the bench of release 1.3, whose ``delays``
+run catches mutant 23 (below), they catch 25 of 30 and 18 of 20 (runs MU3
+and SO16), so the draw over all modules still misses its bar and stands on
+the pending list. Every survivor has a test that kills it:
 
 ========  ============================================================  ===================================
 survivor  mutant                                                        killed by
@@ -603,10 +607,11 @@ ECHO_CTRL and of ``u_decoder.u_limit_readback`` is planted by the sign-off
 command itself, with the four faults of the threshold compare (A1 faults
 below).
 
-On the RTL of A1 the same draw, with the A1 runs, catches 26 of 30 and 18 of
-20, the figures that bind at a release. Mutants 10 and 28 are caught there,
-and 1, 23, 25 and 27 survived as on A0. The extended ``delays`` run was not
-tried against mutant 23 on A1.
+On the RTL of A1 the same draw, with the A1 runs, caught 26 of 30 and 18
+of 20 with the bench of release 1.2, and catches 27 of 30 and 18 of 20 with
+that of release 1.3 (runs MU4 and SO17), the figures that bind at a
+release. Mutant 10 is caught there by a1_limit, 28 by a1_threshold and 23
+by ``delays`` with the fields held, and 1, 25 and 27 survive as on A0.
 
 ``tests/unit/decoder/run.sh`` plants the counter fault and a codeword
 buffer that reads at every edge (its read gate and ``ren_in`` both open,
@@ -626,7 +631,8 @@ each, ``tests/cases/a1_fault.sh`` changes one line of the patched RTL in
 command builds the bench on the copy and requires a run to fail. The check
 needs ``make a1-rtl a1-design`` first. Run alone
 (``--only faults -j 4``), it passed all eight in 476 s, with the clean
-bench passing its 16 items.
+bench passing its 16 items, and in the whole runs MU4 and SO17 in 586 and
+578 s.
 
 ====================  ==========================================  ==============  ==========================================
 fault                 line changed                                failing runs    first miss
@@ -704,7 +710,7 @@ The proofs leave out mutant 93, a read gate held open: it repeats reads of
 a held address, which the comparison of accesses counts as a difference,
 so its equality rests on the held-word argument (Polaris-RXDSP
 specification, Register-file clocks) and the window bench. They decide nothing
-for the sign-off command, whose draw over all modules stays at 24 of 30 on
+for the sign-off command, whose draw over all modules stays at 25 of 30 on
 A0.
 
 Limits

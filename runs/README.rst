@@ -60,6 +60,10 @@ RL6   dc029d1   release    .         .         .          .          .    .     
 MU2   0fbe429   mutants    .         .         .          .          .    .           10_placement_repair.rst
 RL7   0fbe429   release    .         .         .          .          .    .           10_placement_repair.rst
 RL8   0fbe429   release    .         .         .          .          .    .           10_placement_repair.rst
+MU3   293dea4   mutants    .         .         .          .          .    .           11_verification_closure.rst
+MU4   293dea4   mutants    .         .         .          .          .    .           11_verification_closure.rst
+SO16  267a32d   sign-off   .         .         .          .          .    .           11_verification_closure.rst
+SO17  267a32d   sign-off   .         .         .          .          .    .           11_verification_closure.rst
 ====  ========  =========  ========  ========  =========  =========  ===  ==========  ======================================
 
 The areas of P1, P2 and R3 come from stage reports that were not kept, and
