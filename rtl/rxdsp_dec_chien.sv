@@ -103,8 +103,11 @@ module rxdsp_dec_chien
   logic [9:0] odd_sum;
   logic [9:0] omega_sum;
 
+  // The valid and root bits sit behind the gate, which holds them while no
+  // search runs: start clears them, so that no bit left from power-up or
+  // from a search cut short by a reset counts as a root of the new search.
   always_ff @(posedge gated_clk) begin
-    sum_valid <= running && position < 9'd360;
+    sum_valid <= !start && running && position < 9'd360;
     sum_position <= position;
     lambda_sum <= lambda_total;
     odd_sum <= odd_total;
@@ -121,16 +124,20 @@ module rxdsp_dec_chien
   logic [9:0]       found_value;
 
   always_ff @(posedge gated_clk) begin
-    stage_root[1] <= sum_valid && lambda_sum == 10'd0 && !over_held;
+    if (start)
+      stage_root <= '0;
+    else begin
+      stage_root[1] <= sum_valid && lambda_sum == 10'd0 && !over_held;
+      for (int s = 2; s <= 5; s++)
+        stage_root[s] <= stage_root[s-1];
+    end
     stage_position[1] <= sum_position;
     stage_omega[1] <= omega_sum;
     stage_base[1] <= odd_sum;
     stage_power[1] <= gf_square_table(odd_sum, GF_SQUARE_TABLE);
 
-    for (int s = 2; s <= 5; s++) begin
-      stage_root[s] <= stage_root[s-1];
+    for (int s = 2; s <= 5; s++)
       stage_position[s] <= stage_position[s-1];
-    end
     for (int s = 2; s <= 4; s++) begin
       stage_omega[s] <= stage_omega[s-1];
       stage_base[s] <= stage_base[s-1];
