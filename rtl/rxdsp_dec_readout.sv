@@ -143,7 +143,14 @@ module rxdsp_dec_readout (
     .y (correctable)
   );
 
-  assign list_hit = correctable && list_valid[0] && list_position[0] == out_index;
+  // The list advances at each of its positions that goes out, whether or
+  // not the codeword is correctable, and the value is applied only while it
+  // is, so that a flag that changes within a codeword leaves no position
+  // behind the output.
+  logic list_match;
+
+  assign list_match = list_valid[0] && list_position[0] == out_index;
+  assign list_hit = correctable && list_match;
 
   always_ff @(posedge gated_clk) begin
     if (start) begin
@@ -153,7 +160,7 @@ module rxdsp_dec_readout (
         list_valid[k] <= k < error_count;
       raw_held <= raw_correctable;
       degree <= error_degree;
-    end else if (list_hit && outputting) begin
+    end else if (list_match && outputting) begin
       for (int k = 0; k < 16; k++) begin
         list_position[k] <= list_position[k+1];
         list_value[k] <= list_value[k+1];
