@@ -284,8 +284,12 @@ the decoder drops
 ``m = floor((B-1)/4) + 1`` (``m = 0`` after reset), and again in each later
 cycle while slips are pending, and the next codeword starts behind them.
 A slip counted at edge ``D_m`` or earlier, or while positions are still being
-dropped, moves that boundary, and a later one moves the next. The count of
-pending slips is kept modulo 1800, as the boundary is.
+dropped (up to the edge that ends the last cycle of drops), moves that
+boundary, and a later one moves the next. Where no decision of the next
+codeword is held at that edge (``B`` a multiple of four, and every drop so
+far of four positions), the cycle after it assembles nothing, so a slip
+counted one edge later still moves the boundary. The count of pending slips
+is kept modulo 1800, as the boundary is.
 
 Slip writes must be at least two cycles apart, which the four-cycle bus
 access always gives. No symbol is assembled while positions are dropped, so
