@@ -196,9 +196,9 @@ Registers
 =========
 
 Unmapped addresses read zero, and writes to them are acknowledged and
-ignored. Unused bits read zero and are ignored on write, and no register
-is wider than 18 bits, so cfg_wdata bits 31:18 reach no register. Fields
-are unsigned unless stated.
+ignored. Unused bits read zero and are ignored on write, and no writable
+field is wider than 18 bits, so cfg_wdata bits 31:18 reach no register.
+Fields are unsigned unless stated.
 
 ===========  ==================  ====  ===========  ==============================================
 address      name                type  reset        content
@@ -221,9 +221,12 @@ address      name                type  reset        content
 0x342        MON_COUNT           RO    0            valid cycles in the last window
 0x400        DEC_CTRL in A0      RW    0            bit 0 SLIP (write 1, reads 0), bit 4 reads 0
 0x400        DEC_CTRL in A1      RW    0            as in A0, with bit 4 LIMIT15
-0x401        DEC_CW_COUNT        RC    0            codewords output, saturating
-0x402        DEC_CORR_COUNT      RC    0            symbols corrected, saturating
-0x403        DEC_UNCORR_COUNT    RC    0            uncorrectable codewords, saturating
+0x401        DEC_CW_COUNT        RC    0            codewords output, 32 bits, saturating at
+                                                    0xFFFFFFFF
+0x402        DEC_CORR_COUNT      RC    0            symbols corrected, 32 bits, saturating at
+                                                    0xFFFFFFFF
+0x403        DEC_UNCORR_COUNT    RC    0            uncorrectable codewords, 32 bits, saturating
+                                                    at 0xFFFFFFFF
 0x420        PARITY_STATUS       W1C   0            bits 11:0 window history, bits 15:12
                                                     codeword buffers, sticky
 0x421        PARITY_INJECT       RW    0            bit 0 inverts the address parity of history
@@ -233,6 +236,10 @@ address      name                type  reset        content
 
 RC registers are cleared by a write of any value. W1C bits are cleared by
 writing 1. PARITY_INJECT exists to test the parity checks in the field.
+
+STATUS, MON_SUM, MON_COUNT, PARITY_STATUS and the DEC_*_COUNT counters are
+read as they stand after edge ``t+1``, where ``t`` is the first clk_dsp edge
+that samples ``reg_addr``.
 
 Fields of the respin A1
 -----------------------

@@ -355,7 +355,7 @@ the addition chain 1, 3, 15, 255, 511, 1022.
 
 Counters (DEC_CW_COUNT, DEC_CORR_COUNT, DEC_UNCORR_COUNT) count codewords
 output, symbols corrected in correctable codewords (the locator degree), and
-uncorrectable codewords. They saturate at all ones.
+uncorrectable codewords.
 
 ================  ==================================================
 register          counts at the edge that loads ``pcs_cw_start``
@@ -366,10 +366,10 @@ DEC_UNCORR_COUNT  one for an uncorrectable codeword
 ================  ==================================================
 
 A write of any value to a counter clears it one edge after the edge that
-samples the write, and a count due at that edge is lost. ``reg_rdata`` holds
-the value from the second edge after ``reg_addr`` is presented. DEC_CTRL
-reads 0 in A0, and its bit 4 reads back through a kept gate so that the A1
-limit can join there.
+samples the write, and a count due at that edge is lost. The counters'
+width, saturation and read edge are given in Polaris-RXDSP interface,
+Registers. DEC_CTRL reads 0 in A0, and its bit 4 reads back through a kept
+gate so that the A1 limit can join there.
 
 The decision that a codeword is correctable passes one kept AND gate whose
 second input is tied high in A0. Its output alone sets
