@@ -234,8 +234,12 @@ address      name                type  reset        content
                                                     buffer writes
 ===========  ==================  ====  ===========  ==============================================
 
-RC registers are cleared by a write of any value. W1C bits are cleared by
-writing 1. PARITY_INJECT exists to test the parity checks in the field.
+RC registers are cleared by a write of any value. PARITY_INJECT exists to
+test the parity checks in the field. It loads at the edge ``t`` that samples
+the write. A parity pulse sets its PARITY_STATUS bit at the next edge
+(``m-3`` for a window, ``D_b + 908 + 6w`` for a buffer, with ``m`` and
+``D_b`` as in Polaris-RXDSP specification, Memories). A write of 1 clears a
+W1C bit at ``t``, except a bit that a pulse sets at that same edge.
 
 STATUS, MON_SUM, MON_COUNT, PARITY_STATUS and the DEC_*_COUNT counters are
 read as they stand after edge ``t+1``, where ``t`` is the first clk_dsp edge

@@ -115,7 +115,8 @@ with ``step = 2^ECHO_CTRL.STEP`` accumulator LSBs. A register write to an
 accumulator in the same cycle as its update wins, and the update is lost.
 
 The update of cycle ``n`` lands in the accumulators at edge ``n+8`` and uses
-STEP as it stands after edge ``n+6``. In A1 it is judged against ERR_THRESHOLD
+STEP as it stands after edge ``n+6`` and ADAPT_EN as it stands after edge
+``n+4``. In A1 it is judged against ERR_THRESHOLD
 as it stands after edge ``n+5``. The token counts edges from edge 0, so the
 taps that move at edge ``n+8`` are fixed by ``n`` alone, whatever the ADC or
 the register bus did. For a window, ``q`` is the sign of the symbol that the
@@ -237,7 +238,8 @@ Error monitor
 The monitor adds ``emag[4n]`` of every cycle with ``adc_valid`` high over a
 window of ``W = 2^(8+MON_CTRL.WINDOW)`` cycles. Cycle ``c`` ends a window
 when ``c+1`` is a multiple of ``W``, with WINDOW as it stands after edge
-``c+5``. At the end of each window the sum and the count of valid cycles are
+``c+5``. MON_CTRL loads at the edge ``t`` that samples the write.
+At the end of each window the sum and the count of valid cycles are
 copied to MON_SUM and MON_COUNT and the accumulation restarts. The windows
 start at edge 0, so the first holds cycles 0 to ``W-1`` and its totals are
 in MON_SUM and MON_COUNT from edge ``W+5``. A change of WINDOW ends the
