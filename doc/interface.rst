@@ -18,7 +18,8 @@ Port budgets count from the mean clk_dsp arrival at the port registers.
 port                   dir  width  edge       clock        budget
 =====================  ===  =====  =========  ===========  ==============================
 clk_dsp                in   1      south      .            711 ps
-cfg_clk                in   1      south      .            10 ns, asynchronous to clk_dsp
+cfg_clk                in   1      south      .            10 ns or longer, asynchronous
+                                                           to clk_dsp
 rst_dsp_n              in   1      south      .            asynchronous, active low
 rst_cfg_n              in   1      south      .            asynchronous, active low
 adc_data               in   32     west       clk_dsp      input 250 ps
@@ -157,7 +158,8 @@ clk_dsp reset is released by the second clk_dsp rising edge after T, and
 edge 0 (Polaris-RXDSP specification, Conventions) is the third. cfg_clk must
 run while ``rst_dsp_n`` is low, and ``rst_dsp_n`` must stay low for at least
 four cfg_clk cycles. A low pulse that fewer than three consecutive edges
-sample may be missed.
+sample may be missed. cfg_clk may stop between accesses while ``rst_dsp_n``
+is high.
 
 The registered release level also blocks the bridge. While it is low the
 bridge takes no request and gives no acknowledge, so it never acknowledges
@@ -166,9 +168,11 @@ loaded at the edge at which the release level falls is still high in the
 cycle in which the clk_dsp reset rises. That access took effect before the
 reset.
 
-In scan mode (``scan_mode`` high) both synchronizers are bypassed and the
-reset pins act directly. The reset flops (the two synchronizers, the shift
-register and the release register) are left out of the scan chains.
+In scan mode (``scan_mode`` high) both synchronizers are bypassed, and each
+reset pin resets its own domain directly. The bridge still takes requests
+only while the registered release level is high. The reset flops (the two
+synchronizers, the shift register and the release register) are left out of
+the scan chains.
 
 Reset of clk_dsp alone
 ----------------------
@@ -178,9 +182,10 @@ to their reset values, and ``pcs_valid`` falls. An access acknowledged before
 the reset took effect before it. An access whose request was taken but not
 yet acknowledged is performed once after the reset ends and then
 acknowledged: the request level stays up through the reset and the clk_dsp
-half performs it again from edge 0 on, so any effect it had before the
-reset is replaced. A request raised during the reset waits at the port and
-is taken at the first cfg_clk edge after T at the earliest.
+half performs it again with its bus access loaded at edge 0, so ``t = 1``,
+and any effect it had before the reset is replaced. A request raised during
+the reset waits at the port and is taken at the first cfg_clk edge after T
+at the earliest.
 
 Reset of cfg_clk alone
 ----------------------
