@@ -280,6 +280,9 @@ either the old or the new value (Polaris-RXDSP specification, Echo
 canceller, Registers). LIMIT15 is applied as each codeword is output, not
 when it is received, so a codeword already in the decoder at the write is
 judged by the new value. A write during the output of a codeword of degree
-16 or 17 splits that codeword's flag and corrections (Polaris-RXDSP
-specification, Decoder, Output), and a write between two outputs takes
-effect from the next codeword.
+16 or 17 that is correctable while the bit is clear splits that codeword.
+Its symbols output after the write leave uncorrected with
+``pcs_uncorrectable`` high while the bit is set, and corrected with the flag
+low while it is clear, so a clear resumes the corrections at once for the
+error positions still ahead (Polaris-RXDSP specification, Decoder, Output).
+A write between two outputs takes effect from the next codeword.

@@ -389,11 +389,17 @@ count at an edge from ``t+1`` on that loads ``pcs_cw_start``.
 
 A write that changes LIMIT15 while a codeword of degree 16 or 17 is being
 output splits that codeword. It is counted by the value at its
-``pcs_cw_start``, and its symbols from edge ``t+1`` on carry the new flag.
-When the write clears the bit, the corrections of that codeword resume only
-if none of its error positions passed while the bit was set, and otherwise
-the rest of it is passed on uncorrected. Codewords of other degrees are not
-affected.
+``pcs_cw_start``, and its symbols loaded from edge ``t+1`` on carry the new
+flag. While the bit is set they leave uncorrected with ``pcs_uncorrectable``
+high, and while it is clear they are corrected at their error positions with
+the flag low. When the write clears the bit, the corrections therefore
+resume at once for the error positions still ahead, and the error positions
+that passed while the bit was set have left uncorrected with the flag high,
+so every error that leaves uncorrected carries the flag. Errors in the
+parity symbols (positions 326 to 359) are never output, so a split does not
+reach them. They count in the locator degree and the roots as in any
+codeword. Codewords of other degrees, and those that fail the root count,
+are not affected.
 
 Respin A1
 =========
