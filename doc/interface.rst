@@ -18,7 +18,8 @@ Port budgets count from the mean clk_dsp arrival at the port registers.
 port                   dir  width  edge       clock        budget
 =====================  ===  =====  =========  ===========  ==============================
 clk_dsp                in   1      south      .            711 ps
-cfg_clk                in   1      south      .            10 ns, asynchronous to clk_dsp
+cfg_clk                in   1      south      .            10 ns or longer, asynchronous
+                                                           to clk_dsp
 rst_dsp_n              in   1      south      .            asynchronous, active low
 rst_cfg_n              in   1      south      .            asynchronous, active low
 adc_data               in   32     west       clk_dsp      input 250 ps
@@ -157,7 +158,8 @@ clk_dsp reset is released by the second clk_dsp rising edge after T, and
 edge 0 (Polaris-RXDSP specification, Conventions) is the third. cfg_clk must
 run while ``rst_dsp_n`` is low, and ``rst_dsp_n`` must stay low for at least
 four cfg_clk cycles. A low pulse that fewer than three consecutive edges
-sample may be missed.
+sample may be missed. cfg_clk may stop between accesses while ``rst_dsp_n``
+is high.
 
 The registered release level also blocks the bridge. While it is low the
 bridge takes no request and gives no acknowledge, so it never acknowledges
@@ -166,9 +168,11 @@ loaded at the edge at which the release level falls is still high in the
 cycle in which the clk_dsp reset rises. That access took effect before the
 reset.
 
-In scan mode (``scan_mode`` high) both synchronizers are bypassed and the
-reset pins act directly. The reset flops (the two synchronizers, the shift
-register and the release register) are left out of the scan chains.
+In scan mode (``scan_mode`` high) both synchronizers are bypassed, and each
+reset pin resets its own domain directly. The bridge still takes requests
+only while the registered release level is high. The reset flops (the two
+synchronizers, the shift register and the release register) are left out of
+the scan chains.
 
 Reset of clk_dsp alone
 ----------------------
@@ -178,9 +182,10 @@ to their reset values, and ``pcs_valid`` falls. An access acknowledged before
 the reset took effect before it. An access whose request was taken but not
 yet acknowledged is performed once after the reset ends and then
 acknowledged: the request level stays up through the reset and the clk_dsp
-half performs it again from edge 0 on, so any effect it had before the
-reset is replaced. A request raised during the reset waits at the port and
-is taken at the first cfg_clk edge after T at the earliest.
+half performs it again with its bus access loaded at edge 0, so ``t = 1``,
+and any effect it had before the reset is replaced. A request raised during
+the reset waits at the port and is taken at the first cfg_clk edge after T
+at the earliest.
 
 Reset of cfg_clk alone
 ----------------------
@@ -196,9 +201,9 @@ Registers
 =========
 
 Unmapped addresses read zero, and writes to them are acknowledged and
-ignored. Unused bits read zero and are ignored on write, and no register
-is wider than 18 bits, so cfg_wdata bits 31:18 reach no register. Fields
-are unsigned unless stated.
+ignored. Unused bits read zero and are ignored on write, and no writable
+field is wider than 18 bits, so cfg_wdata bits 31:18 reach no register.
+Fields are unsigned unless stated.
 
 ===========  ==================  ====  ===========  ==============================================
 address      name                type  reset        content
@@ -221,9 +226,12 @@ address      name                type  reset        content
 0x342        MON_COUNT           RO    0            valid cycles in the last window
 0x400        DEC_CTRL in A0      RW    0            bit 0 SLIP (write 1, reads 0), bit 4 reads 0
 0x400        DEC_CTRL in A1      RW    0            as in A0, with bit 4 LIMIT15
-0x401        DEC_CW_COUNT        RC    0            codewords output, saturating
-0x402        DEC_CORR_COUNT      RC    0            symbols corrected, saturating
-0x403        DEC_UNCORR_COUNT    RC    0            uncorrectable codewords, saturating
+0x401        DEC_CW_COUNT        RC    0            codewords output, 32 bits, saturating at
+                                                    0xFFFFFFFF
+0x402        DEC_CORR_COUNT      RC    0            symbols corrected, 32 bits, saturating at
+                                                    0xFFFFFFFF
+0x403        DEC_UNCORR_COUNT    RC    0            uncorrectable codewords, 32 bits, saturating
+                                                    at 0xFFFFFFFF
 0x420        PARITY_STATUS       W1C   0            bits 11:0 window history, bits 15:12
                                                     codeword buffers, sticky
 0x421        PARITY_INJECT       RW    0            bit 0 inverts the address parity of history
@@ -231,8 +239,16 @@ address      name                type  reset        content
                                                     buffer writes
 ===========  ==================  ====  ===========  ==============================================
 
-RC registers are cleared by a write of any value. W1C bits are cleared by
-writing 1. PARITY_INJECT exists to test the parity checks in the field.
+RC registers are cleared by a write of any value. PARITY_INJECT exists to
+test the parity checks in the field. It loads at the edge ``t`` that samples
+the write. A parity pulse sets its PARITY_STATUS bit at the next edge
+(``m-3`` for a window, ``D_b + 908 + 6w`` for a buffer, with ``m`` and
+``D_b`` as in Polaris-RXDSP specification, Memories). A write of 1 clears a
+W1C bit at ``t``, except a bit that a pulse sets at that same edge.
+
+STATUS, MON_SUM, MON_COUNT, PARITY_STATUS and the DEC_*_COUNT counters are
+read as they stand after edge ``t+1``, where ``t`` is the first clk_dsp edge
+that samples ``reg_addr``.
 
 Fields of the respin A1
 -----------------------
@@ -264,6 +280,9 @@ either the old or the new value (Polaris-RXDSP specification, Echo
 canceller, Registers). LIMIT15 is applied as each codeword is output, not
 when it is received, so a codeword already in the decoder at the write is
 judged by the new value. A write during the output of a codeword of degree
-16 or 17 splits that codeword's flag and corrections (Polaris-RXDSP
-specification, Decoder, Output), and a write between two outputs takes
-effect from the next codeword.
+16 or 17 that is correctable while the bit is clear splits that codeword.
+Its symbols output after the write leave uncorrected with
+``pcs_uncorrectable`` high while the bit is set, and corrected with the flag
+low while it is clear, so a clear resumes the corrections at once for the
+error positions still ahead (Polaris-RXDSP specification, Decoder, Output).
+A write between two outputs takes effect from the next codeword.

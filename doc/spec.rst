@@ -115,7 +115,8 @@ with ``step = 2^ECHO_CTRL.STEP`` accumulator LSBs. A register write to an
 accumulator in the same cycle as its update wins, and the update is lost.
 
 The update of cycle ``n`` lands in the accumulators at edge ``n+8`` and uses
-STEP as it stands after edge ``n+6``. In A1 it is judged against ERR_THRESHOLD
+STEP as it stands after edge ``n+6`` and ADAPT_EN as it stands after edge
+``n+4``. In A1 it is judged against ERR_THRESHOLD
 as it stands after edge ``n+5``. The token counts edges from edge 0, so the
 taps that move at edge ``n+8`` are fixed by ``n`` alone, whatever the ADC or
 the register bus did. For a window, ``q`` is the sign of the symbol that the
@@ -237,7 +238,8 @@ Error monitor
 The monitor adds ``emag[4n]`` of every cycle with ``adc_valid`` high over a
 window of ``W = 2^(8+MON_CTRL.WINDOW)`` cycles. Cycle ``c`` ends a window
 when ``c+1`` is a multiple of ``W``, with WINDOW as it stands after edge
-``c+5``. At the end of each window the sum and the count of valid cycles are
+``c+5``. MON_CTRL loads at the edge ``t`` that samples the write.
+At the end of each window the sum and the count of valid cycles are
 copied to MON_SUM and MON_COUNT and the accumulation restarts. The windows
 start at edge 0, so the first holds cycles 0 to ``W-1`` and its totals are
 in MON_SUM and MON_COUNT from edge ``W+5``. A change of WINDOW ends the
@@ -284,8 +286,12 @@ the decoder drops
 ``m = floor((B-1)/4) + 1`` (``m = 0`` after reset), and again in each later
 cycle while slips are pending, and the next codeword starts behind them.
 A slip counted at edge ``D_m`` or earlier, or while positions are still being
-dropped, moves that boundary, and a later one moves the next. The count of
-pending slips is kept modulo 1800, as the boundary is.
+dropped (up to the edge that ends the last cycle of drops), moves that
+boundary, and a later one moves the next. Where no decision of the next
+codeword is held at that edge (``B`` a multiple of four, and every drop so
+far of four positions), the cycle after it assembles nothing, so a slip
+counted one edge later still moves the boundary. The count of pending slips
+is kept modulo 1800, as the boundary is.
 
 Slip writes must be at least two cycles apart, which the four-cycle bus
 access always gives. No symbol is assembled while positions are dropped, so
@@ -351,7 +357,7 @@ the addition chain 1, 3, 15, 255, 511, 1022.
 
 Counters (DEC_CW_COUNT, DEC_CORR_COUNT, DEC_UNCORR_COUNT) count codewords
 output, symbols corrected in correctable codewords (the locator degree), and
-uncorrectable codewords. They saturate at all ones.
+uncorrectable codewords.
 
 ================  ==================================================
 register          counts at the edge that loads ``pcs_cw_start``
@@ -362,10 +368,10 @@ DEC_UNCORR_COUNT  one for an uncorrectable codeword
 ================  ==================================================
 
 A write of any value to a counter clears it one edge after the edge that
-samples the write, and a count due at that edge is lost. ``reg_rdata`` holds
-the value from the second edge after ``reg_addr`` is presented. DEC_CTRL
-reads 0 in A0, and its bit 4 reads back through a kept gate so that the A1
-limit can join there.
+samples the write, and a count due at that edge is lost. The counters'
+width, saturation and read edge are given in Polaris-RXDSP interface,
+Registers. DEC_CTRL reads 0 in A0, and its bit 4 reads back through a kept
+gate so that the A1 limit can join there.
 
 The decision that a codeword is correctable passes one kept AND gate whose
 second input is tied high in A0. Its output alone sets
@@ -383,11 +389,17 @@ count at an edge from ``t+1`` on that loads ``pcs_cw_start``.
 
 A write that changes LIMIT15 while a codeword of degree 16 or 17 is being
 output splits that codeword. It is counted by the value at its
-``pcs_cw_start``, and its symbols from edge ``t+1`` on carry the new flag.
-When the write clears the bit, the corrections of that codeword resume only
-if none of its error positions passed while the bit was set, and otherwise
-the rest of it is passed on uncorrected. Codewords of other degrees are not
-affected.
+``pcs_cw_start``, and its symbols loaded from edge ``t+1`` on carry the new
+flag. While the bit is set they leave uncorrected with ``pcs_uncorrectable``
+high, and while it is clear they are corrected at their error positions with
+the flag low. When the write clears the bit, the corrections therefore
+resume at once for the error positions still ahead, and the error positions
+that passed while the bit was set have left uncorrected with the flag high,
+so every error that leaves uncorrected carries the flag. Errors in the
+parity symbols (positions 326 to 359) are never output, so a split does not
+reach them. They count in the locator degree and the roots as in any
+codeword. Codewords of other degrees, and those that fail the root count,
+are not affected.
 
 Respin A1
 =========
