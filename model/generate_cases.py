@@ -1293,7 +1293,8 @@ def case_a1_limit():
         if codeword.uncorrectable != expect_uncorrectable or (not expect_uncorrectable and codeword.degree != count):
             raise ValueError(f"a1_limit: codeword {index} does not carry its {count} errors alone")
 
-    # each split must show its rule: flags from the switch on, and corrections after a clear
+    # each split must show its rule: flags from the switch on, errors passed while set left raw, and
+    # corrections of the errors ahead after a clear
     for index, (switch, _) in case.splits.items():
         codeword = case.codewords[0][index]
         if patterns[index - first_clean] < 16 or not 0 < switch < MESSAGE_LENGTH:
@@ -1304,9 +1305,12 @@ def case_a1_limit():
         late = [p for p in positions if switch <= p < MESSAGE_LENGTH]
         if not late or passed != (index != kept_split):
             raise ValueError(f"a1_limit: errors of codeword {index} do not separate its rule")
-        resumed = codeword.output[switch:] == message[switch:]
-        if index != set_split and resumed != (index == kept_split):
-            raise ValueError(f"a1_limit: corrections of codeword {index} after the clear are not as required")
+        if index == set_split:
+            continue
+        if codeword.output[switch:] != message[switch:]:
+            raise ValueError(f"a1_limit: corrections of codeword {index} do not resume at the clear")
+        if passed and codeword.output[:switch] == message[:switch]:
+            raise ValueError(f"a1_limit: errors of codeword {index} passed before the clear are corrected")
 
     # LIMIT15 is first written in the gap after a codeword's output, so that it holds for whole codewords
     def deltas(index):

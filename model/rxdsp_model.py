@@ -610,22 +610,16 @@ def first_symbol_edge(start):
 def split_output(received, limit_before, limit_after, switch):
     """Message symbols and flags of a codeword whose limit changes from symbol switch on.
 
-    After a clear, corrections resume only if none of the error positions passed while the codeword
-    was uncorrectable, so the positions are taken in line order and one that passes stops the rest.
+    Each symbol takes the flag of the limit in force when it is output, and its correction only while
+    the codeword is correctable, so after a clear the error positions still ahead are corrected.
     """
     raw = rs_decode(received, CORRECTION_LIMIT)
-    positions = raw.error_positions
-    head = 0
     output = []
     flags = []
     for symbol in range(MESSAGE_LENGTH):
         limit = limit_after if symbol >= switch else limit_before
         correctable = not raw.uncorrectable and raw.degree <= limit
-        value = received[symbol]
-        if correctable and head < len(positions) and positions[head] == symbol:
-            value = raw.word[symbol]
-            head += 1
-        output.append(value)
+        output.append(raw.word[symbol] if correctable else received[symbol])
         flags.append(not correctable)
     return output, flags
 
