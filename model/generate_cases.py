@@ -40,6 +40,7 @@ META_WORDS = 16
 FLAG_PAYLOAD = 1
 FLAG_CYCLES = 2
 FLAG_CONVERGE = 4
+FLAG_SENT = 8
 
 # script operations
 OP = {
@@ -475,6 +476,10 @@ class Case:
         lines = [HEADER] + self.pcs_lines()
         (folder / f"{self.name}.pcs.hex").write_text("\n".join(lines) + "\n")
 
+        if self.flags & FLAG_SENT:
+            lines = [HEADER] + self.sent_lines()
+            (folder / f"{self.name}.sent.hex").write_text("\n".join(lines) + "\n")
+
         lines = [HEADER, "// operation, address, value, auxiliary"]
         for op, address, value, aux in entries:
             lines.append(f"{op:02x}{address:03x}{value:08x}{aux:08x}")
@@ -488,6 +493,17 @@ class Case:
                              + ("uncorrectable" if codeword.uncorrectable else f"{codeword.degree} corrected"))
                 flags = codeword.flags or [codeword.uncorrectable] * len(codeword.output)
                 lines.extend(f"{0x400 * flag | symbol:03x}" for flag, symbol in zip(flags, codeword.output))
+        return lines
+
+    def sent_lines(self):
+        """Message symbols sent in each compared codeword, in the order of the expected symbols."""
+        lines = []
+        for offset, first, count in self.offsets:
+            if offset != self.channel.offset:
+                raise ValueError(f"{self.name}: no codewords were sent at position {offset}")
+            for codeword in self.codewords[offset][first:first + count]:
+                lines.append(f"// codeword {codeword.index} at position {codeword.start}, as sent")
+                lines.extend(f"{symbol:03x}" for symbol in self.channel.messages[codeword.index])
         return lines
 
     def compared(self):
@@ -1254,6 +1270,7 @@ def output_edge(index):
 def case_a1_limit():
     case = Case("a1_limit", 24, 600, 14)
     case.a1 = True
+    case.flags = FLAG_SENT
     first_clean = case.first + 3
     patterns = [15, 16, 17, 15, 16, 17, 16, 16, 17, 16, 16]
     set_after = first_clean + 2

@@ -32,6 +32,7 @@ module rxdsp_tb;
   localparam int FLAG_PAYLOAD = 1;
   localparam int FLAG_CYCLES = 2;
   localparam int FLAG_CONVERGE = 4;
+  localparam int FLAG_SENT = 8;
 
   // script operations
   localparam logic [7:0] OP_END = 8'h00;
@@ -210,6 +211,30 @@ module rxdsp_tb;
     adc_valid <= word[40];
   end
 
+  // sent symbols: a symbol that leaves with pcs_uncorrectable low must be the one sent, whatever the
+  // expected trace says
+  bit          sent_known = 1'b0;
+  logic [11:0] sent [PCS_DEPTH];
+  int          sent_checked = 0;
+  int          sent_misses = 0;
+
+  function automatic void check_sent(int block, int index, int symbol);
+    logic [11:0] word;
+    if (!sent_known)
+      return;
+    word = sent[block * SYMBOLS + symbol];
+    if (word[11:10] != 2'b00) begin
+      fail($sformatf("codeword %0d symbol %0d: no sent symbol in the case", index, symbol));
+    end else if (!pcs_uncorrectable) begin
+      sent_checked = sent_checked + 1;
+      if (pcs_data != word[9:0]) begin
+        sent_misses = sent_misses + 1;
+        fail($sformatf("codeword %0d symbol %0d: 0x%03h with pcs_uncorrectable low, sent 0x%03h", index, symbol,
+                       pcs_data, word[9:0]));
+      end
+    end
+  endfunction
+
   // pcs checker
   int  cw_index = -1;
   int  symbol_index = 0;
@@ -294,6 +319,7 @@ module rxdsp_tb;
               fail($sformatf("codeword %0d symbol %0d: expected data 0x%03h uncorrectable %0b, seen 0x%03h %0b",
                              cw_index, symbol_index, want[9:0], want[10], pcs_data, pcs_uncorrectable));
             end
+            check_sent(block, cw_index, symbol_index);
             if (symbol_index == SYMBOLS - 1)
               compared = compared + 1;
           end
@@ -810,6 +836,12 @@ module rxdsp_tb;
     $readmemh({stem, ".stim.hex"}, stim);
     $readmemh({stem, ".pcs.hex"}, expected);
     $readmemh({stem, ".script.hex"}, script);
+    if ((meta[META_FLAGS] & FLAG_SENT) != 0) begin
+      for (int i = 0; i < PCS_DEPTH; i++)
+        sent[i] = 12'hfff;
+      $readmemh({stem, ".sent.hex"}, sent);
+      sent_known = 1'b1;
+    end
     if (meta[META_MAGIC] != MAGIC) begin
       fail($sformatf("no case %s.meta.hex in tests/cases", test_name));
       $display("BENCH FAIL");
@@ -860,6 +892,9 @@ module rxdsp_tb;
     end
     $display("%s: %0d cycles, %0d codewords compared, %0d mismatches", test_name, total_edges, compared,
              mismatches);
+    if (sent_known)
+      $display("%s: %0d symbols with pcs_uncorrectable low checked against those sent, %0d differ", test_name,
+               sent_checked, sent_misses);
     if (errors == 0)
       $display("BENCH PASS");
     else
