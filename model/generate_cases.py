@@ -1267,11 +1267,92 @@ def output_edge(index):
     return FIRST_OUTPUT_EDGE + CYCLES_PER_CODEWORD * index
 
 
+# LIMIT15 set during a codeword of degree 16 whose errors sit at every 18th message symbol from 20 on,
+# sampled at S+55 so that it holds from the error at symbol 56, and cleared with errors passed and
+# errors still ahead
+CLEAR_AHEAD_ERRORS = list(range(20, 291, 18))
+CLEAR_AHEAD_SET = 55
+# The edges that can sample a write follow the cfg_clk edges, and near the start of the traffic none is
+# S+55. Thirteen slips move every codeword four edges later, which brings S+55 onto one from codeword 17
+# to 30.
+CLEAR_AHEAD_SLIPS = 13
+
+
+def clear_ahead_slips(case, first):
+    """Slips during the first codewords of the traffic, all counted before codeword first starts."""
+    for _ in range(CLEAR_AHEAD_SLIPS):
+        case.script.write(DEC_CTRL, 1, model=False)
+    if case.script.edge >= first * POSITIONS_PER_CODEWORD // 4:
+        raise ValueError(f"a1_limit: the slips reach the boundary of codeword {first}")
+
+
+def clear_ahead_plan(case, first, count=4):
+    """Errors, limit changes and write edges of codewords first to first+count-1."""
+    rng = np.random.default_rng(97)
+    plan = {}
+    for index in range(first, first + count):
+        start = first_symbol_edge(index * POSITIONS_PER_CODEWORD + case.channel.offset)
+        waits = [wait for wait in range(start - 100, start + CLEAR_AHEAD_SET)
+                 if landing_edge(wait) == start + CLEAR_AHEAD_SET]
+        if not waits:
+            raise ValueError(f"a1_limit: no write during codeword {index} lands at S+{CLEAR_AHEAD_SET}")
+        # the clear is raised at the first edge that the script allows after the set
+        set_wait = min(waits)
+        clear_wait = set_wait + ACCESS_EDGES + 15
+        switches = (CLEAR_AHEAD_SET + 1, landing_edge(clear_wait) + 1 - start)
+        plan[index] = (set_wait, clear_wait, switches)
+        case.channel.errors[index] = {p: int(rng.integers(1, 1024)) for p in CLEAR_AHEAD_ERRORS}
+        case.splits[index] = [(switches[0], correction_limit(True)), (switches[1], correction_limit(False))]
+    return plan
+
+
+def clear_ahead_check(case, plan):
+    """Raw symbols with the flag high while the bit is set, corrected symbols with it low otherwise."""
+    for index, (_, _, (set_switch, clear_switch)) in plan.items():
+        codeword = case.codewords[case.channel.offset][index]
+        message = case.channel.messages[index]
+        if codeword.uncorrectable or codeword.degree != len(CLEAR_AHEAD_ERRORS):
+            raise ValueError(f"a1_limit: codeword {index} does not carry its {len(CLEAR_AHEAD_ERRORS)} errors alone")
+        passed = [p for p in CLEAR_AHEAD_ERRORS if set_switch <= p < clear_switch]
+        ahead = [p for p in CLEAR_AHEAD_ERRORS if p >= clear_switch]
+        if set_switch not in CLEAR_AHEAD_ERRORS or not passed or not ahead:
+            raise ValueError(f"a1_limit: LIMIT15 over symbols {set_switch} to {clear_switch - 1} of codeword "
+                             f"{index} does not separate the rule")
+        for symbol in range(MESSAGE_LENGTH):
+            limited = set_switch <= symbol < clear_switch
+            want = codeword.received[symbol] if limited else message[symbol]
+            if codeword.flags[symbol] != limited or codeword.output[symbol] != want:
+                raise ValueError(f"a1_limit: symbol {symbol} of codeword {index} is not as the rule requires")
+
+
+def clear_ahead_script(case, plan):
+    script = case.script
+    first = min(plan)
+    last = max(plan)
+    script.wait_cw(first - 1)
+    script.snap(DEC_CORR_COUNT, 2)
+    script.snap(DEC_UNCORR_COUNT, 3)
+    for index, (set_wait, clear_wait, (set_switch, clear_switch)) in plan.items():
+        start = first_symbol_edge(index * POSITIONS_PER_CODEWORD + case.channel.offset)
+        if script.write_at(DEC_CTRL, 0x10, set_wait) + 1 - start != set_switch or \
+                script.write_at(DEC_CTRL, 0, clear_wait) + 1 - start != clear_switch:
+            raise ValueError(f"a1_limit: a write during codeword {index} lands elsewhere")
+    before = case.counters(first - 1, case.channel.offset)
+    after = case.counters(last + 1, case.channel.offset)
+    script.wait_cw(last + 1)
+    script.read(DEC_CW_COUNT, after[0])
+    script.read_delta(DEC_CORR_COUNT, after[1] - before[1], 2)
+    script.read_delta(DEC_UNCORR_COUNT, after[2] - before[2], 3)
+
+
 def case_a1_limit():
-    case = Case("a1_limit", 24, 600, 14)
+    case = Case("a1_limit", 24, 600, 20)
     case.a1 = True
     case.flags = FLAG_SENT
     first_clean = case.first + 3
+    # the slips move the boundaries of the codewords before first_clean, which are not compared
+    case.channel.offset = CLEAR_AHEAD_SLIPS
+    case.offsets = [(CLEAR_AHEAD_SLIPS, first_clean, case.last - first_clean)]
     patterns = [15, 16, 17, 15, 16, 17, 16, 16, 17, 16, 16]
     set_after = first_clean + 2
     clear_after = first_clean + 5
@@ -1279,7 +1360,7 @@ def case_a1_limit():
 
     # writes during the output of a codeword of degree 16 or 17, each raised after edge wait
     def start_edge(index):
-        return first_symbol_edge(index * POSITIONS_PER_CODEWORD)
+        return first_symbol_edge(index * POSITIONS_PER_CODEWORD + case.channel.offset)
 
     waits = {set_split: start_edge(set_split) + 100, passed_split: start_edge(passed_split) + 200,
              kept_split: start_edge(kept_split) + 60}
@@ -1295,25 +1376,28 @@ def case_a1_limit():
     case.channel.errors = errors
     limited = list(range(set_after + 1, clear_after + 1)) + [passed_split, kept_split]
     case.limits = {index: correction_limit(True) for index in limited}
-    case.splits = {set_split: (switches[set_split], correction_limit(True)),
-                   passed_split: (switches[passed_split], correction_limit(False)),
-                   kept_split: (switches[kept_split], correction_limit(False))}
+    case.splits = {set_split: [(switches[set_split], correction_limit(True))],
+                   passed_split: [(switches[passed_split], correction_limit(False))],
+                   kept_split: [(switches[kept_split], correction_limit(False))]}
+    clear_ahead = clear_ahead_plan(case, kept_split + 3)
     script = case.script
     script.read(DEC_CTRL, 0)
     case.configure(A1_BASE_CONFIG)
     script.traffic(1)
+    clear_ahead_slips(case, first_clean)
     case.simulate()
+    clear_ahead_check(case, clear_ahead)
     for offset, count in enumerate(patterns):
         index = first_clean + offset
-        codeword = case.codewords[0][index]
+        codeword = case.codewords[case.channel.offset][index]
         expect_uncorrectable = count > case.limits.get(index, correction_limit(False))
         if codeword.uncorrectable != expect_uncorrectable or (not expect_uncorrectable and codeword.degree != count):
             raise ValueError(f"a1_limit: codeword {index} does not carry its {count} errors alone")
 
     # each split must show its rule: flags from the switch on, errors passed while set left raw, and
     # corrections of the errors ahead after a clear
-    for index, (switch, _) in case.splits.items():
-        codeword = case.codewords[0][index]
+    for index, switch in switches.items():
+        codeword = case.codewords[case.channel.offset][index]
         if patterns[index - first_clean] < 16 or not 0 < switch < MESSAGE_LENGTH:
             raise ValueError(f"a1_limit: the write does not split codeword {index}")
         positions = sorted(errors[index])
@@ -1331,8 +1415,8 @@ def case_a1_limit():
 
     # LIMIT15 is first written in the gap after a codeword's output, so that it holds for whole codewords
     def deltas(index):
-        before = case.counters(first_clean - 1)
-        after = case.counters(index)
+        before = case.counters(first_clean - 1, case.channel.offset)
+        after = case.counters(index, case.channel.offset)
         script.read(DEC_CW_COUNT, after[0])
         script.read_delta(DEC_CORR_COUNT, after[1] - before[1], 0)
         script.read_delta(DEC_UNCORR_COUNT, after[2] - before[2], 1)
@@ -1370,6 +1454,7 @@ def case_a1_limit():
     deltas(kept_split)
     script.wait_cw(kept_split + 1)
     deltas(kept_split + 1)
+    clear_ahead_script(case, clear_ahead)
     end_reads(case, range(0, case.geometry.dense_taps, 4))
     return case
 

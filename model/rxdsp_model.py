@@ -607,17 +607,21 @@ def first_symbol_edge(start):
     return block + 7 + 908
 
 
-def split_output(received, limit_before, limit_after, switch):
-    """Message symbols and flags of a codeword whose limit changes from symbol switch on.
+def split_output(received, limit_before, changes):
+    """Message symbols and flags of a codeword whose limit changes during its output.
 
-    Each symbol takes the flag of the limit in force when it is output, and its correction only while
-    the codeword is correctable, so after a clear the error positions still ahead are corrected.
+    changes lists (symbol, limit) in order, each limit in force from that message symbol on. Each
+    symbol takes the flag of the limit in force when it is output, and its correction only while the
+    codeword is correctable, so after a clear the error positions still ahead are corrected.
     """
     raw = rs_decode(received, CORRECTION_LIMIT)
     output = []
     flags = []
+    limit = limit_before
+    pending = sorted(changes)
     for symbol in range(MESSAGE_LENGTH):
-        limit = limit_after if symbol >= switch else limit_before
+        while pending and pending[0][0] <= symbol:
+            limit = pending.pop(0)[1]
         correctable = not raw.uncorrectable and raw.degree <= limit
         output.append(raw.word[symbol] if correctable else received[symbol])
         flags.append(not correctable)
@@ -629,8 +633,8 @@ def decode_stream(decisions, offset=0, limit=CORRECTION_LIMIT, limits=None, spli
 
     limits maps a codeword index to the correction limit in force when that
     codeword is output, for codewords that differ from limit. splits maps a
-    codeword index to (symbol, limit) when the limit changes during its
-    output, from that message symbol on.
+    codeword index to a list of (symbol, limit) when the limit changes during
+    its output, each limit in force from that message symbol on.
     """
     limits = limits or {}
     splits = splits or {}
@@ -646,8 +650,7 @@ def decode_stream(decisions, offset=0, limit=CORRECTION_LIMIT, limits=None, spli
         output = (received if result.uncorrectable else result.word)[:MESSAGE_LENGTH]
         flags = None
         if index in splits:
-            switch, after = splits[index]
-            output, flags = split_output(received, limits.get(index, limit), after, switch)
+            output, flags = split_output(received, limits.get(index, limit), splits[index])
         codewords.append(Codeword(index, start, received, output, result.uncorrectable,
                                   result.degree, result.degree_ambiguous, flags))
         index += 1
