@@ -64,8 +64,8 @@ for test in workload converge delays decoder gaps slip resets registers collide 
 done
 [ $status -eq 0 ] && echo "PASS: 14 runs on A1"
 
-# The same checks must fail on A0, on A1 with its fields not held, and on a copy of A1 that neither
-# skips an update nor limits a codeword.
+# The same checks must fail on A0, on A1 with its fields not held, on a copy of A1 that neither
+# skips an update nor limits a codeword, and on one whose error list stops at a passed position.
 build "$work/a0" rtl
 expect_miss "$work/a0" threshold_on_a0 '0x010 reads 0x00000050, expected 0x00000f50' +test=a1_threshold
 expect_miss "$work/a0" limit_on_a0 '0x400 reads 0x00000000, expected 0x00000010' +test=a1_limit
@@ -86,6 +86,21 @@ fi
 build "$copy" "$copy/rtl"
 expect_miss "$copy" threshold_ungated 'a1_threshold: entry [0-9]*: 0x1[0-9a-f][0-9a-f] reads' +test=a1_threshold
 expect_miss "$copy" limit_ungated 'uncorrectable 1, seen 0x[0-9a-f]* 0' +test=a1_limit
+
+# a copy whose error list shifts only where it corrects, so that the positions passed while LIMIT15 was
+# set stay at its head after a clear
+held=$work/list_held
+rm -rf "$held"
+mkdir -p "$held"
+cp -R "$a1_rtl" "$held/rtl"
+sed -i 's/end else if (list_match && outputting) begin/end else if (list_hit \&\& outputting) begin/' \
+  "$held/rtl/rxdsp_dec_readout.sv"
+if cmp -s "$a1_rtl/rxdsp_dec_readout.sv" "$held/rtl/rxdsp_dec_readout.sv"; then
+  echo "FAIL: the list shift of the copy was not changed"
+  exit 1
+fi
+build "$held" "$held/rtl"
+expect_miss "$held" limit_list_held 'with pcs_uncorrectable low, sent' +test=a1_limit
 
 [ $status -eq 0 ] && echo "PASS: A1 bench runs and their fault cases"
 exit $status
