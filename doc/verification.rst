@@ -60,8 +60,8 @@ and saturated to 8 bits. With STEP 5 the canceller makes the codewords
 correctable about 1,500 cycles after the traffic starts, and error-free
 soon after.
 
-Each case writes four files to ``tests/cases``, each with a first line
-that names its generator.
+Each case writes four files to ``tests/cases``, and a case that sets flag 8
+in its meta file a fifth, each with a first line that names its generator.
 
 ================  ==========================================================
 file              content
@@ -72,6 +72,8 @@ NAME.stim.hex     ``adc_valid``, ``tx_sym`` and ``adc_data`` of every edge
 NAME.pcs.hex      the 326 expected symbols of each compared codeword, with
                   the uncorrectable flag in bit 10
 NAME.script.hex   register accesses and their expected read values
+NAME.sent.hex     the 326 message symbols sent in each compared codeword, in
+                  the order of NAME.pcs.hex (flag 8, a1_limit)
 ================  ==========================================================
 
 Register writes cross an asynchronous bridge, so their effect cycle is not
@@ -246,6 +248,9 @@ value of ID.
 The bench checks these at every cycle after the first reset:
 
 * every symbol of the compared codewords, with its uncorrectable flag;
+* in a case with NAME.sent.hex, that every symbol of a compared codeword
+  output with ``pcs_uncorrectable`` low equals the symbol sent, a check
+  that does not rest on the model;
 * 326 consecutive valid cycles per codeword, ``pcs_cw_start`` on the first,
   and a codeword start every 450 cycles (450 to 452 within four codewords of
   a slip);
@@ -375,15 +380,36 @@ a1_threshold   one stimulus twice. First with the FFE main tap at 127, so      1
                window accumulator of the high sample's phase and all of
                windows 0 and 11. The reset value and stored bits of
                ECHO_CTRL
-a1_limit       codewords of 15, 16 and 17 symbol errors with LIMIT15 clear,    9,381
-               again with it set, then 16 with it clear, LIMIT15 written
-               between two codewords' outputs; then LIMIT15 set during the
-               output of a codeword of degree 16, cleared during one of
-               degree 17 after one of its errors passed, and cleared during
-               one of degree 16 before any of its errors, each at a checked
-               edge; flags and symbols, counter deltas after each part,
+a1_limit       thirteen slips, then codewords of 15, 16 and 17 symbol errors   12,082
+               with LIMIT15 clear, again with it set, then 16 with it clear,
+               LIMIT15 written between two codewords' outputs; then LIMIT15
+               set during the output of a codeword of degree 16, cleared
+               during one of degree 17 after one of its errors passed, and
+               cleared during one of degree 16 before any of its errors;
+               then four codewords of degree 16 with LIMIT15 set at S+55
+               and cleared at S+167; every write during an output at a
+               checked edge; flags and symbols, the symbols with the flag
+               low against those sent, counter deltas after each part,
                DEC_CTRL read-back
 =============  ==============================================================  ======
+
+In the last four codewords of a1_limit, S is the edge that loads the
+codeword's first symbol into ``pcs_data``, and the errors sit at message
+symbols 20, 38 and every 18th up to 290. The write of 0x10 is sampled at
+S+55, so LIMIT15 holds from symbol 56, an error position, and the write of 0
+at S+167, the first edge that the script allows after it. Errors 56 to 164
+then leave raw with ``pcs_uncorrectable`` high, and errors 182 to 290 are
+corrected with it low (Polaris-RXDSP specification, Decoder, Output). The
+edges that can sample a write follow the cfg_clk edges, and S+55 is not
+among them before codeword 160. The thirteen slips, written during the
+first codewords of the traffic, move every later boundary to position 13,
+four edges later, where S+55 is such an edge from codeword 17 to 30.
+Codewords 2 to 4, whose boundaries the slips move, are not compared. Each
+of the three splits before them holds two or three errors in parity
+positions, which are never output. The generator checks the flags and
+symbols of the four codewords against the message sent, and it stops when
+the model's split rule is changed to end the corrections after a passed
+error (``symbol 182 of codeword 17 is not as the rule requires``).
 
 The A1 set is these two runs and the twelve A0 cases with the fields held.
 Together they took about 11 s in Verilator, a1_threshold 0.9 s and a1_limit
@@ -401,11 +427,23 @@ file's runs alone reached 100% of the lines and 98.7% of the branches,
 recorded with commit c037a3c from a coverage build that is not in the
 runs table. SO6 later passed the sign-off's coverage check on A1.
 
+With the slips and the last four codewords, a1_limit runs 12,082 cycles
+instead of 9,381, in 0.66 s against 0.53 s (medians of three, one after
+another on the shared machine at a load of 6 to 10), recorded with commit
+d520890 from runs that are not in the runs table. There the sign-off
+command's design, bench and coverage groups passed on A1 in 60 s, the
+twelve runs of the design file taking 11.9 s together, with 100% of the
+lines and 99.0% of the branches, and its design and bench groups passed on
+A0 in 33 s. ``tb/run_a1.sh`` passed its fourteen runs and eight fault
+cases in 162 s with four build jobs.
+
 Every new check failed once on a bad input. ``tb/run_a1.sh`` runs the
-fourteen runs on A1 and then the first seven cases of the table, and fails
+fourteen runs on A1 and then the first eight cases of the table, and fails
 unless each reports its miss. The rest were run once on scratch copies or
 with a plusarg, outside the script, the two on the threshold and the limit
-with the cases before the landing writes. ``make ci`` runs the script in its ``a1-bench`` step.
+with the cases before the landing writes, and those on the landing edge and
+the acknowledge with a1_limit before its slips, whose entry 28 was then the
+first write during an output. ``make ci`` runs the script in its ``a1-bench`` step.
 
 ====================  ==============================================  =============================================
 check                 bad input                                       first miss
@@ -417,12 +455,15 @@ reset values          ECHO_CTRL 0x51 sets ERR_THRESHOLD to 0          then flagg
 hold refused          ``a1_limit`` with ``+hold_a1_fields``           refused before the first reset
 ECHO_CTRL read-back   ``a1_threshold`` on A0                          entry 0, ECHO_CTRL reads 0x00000050 for
                                                                       0x00000f50
-DEC_CTRL read-back    ``a1_limit`` on A0                              entry 15, DEC_CTRL reads 0 for 0x00000010
+DEC_CTRL read-back    ``a1_limit`` on A0                              entry 28, DEC_CTRL reads 0 for 0x00000010
 skip of updates       ``a1_threshold`` on A1 with input ``b`` of      monitor window 9, MON_SUM 2337 for 2309, then
                       ``u_dfe.u_update_gate`` tied high again         accumulator reads (111 misses in all)
-flags, pass-through,  ``a1_limit`` on A1 with input ``b`` of          codeword 9 not flagged, then 1,169 symbol
+flags, pass-through,  ``a1_limit`` on A1 with input ``b`` of          codeword 9 not flagged, then 1,622 symbol
 counters              ``u_correctable_gate`` tied high again          misses, DEC_CORR_COUNT moved by 96 for 63,
                                                                       DEC_UNCORR_COUNT by 0 for 2
+symbols with the      ``a1_limit`` on A1 whose error list shifts      codeword 13 symbol 278: 0x0b9 with
+flag low as sent      only where it corrects, as the read-out did     pcs_uncorrectable low, sent 0x250, then 32
+                      before the list advanced at every match         more, 28 of them in codewords 17 to 20
 skip only above the   ``a1_threshold`` on A1 skipping also at         monitor window 11, then the accumulators
 threshold             equality
 limit from degree 16  ``a1_limit`` on A1 limiting from degree 15      codeword 8, of 15 errors, flagged,
@@ -432,6 +473,10 @@ landing edge          copy of ``a1_limit`` whose entry 28 expects     entry 28, 
 acknowledge at        ``a1_limit`` with ``+period_ns=2.0``, where     entry 28, write of 0x400 not acknowledged at
 ``c+4``               the clk_dsp half needs more than a cfg_clk      cfg_clk edge c+4
                       cycle
+symbols with the      copy of ``a1_limit.sent.hex`` with symbol 200   codeword 18 symbol 200: 0x3d4 with
+flag low as sent      of codeword 18 changed                          pcs_uncorrectable low, sent 0x3d5, alone
+sent symbols          ``a1_limit`` without ``a1_limit.sent.hex``      codeword 5 symbol 0: no sent symbol in the
+present                                                               case, and each compared symbol after it
 ====================  ==============================================  =============================================
 
 Running
@@ -646,7 +691,7 @@ threshold_readback_1  input ``a`` of ``g_threshold[1]`` at 0      a1_threshold, 
                                                                   resets
 threshold_readback_2  input ``a`` of ``g_threshold[2]`` at 0      as above        entry 0, 0x00000b50 for 0x00000f50
 threshold_readback_3  input ``a`` of ``g_threshold[3]`` at 0      as above        entry 0, 0x00000750 for 0x00000f50
-limit_readback        input ``a`` of ``u_limit_readback`` at 0    a1_limit        entry 15, DEC_CTRL reads 0 for 0x00000010
+limit_readback        input ``a`` of ``u_limit_readback`` at 0    a1_limit        entry 28, DEC_CTRL reads 0 for 0x00000010
 ====================  ==========================================  ==============  ==========================================
 
 The four compare faults are caught in the first segment of a1_threshold, at
@@ -749,9 +794,14 @@ Limits
   move of these writes was seen only in MON_SUM of its window, by one or
   two, so each pin rests on the error of one sample. The generator keeps it
   visible for the present stimulus only.
-* LIMIT15 is set during one split codeword and cleared during two, one with
-  an error passed before the clear and one without. A write that leaves
-  LIMIT15 as it was during such a codeword is not run.
+* LIMIT15 is set during the output of five codewords and cleared during
+  six, each clear with errors ahead of it and all but one with errors
+  passed before it. The four codewords that are set and cleared are of
+  degree 16 and hold no parity error. A write that leaves LIMIT15 as it was
+  during such a codeword is not run.
+* Only a1_limit carries the symbols sent, so the check of the symbols with
+  ``pcs_uncorrectable`` low against them does not run in the other cases,
+  and its codewords 2 to 4, behind the slips, are not compared.
 * Apart from the landing writes, the effect of a register write during
   traffic is checked as an outcome (a bound on the accumulator, a cleared
   window, a frozen coefficient), not bit for bit, and a collision of a write
