@@ -79,7 +79,7 @@ module rxdsp_tb;
   logic [31:0] cfg_rdata;
   logic        cfg_ack;
   logic        scan_en = 1'b0;
-  logic        scan_mode = 1'b0;
+  logic        scan_mode = 1'b1;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
@@ -828,7 +828,12 @@ module rxdsp_tb;
     loaded = 1'b1;
 
     // power-up: both resets low with cfg_clk running
-    repeat (6) @(negedge cfg_clk);
+    // The reset synchronizers start in any state, so the clk_dsp domain may run out of reset until cfg_clk
+    // has sampled rst_dsp_n low three times. scan_mode is high until then, so that the reset pins act from
+    // the first edge.
+    repeat (4) @(negedge cfg_clk);
+    scan_mode <= 1'b0;
+    repeat (2) @(negedge cfg_clk);
     rst_cfg_n <= 1'b1;
     judge = 3;
     quiet_from = $realtime;
