@@ -51,6 +51,7 @@ module rxdsp_tb;
   localparam logic [7:0] OP_READ_HELD = 8'h10;
   localparam logic [7:0] OP_WRITE_HELD = 8'h11;
   localparam logic [7:0] OP_WRITE_AT = 8'h12;
+  localparam logic [7:0] OP_LINE = 8'h13;
 
   localparam logic [11:0] ADDR_MON_SUM = 12'h341;
   localparam logic [11:0] ADDR_MON_COUNT = 12'h342;
@@ -182,9 +183,16 @@ module rxdsp_tb;
     quiet_from = $realtime + 40.0;
   endfunction
 
-  // traffic: 1 replays the case, 2 loops it, 3 replays it behind a constant valid word that also runs through resets
+  // traffic: 1 replays the case, 2 loops it, 3 replays it behind a constant valid word that also runs through resets,
+  // 4 replays the line from edge 0 of every segment
   int traffic_mode = 0;
   int free_index = 0;
+
+  // line: its words in the stimulus, its first expected codeword, and the codewords compared in this segment
+  int line_offset = 0;
+  int line_cycles = 0;
+  int line_block = 0;
+  int line_count = 0;
 
   always @(negedge clk_dsp) begin
     logic [43:0] word;
@@ -203,6 +211,8 @@ module rxdsp_tb;
           word = stim[upcoming - t0];
         else if (!tracking || upcoming < t0)
           word = {4'h1, 8'h00, meta[META_PRESET]};
+      end else if (traffic_mode == 4 && tracking && upcoming >= 0 && upcoming < line_cycles) begin
+        word = stim[line_offset + upcoming];
       end
     end
     adc_data <= word[31:0];
@@ -224,6 +234,8 @@ module rxdsp_tb;
   bit  comparing = 1'b0;
 
   function automatic int expected_block(int index);
+    if (traffic_mode == 4)
+      return index < line_count ? line_block + index : -1;
     if (index >= a_first && index < a_first + a_count)
       return index - a_first;
     if (index >= b_first && index < b_first + b_count)
@@ -270,7 +282,7 @@ module rxdsp_tb;
             end
           end
           cw_index = cw_index + 1;
-          comparing = traffic_mode == 1;
+          comparing = traffic_mode == 1 || traffic_mode == 4;
           symbol_index = 0;
           start_edge = edge_now;
           in_codeword = 1'b1;
@@ -302,6 +314,13 @@ module rxdsp_tb;
       end
     end
   end
+
+  // a segment of the line ends with a clk_dsp reset
+  function automatic void check_line_end();
+    if (judge == 1 && traffic_mode == 4 && compared < line_count)
+      fail($sformatf("only %0d of %0d codewords of the line compared before the clk_dsp reset", compared,
+                     line_count));
+  endfunction
 
   // 1 at the first codeword of the payload span, 2 at its end
   function automatic int segment_payload_window(int index);
@@ -425,6 +444,7 @@ module rxdsp_tb;
   task automatic dsp_reset(input int cycles);
     @(negedge cfg_clk);
     rst_dsp_n <= 1'b0;
+    check_line_end();
     enter_reset();
     repeat (cycles) @(negedge cfg_clk);
     rst_dsp_n <= 1'b1;
@@ -581,6 +601,7 @@ module rxdsp_tb;
         raise(1'b1, address, data);
       if (step == fall_step) begin
         rst_dsp_n <= 1'b0;
+        check_line_end();
         enter_reset();
       end
       if (step == rise_step)
@@ -767,6 +788,13 @@ module rxdsp_tb;
       end
       OP_MONITOR: check_monitor(int'(address), value, aux);
       OP_MARK: onset = int'(value);
+      OP_LINE: begin
+        traffic_mode = 4;
+        line_offset = int'(value[15:0]);
+        line_cycles = int'(value[31:16]);
+        line_block = int'(aux[7:0]);
+        line_count = int'(aux[15:8]);
+      end
       default: fail($sformatf("entry %0d: unknown operation 0x%02h", index, op));
     endcase
   endtask
@@ -795,6 +823,7 @@ module rxdsp_tb;
   initial begin : main
     string stem;
     int length;
+    int first_entry;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     hold_a1_fields = $test$plusargs("hold_a1_fields");
@@ -827,6 +856,13 @@ module rxdsp_tb;
       slots[i] = '0;
     loaded = 1'b1;
 
+    // a line from power-up runs from the first edge 0
+    first_entry = 0;
+    while (first_entry < length && script[first_entry][83:76] == OP_LINE) begin
+      run_entry(first_entry);
+      first_entry++;
+    end
+
     // power-up: both resets low with cfg_clk running
     // The reset synchronizers start in any state, so the clk_dsp domain may run out of reset until cfg_clk
     // has sampled rst_dsp_n low three times. scan_mode is high until then, so that the reset pins act from
@@ -841,7 +877,7 @@ module rxdsp_tb;
     rst_dsp_n <= 1'b1;
     wait_segment();
 
-    for (int i = 0; i < length; i++)
+    for (int i = first_entry; i < length; i++)
       run_entry(i);
 
     while (compared < a_count + b_count && total_edges < int'(meta[META_LIMIT_EDGES]))
