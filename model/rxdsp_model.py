@@ -675,3 +675,39 @@ def counter_values(codewords, upto, bits=32):
 
 def coefficient_read(value):
     return int(value) & 0xFFFFFFFF
+
+
+# reset of clk_dsp alone
+
+CHIEN_START = 453
+CHIEN_CYCLES = 368
+ROOT_STAGES = 5
+
+
+def chien_first_edge(start):
+    """First edge of the Chien and Forney stage of the codeword at position start, D_b + 453."""
+    block = (start + POSITIONS_PER_CODEWORD - 1) // 4
+    return block + 7 + CHIEN_START
+
+
+def root_pipeline_edges(start, positions, lead):
+    """Edges after which a root of the codeword at position start is in the five stages of its error value.
+
+    The search takes one position per cycle, so the root of position p enters the stages lead + p edges
+    after the first edge of the stage. The specification does not fix lead.
+    """
+    edges = set()
+    for position in positions:
+        first = chien_first_edge(start) + lead + position
+        edges.update(range(first, first + ROOT_STAGES))
+    return edges
+
+
+def outputs_before_reset(codewords, reset_edge):
+    """Codewords whose message symbols have all left before the flops load their reset at reset_edge.
+
+    A reset of clk_dsp alone returns the data path, the decoder and its counters to their reset values, so
+    a codeword still in the decoder is lost. The next segment starts from the reset values, and its
+    codewords and counters are those of a run from its own edge 0.
+    """
+    return [c for c in codewords if first_symbol_edge(c.start) + MESSAGE_LENGTH <= reset_edge]
