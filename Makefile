@@ -538,6 +538,35 @@ check-reset-x: design.json tests/reset_x/reset_x_tb.sv
 	grep -q '^fail: pcs_valid is x' $(RESET_SIM)/skipped.log
 	grep -q '^RESET X CHECK FAILED' $(RESET_SIM)/skipped.log
 
+# Start states: the decoder and resets runs from zeros, from all ones and from
+# random starts. The same runs on a copy whose Chien stage keeps its valid and
+# root bits at start must fail: decoder from every start, resets from all ones.
+.PHONY: check-start-state check-start-state-fault
+START_STATE ?= build/start_state
+START_STATE_FAULT := $(START_STATE)/fault
+
+check-start-state:
+	tests/start_state/run.sh rtl $(START_STATE)
+
+check-start-state-fault:
+	rm -rf $(START_STATE_FAULT)
+	@mkdir -p $(START_STATE_FAULT)
+	cp -R rtl $(START_STATE_FAULT)/rtl
+	sed -e 's/sum_valid <= !start && running/sum_valid <= running/' \
+	  -e "/^    if (start)$$/{N;s/if (start)\(\n      stage_root <= '0;\)/if (1'b0)\1/}" \
+	  rtl/rxdsp_dec_chien.sv > $(START_STATE_FAULT)/rtl/rxdsp_dec_chien.sv
+	test "$$(diff rtl/rxdsp_dec_chien.sv $(START_STATE_FAULT)/rtl/rxdsp_dec_chien.sv | grep -c '^>')" -eq 2
+	! tests/start_state/run.sh $(START_STATE_FAULT)/rtl $(START_STATE_FAULT) > $(START_STATE_FAULT)/check.log
+	cat $(START_STATE_FAULT)/check.log
+	test "$$(grep -c '^fail: decoder from' $(START_STATE_FAULT)/check.log)" -eq 7
+	grep -Eq '^fail: decoder from zeros: decoder: codeword 0 symbol 0: .* uncorrectable 0, seen 0x[0-9a-f]+ 1' \
+	  $(START_STATE_FAULT)/check.log
+	grep -Eq '^fail: resets from ones: resets: codeword 0 symbol 0: .* uncorrectable 0, seen 0x[0-9a-f]+ 1' \
+	  $(START_STATE_FAULT)/check.log
+	grep -q '^START STATE CHECK FAILED' $(START_STATE_FAULT)/check.log
+
+CI_FUNCTION_STEPS += check-start-state check-start-state-fault
+
 # the project's equivalence check: the routed netlist against the rtl
 include tools/equivalence.mk
 
