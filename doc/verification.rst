@@ -157,7 +157,14 @@ edges of the two clocks never coincide, and the bench needs the timescale
 ``1ns/1fs``. The bench derives edge 0 from its own release of
 ``rst_dsp_n`` as Polaris-RXDSP interface states (Resets), and drives the
 ports of edge ``n`` from the trace at the falling edge before it. Outputs
-are sampled at falling edges. Scan inputs are held at 0.
+are sampled at falling edges. ``scan_en`` and ``scan_in`` are held at 0.
+
+``scan_mode`` is high for the first four cfg_clk cycles of power-up, while
+both resets are low, and 0 from then on. The reset synchronizers start in
+an arbitrary state, and without the bypass the clk_dsp domain can run out
+of reset until cfg_clk has sampled ``rst_dsp_n`` low three times. From all
+ones the window's held-address assertion (Register-file clocks) then fails
+at the first clk_dsp edge.
 
 The traffic mode is set by the script.
 
@@ -170,6 +177,8 @@ mode  ports of the data path
 3     as 1, but with ``adc_valid`` high and ``adc_data`` at the meta word
       15 before the traffic start and through every clk_dsp reset, not
       compared
+4     the case's line from edge 0 of every segment, zero after it (First
+      codewords)
 ====  =====================================================================
 
 The host normally drops its request in the cfg_clk cycle after it sees
@@ -284,8 +293,11 @@ delays         windows written 0, 2047, D_MIN-1, D_MAX+1 and in range,         6
                the traffic reflecting window 5 is moved from 1001 to 1105
                at a checked edge (2870), with its monitor window and its
                accumulators compared
-decoder        codewords with 0, 1, 5, 16, 17 (spread and burst), 18, 20 and   9,400
-               34 symbol errors, counter deltas
+decoder        codeword 0 of a line after power-up, a clk_dsp reset while      14,000
+               roots of a burst fill the Forney stages, codewords 0 and 1 of
+               the line after it, counters of each; then codewords with 0,
+               1, 5, 16, 17 (spread and burst), 18, 20 and 34 symbol errors,
+               counter deltas
 gaps           one-cycle gaps at the eight token phases, gaps of 2, 3 and 5    14,100
                cycles and one of 1,100 cycles, monitor counts; before the
                gaps FFE tap 1, DFE_TAP and SLICER_LEVEL written at checked
@@ -293,11 +305,12 @@ gaps           one-cycle gaps at the eight token phases, gaps of 2, 3 and 5    1
                and followed by its monitor window
 slip           far-end codewords at position 3, three slips, codewords before  8,600
                (uncorrectable) and after (clean) compared
-resets         cfg_clk reset at three phases of a write during compared        21,600
-               traffic, clk_dsp reset at ten phases of a write with an access
-               at its end, then a compared segment, during whose last
-               codeword twelve short cfg_clk resets over a write, each with a
-               read at once
+resets         a clk_dsp reset before the first Chien search, codewords 0 and  24,300
+               1 of a line after it with their counters; cfg_clk reset at
+               three phases of a write during compared traffic, clk_dsp
+               reset at ten phases of a write with an access at its end,
+               then a compared segment, during whose last codeword twelve
+               short cfg_clk resets over a write, each with a read at once
 registers      ID, reset values, held and chained accesses, stored bits,       46,400
                clamps, sign extension, unmapped addresses and the one-bit
                aliases of registers that hold a non-zero value, distinct
@@ -327,15 +340,10 @@ with ``--binary --timing``), one after another on the shared machine, with
 ``delays`` the longest at 5.0 s and ``resets`` at 1.6 s. Before the one-bit
 moves and the short cfg_clk resets, the same runs took 14.7 s there
 (``delays`` 0.8 s, ``resets`` 1.2 s). These times were recorded with commit
-6f03245 from a run that is not in the runs table. At commit 70458f2 the
-runs also passed from a random start of every register and from all ones
-(``--x-initial unique``, ``+verilator+rand+reset+2`` and ``+1``). With the
-window's held-address assertion compiled in (Register-file clocks), a run
-from all ones now stops at time 0, before the first reset, because the
-clk_dsp domain then starts out of reset with ``read_ready`` and a history
-write high. ``delays``, ``resets`` and ``registers`` passed from a random
-start (``+2``) at commit 6f03245, and ``workload`` stopped in the same way
-from all ones, so this does not come from the new runs.
+6f03245 from a run that is not in the runs table. With the lines of First
+codewords, all twelve runs passed once from all ones and from random starts
+of every register (``--x-initial unique``, ``+verilator+rand+reset+1``, and
+``+2`` with seeds 1 and 2), outside any script.
 
 The landing writes of ``gaps`` and ``delays`` add script entries and no
 cycles. The twelve runs took 23.1 s one after another with them and 24.3 s
@@ -344,6 +352,97 @@ about 9 (``delays`` 6.4 and 6.8 s, ``gaps`` 1.7 and 2.1 s). With these
 cases the sign-off command's design and bench groups passed (16 of 16 bench
 items, 67 s with its build), and so did ``tb/run_a1.sh`` on A1 with its
 fault cases.
+
+First codewords
+===============
+
+The first codeword after power-up or after a reset of clk_dsp alone
+(Polaris-RXDSP interface, Resets) is checked with a line, a second stimulus
+in the files of ``decoder`` and ``resets`` that the bench replays from edge
+0 of every segment in traffic mode 4. A script entry names the line and the
+number of its codewords that the segment compares from codeword 0, and a
+clk_dsp reset that ends the segment before they are all compared is a miss.
+A line entry at the head of the script acts before the power-up release.
+
+The line holds three codewords from position 0 at 32 LSB per level unit,
+with uniform noise of up to 16 LSB, no echo and no post-cursor, so that
+every setting but SLICER_LEVEL stays at its reset value. Each segment writes
+SLICER_LEVEL 32 as its first access, which lands near edge 43. Until then
+the reset level of 64 decides the outer levels as inner ones, so the first
+64 message symbols of codeword 0 use the inner levels alone, and the
+generator stops unless the codewords are the same with the write landing at
+edge 8, 44 or 78. Each compared codeword is checked symbol by symbol with
+its flag, and the three decoder counters are read after the
+``pcs_cw_start`` of the segment's last compared codeword.
+
+=======  =======  =============================================  =====================================
+run      segment  compared                                       ends with a clk_dsp reset
+=======  =======  =============================================  =====================================
+decoder  1        codeword 0 (9 errors)                          after edge 2121, flops reset at 2166,
+                                                                 roots in the Forney stages
+decoder  2        codewords 0 and 1 (4 errors)                   after edge 2193, the last search over
+resets   1        none                                           after edge 260, flops reset at 309,
+                                                                 before the first search (909)
+resets   2        codewords 0 (17 errors) and 1 (no error)       after edge 2193, the last search over
+=======  =======  =============================================  =====================================
+
+The line stops before the last reset, and the run's former content follows
+it unchanged.
+
+Codeword 2 of the line in ``decoder`` has 17 errors at positions 343 to 359.
+The model places the Chien stage of a codeword at ``D_b + 453`` with one
+position per cycle (Polaris-RXDSP specification, Decoder, Output), and the
+root of position ``p`` in the five Forney stages from ``lead + p`` edges
+after that. The specification does not give ``lead``, so the generator
+places the first reset, from the bench's clock phases, where a root is in
+the stages for every lead from 0 to 3 and three edges either way. An
+instrumented copy of the bench outside the repository showed lead 2, the
+search starting at edge 1809 and the stages holding the roots of positions
+351 to 355 when the flops loaded the reset at edge 2166.
+
+From a start of zeros no bit is left in the Chien stage at power-up, so
+there only the reset of ``decoder`` during the search can fail the first
+codeword after it, and the sign-off command runs that case. The start-state
+check runs the others.
+
+Start states
+------------
+
+``tests/start_state/run.sh`` builds the bench with ``--x-initial unique``
+and runs ``decoder`` and ``resets`` from zeros, from all ones
+(``+verilator+rand+reset+1``) and from random starts with seeds 1 to 5
+(``+verilator+rand+reset+2 +verilator+seed+N``). It fails unless every run
+ends in ``BENCH PASS`` with no error. ``make check-start-state-fault`` runs it
+on a copy of the RTL whose Chien stage does not clear ``sum_valid`` and
+``stage_root`` at start, and requires ``decoder`` to fail from all seven
+starts and ``resets`` from all ones, each with codeword 0 flagged. Both
+targets run in the function lane of ``make ci``.
+
+=======  ==============  ===========  ==============================
+run      start           present RTL  stage without the clear at start
+=======  ==============  ===========  ==============================
+decoder  zeros, seed 5   pass         fails in segment 2
+decoder  ones, seeds     pass         fails in segment 1
+         1 to 4
+resets   zeros, seed 5   pass         passes
+resets   ones, seeds     pass         fails in segment 2
+         1 to 4
+=======  ==============  ===========  ==============================
+
+Every failure reports first ``codeword 0 symbol 0: expected data 0x1f5
+uncorrectable 0, seen 0x1f5 1`` (``decoder``) or ``expected data 0x1d7
+uncorrectable 0, seen 0x1d7 1`` (``resets``), then raw symbols and the
+counters. In segment 2 of ``decoder`` DEC_CORR_COUNT reads 4 for 13 and
+DEC_UNCORR_COUNT 1 for 0. The sign-off command's bench group fails with that
+Chien stage in ``decoder`` alone, with the first of these messages. The check
+takes 46 s with its build, and the fault target 48 s.
+
+With the lines, ``decoder`` runs 13,980 cycles and ``resets`` 24,332. The
+twelve runs took 14.7 s one after another and 15.7 s with the cases before
+(``decoder`` 0.89 and 0.58 s, ``resets`` 1.31 and 1.15 s), medians of three
+measured in turn at a load of about 6. The sign-off command's design, bench
+and coverage groups passed with them (16 of 16 bench items in 36 s with its
+build, 100% of the lines and 98.8% of the branches).
 
 Runs on A1
 ==========
@@ -450,6 +549,11 @@ The bench runs from the project root, one run for each ``+test=NAME``::
 
 A run ends with ``BENCH PASS`` only when no check failed. Each miss is an
 ``$error`` with the run, the time, the edge, and the expected and seen values.
+
+The start-state check and its fault case::
+
+    make check-start-state
+    make check-start-state-fault
 
 The runs on A1 and their fault cases need the patched RTL first::
 
@@ -764,9 +868,17 @@ Limits
 * The bench accepts ``cfg_ack`` at the second cfg_clk edge that samples
   ``rst_cfg_n`` low and requires it low from the third.
 * On the A1 RTL built with ``--x-initial unique``, a1_threshold and
-  a1_limit pass from a random start (``+verilator+rand+reset+2``). From all
-  ones (``+verilator+rand+reset+1``) the window's assertion stops them at
-  time 0, before the first reset, with a write to the held read address 31
-  of window 0's odd file, and it stops ``workload`` with the fields held
-  in the same way. The all-ones start therefore no longer passes as the Runs
-  section records, and the cause is older than the landing writes.
+  ``workload``, ``decoder`` and ``resets`` with the fields held pass from
+  all ones (``+verilator+rand+reset+1``).
+* a1_limit fails on the A1 RTL from zeros and from all ones at six
+  symbols of codeword 13 (first ``codeword 13 symbol 229: expected data
+  0x296 uncorrectable 0, seen 0x3ca 0``). The read-out advances its error list at
+  every position match, so it corrects the errors still ahead after a
+  clear of LIMIT15, which the model's split rule passes on raw.
+* The interface holds ``scan_mode`` at 0 in function mode, and the bench
+  raises it during the reset of power-up. No run therefore starts the
+  clk_dsp domain out of reset from an arbitrary state, which the interface
+  allows before the reset takes hold.
+* The start-state check finds the stale roots of power-up from a random
+  start only when one of them is set, which it was in four of the five
+  seeds.
