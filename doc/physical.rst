@@ -10,9 +10,12 @@ symbols leave on the east edge. The sizes are derived from the measured
 design. The flow that builds the block is in ``flow/`` and its settings in
 ``flow/settings.tcl``.
 
-Measured figures are of the routed A0 layout of run R6 (commit 22a6f55)
-unless another run is named. R6 differs from release 1.1's R5 only from the
-placement stage on (Placement).
+Measured figures are of the routed A0 layout of run R7 (commit 32cce27)
+unless another run is named. R7 is laid out from the synthesis of two
+decoder mends (commits 8283301 and 32cce27) with the flow, constraints,
+settings, outline, pins, grid and register-file places of release 1.3's R6.
+R6 differed from release 1.1's R5 only from the placement stage on
+(Placement).
 
 Outline
 =======
@@ -34,10 +37,11 @@ die                          234.414 x 148.500 um, 34,810 um2
 ===========================  ===========================
 
 The outline was fixed at RTL freeze (commit a9b86ca) with the figures
-above. The file clock gates, with their enable registers, add about 22 um2,
-and the floorplan of run R6 reads a start area of 16,481.9 um2 (59.9%). The floorplan holds the die and core as settings and prints the start
-utilization of the netlist it reads, which the floorplan check holds at 60%
-within one point.
+above. The file clock gates, with their enable registers, add about 22 um2
+and the two decoder mends 10 um2, and the floorplan of run R7 reads a start
+area of 16,491.9 um2 (59.9%). The floorplan holds the die and core as
+settings and prints the start utilization of the netlist it reads, which the
+floorplan check holds at 60% within one point.
 
 Macros
 ======
@@ -106,7 +110,7 @@ Taps
 Rows beside macros are shorter than the 14 um that the stock tap command
 needs, so the flow places its own taps in every row piece at a pitch of at
 most 40 um, which keeps every cell centre within 20 um of a tap against the
-kit's 30 um. Run R6 places 3,204 taps in 1,507 row pieces.
+kit's 30 um. Run R7 places 3,204 taps in 1,507 row pieces.
 
 Power grid
 ==========
@@ -259,7 +263,7 @@ layout's build folder: stacks on each rail piece and cuts per level, the
 least cuts on V4 and V5 on any register file's supply stripe, and the
 straps under each bump. The floorplan check holds at least one stack on
 every rail piece, eight cuts on V4 and V5 on every supply stripe and two
-straps under every pad. On the grid of run R6 every rail piece has at least
+straps under every pad. On the grid of run R7 every rail piece has at least
 one stack, every rail stack three cuts on each level but V5, every supply
 stripe 13 or more cuts on V4 and V5, and every bump two or three straps of
 its net.
@@ -286,7 +290,7 @@ Scan
 Every flop but the nine reset synchronizer flops is swapped to SDFH after
 the floorplan, and the chains are stitched by location after global
 placement. Chains 0 to 14 hold the clk_dsp flops (982 or 983 each when
-stitched in run R6) and chain 15 the 100 cfg_clk flops. No chain crosses a
+stitched in run R7) and chain 15 the 100 cfg_clk flops. No chain crosses a
 domain or ends on a synchronizer's first stage. SDFH has only a QN output,
 so every stage of a chain inverts. Spare flops join the nearest clk_dsp
 chain. The clock gates take scan_en on SE.
@@ -301,12 +305,12 @@ with their inputs tied, and SDFH flops on clk_dsp in the chains.
 
 The spares are set at 2.25% of the cell area (``flow/settings.tcl``), so
 that 2% stays free after A1. The spare stage takes that share of the cells
-it finds (16,931.9 um2 in run R6) and gives every cluster the same whole
-number of sets, rounded up. In run R6 that is six sets a cluster, 2,880
-cells of 425.2 um2, which is 2.39% of the routed cell area (17,816.1 um2).
+it finds (16,955.2 um2 in run R7) and gives every cluster the same whole
+number of sets, rounded up. In run R7 that is six sets a cluster, 2,880
+cells of 425.2 um2, which is 2.40% of the routed cell area (17,704.5 um2).
 Each metal-only change may use fewer than 30 spare cells. The two changes
-of A1 took 29 and 8, and 420.3 um2 (2.36%) stays free, with every spare
-type within 19.6 um of every core point (run E3).
+of A1 took 29 and 8, and 420.3 um2 (2.37%) stays free, with every spare
+type within 19.9 um of every core point (run E4).
 
 Clock tree
 ==========
