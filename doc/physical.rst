@@ -276,13 +276,16 @@ Global placement is timing and routability driven, at the density of
 switching port, repairs slew, capacitance and fanout, and then repairs
 setup with ideal clocks at SS on the placement's wire estimate, before it
 legalises. The tree is thus built on a placement that meets the clock:
-setup after placement is met in run R6 (no negative slack), where release
+setup after placement is met in run R7 (no negative slack), where release
 1.1's R5 left -56.1 ps and six endpoints more than 5% of the period short,
-behind the smallest scan flops driving long wires. That repair costs 0.5%
-of cell area and raises the SLVT share from 9.4% to 15.7% of cells. After
-the tree, setup starts at -18.7 ps where R5 started at -67.4 ps, the repair
-there resizes 27,513 cells where it resized 104,842, and R6 meets setup by
-+28.8 ps once routed (R5: +15.1 ps).
+behind the smallest scan flops driving long wires. In R7 that repair finds
+62 endpoints short, the worst by 51.7 ps, and meets them with 0.2% more
+cell area. After the tree, setup starts at -17.7 ps where R5 started at
+-67.4 ps, and the repair there resizes 62,470 cells where it resized
+104,842. R7 meets setup at SS by +12.1 ps once routed and by +17.0 ps in
+the sign-off's own timing (run SO18), against +28.8 ps routed in release
+1.3's R6 and +15.1 ps in R5. SLVT cells are 9.7% of the 122,662 cells of
+R7 (R6: 15.7%, R5: 9.4%).
 
 Scan
 ====
