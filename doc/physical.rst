@@ -318,12 +318,14 @@ type within 19.9 um of every core point (run E4).
 Clock tree
 ==========
 
-clk_dsp enters at the south edge centre. In run R6 it reaches 15,153
-sinks through 135 clock gates and 1,126 LVT buffers (BUFx4 to BUFx24) in up
-to seven levels. Release 1.1's R5 had 722: the builder now drives about 15
-sinks a leaf where it drove about 33, with a largest slew at a register of
-38.6 ps for 46.2 ps. The tree is built under a skew bound of 40 ps, with gated
-branches balanced in the same tree.
+clk_dsp enters at the south edge centre. In run R7 it reaches 15,153
+sinks through 135 clock gates and 639 LVT buffers (BUFx4 to BUFx24) in up
+to six levels. The 560 leaf buffers drive about 27 sinks each, with a
+largest slew at a register of 38.5 ps. The builder sizes the tree on each
+placement with the same settings, and it chose 1,126 buffers of about 15
+sinks a leaf in R6 and 722 of about 33 in release 1.1's R5. The tree is
+built under a skew bound of 40 ps, with gated branches balanced in the same
+tree.
 
 The 56 register-file clock pins stay on the register tree, each behind its
 own file clock gate. The gates are leaf gates like the others, so the
@@ -338,20 +340,21 @@ at double spacing and the least width. The kit allows M6 and M7 only at
 taper at the least width and lose its extra spacing as well.
 
 Measured by the project's clock tree check on the routed and extracted
-layout of run R6, over every sink with the file clock pins:
+layout of run R7, over every sink with the file clock pins:
 
 ======  ====================  =========  ========
 corner  insertion (ps)        mean (ps)  skew (ps)
 ======  ====================  =========  ========
-SS      221.1 to 237.0        228.3      15.9
-TT      163.0 to 179.7        170.8      16.6
-FF      130.1 to 147.9        138.4      17.8
+SS      217.3 to 240.6        226.0      23.3
+TT      160.8 to 180.5        170.2      19.7
+FF      127.4 to 148.9        138.9      21.5
 ======  ====================  =========  ========
 
-At SS the earliest sink is a Berlekamp register and the latest a window
-register. In release 1.1's R5 both were file clock pins, each behind its
-gate and that gate's buffer, with 21.4 ps of skew; release 1.0 read 14.5 ps
-at SS, with the pins on plain leaf buffers.
+At SS the earliest sink is a tap register of window 9 and the latest the
+read clock pin of window 2's odd file. In release 1.1's R5 both ends were
+file clock pins, each behind its gate and that gate's buffer, with 21.4 ps
+of skew, and release 1.0 read 14.5 ps at SS with the pins on plain leaf
+buffers.
 
 The plan aimed at 300 ps at SS. No delay was added to reach it, because
 it would only widen the derated spread inside the block, so the top
