@@ -123,11 +123,12 @@ Budget
 ------
 
 The static drop limit is 2% of 0.63 V at SS, 12.6 mV on each net. The
-sign-off power of the workload at SS is 107.31 mW, about 170 mA a net (run
-IR-D, release 1.1's layout; release 1.2's R6 draws 109.67 mW, run IR-E). The analysis adds the stated 1.2 and 2.0 mW of each register file to
-the Liberty power of its gated clock pins, 0.884 mW a window file and 0.36
-mW a codeword buffer, so a window file draws 2.08 mW (3.3 mA) and a buffer
-2.36 mW (3.75 mA). Before the file clocks were gated each file drew 7.7 mW
+sign-off power of the workload at SS is 107.39 mW on R7, about 170 mA a net
+(run SO18). Release 1.1's layout drew 107.31 mW (run IR-D) and R6 109.67 mW
+(run IR-E). The analysis adds the stated 1.2 and 2.0 mW of each register
+file to the Liberty power of its gated clock pins, 0.884 mW a window file
+and 0.36 mW a codeword buffer, so a window file draws 2.08 mW (3.3 mA) and
+a buffer 2.36 mW (3.75 mA). Before the file clocks were gated each file drew 7.7 mW
 of Liberty power, and the block 300.81 mW (run SO9). The analysis uses the
 kit's resistances: M1 and M2 rails of 18 nm at 70.4 and 46.2 ohm/um, M8 and
 M9 at 0.40 ohm a square (0.256 ohm/um for a 1.56 um strap), 17.2 ohm a cut
@@ -172,13 +173,14 @@ margin                                     1.1 mV
 =========================================  ==========  ==========================================
 
 A buffer draws 3.75 mA but overlaps each pad by 11 um of its 28 um, so its
-strap share is about the same. Run IR-D measured 5.1 mV on VDD and 5.4 mV on
-VSS at the worst file (window 6's even file), and 6.0 and 6.3 mV at the
-worst cell, 0.95% and 0.99% of the supply. On release 1.2's R6 (run IR-E)
-the worst file reads 5.0 and 5.8 mV and the worst cell 5.4 and 6.6 mV,
-0.86% and 1.04%. Release 1.0's two rows of files
-under a band of straps fed from beyond their ends read 120 mV at 14.1 mA
-(runs IR-A to IR-C, SO9).
+strap share is about the same. On R7 the sign-off measures 4.9 mV on VDD at
+the worst file (window 6's even file) and 6.3 mV on VSS (window 2's odd
+file), and 5.95 and 6.88 mV at the worst cell, 0.94% and 1.09% of the
+supply (run SO18). Release 1.1's layout read 5.1 and 5.4 mV at the worst
+file and 6.0 and 6.3 mV at the worst cell (run IR-D), and R6 5.0 and 5.8 mV
+and 5.4 and 6.6 mV (run IR-E). Release 1.0's two rows of files under a band
+of straps fed from beyond their ends read 120 mV at 14.1 mA (runs IR-A to
+IR-C, SO9).
 
 Bumps and straps
 ----------------
