@@ -127,12 +127,13 @@ sign-off power of the workload at SS is 107.39 mW on R7, about 170 mA a net
 (run SO18). Release 1.1's layout drew 107.31 mW (run IR-D) and R6 109.67 mW
 (run IR-E). The analysis adds the stated 1.2 and 2.0 mW of each register
 file to the Liberty power of its gated clock pins, 0.884 mW a window file
-and 0.36 mW a codeword buffer, so a window file draws 2.08 mW (3.3 mA) and
-a buffer 2.36 mW (3.75 mA). Before the file clocks were gated each file drew 7.7 mW
-of Liberty power, and the block 300.81 mW (run SO9). The analysis uses the
-kit's resistances: M1 and M2 rails of 18 nm at 70.4 and 46.2 ohm/um, M8 and
-M9 at 0.40 ohm a square (0.256 ohm/um for a 1.56 um strap), 17.2 ohm a cut
-on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7 and 6.3 on V8.
+and 0.36 mW a codeword buffer, so a window file draws 2.08 mW (3.3 mA) and a
+buffer 2.36 mW (3.75 mA). Before the file clocks were gated each file drew
+7.7 mW of Liberty power, and the block 300.81 mW (run SO9). The analysis
+uses the kit's resistances: M1 and M2 rails of 18 nm at 70.4 and 46.2
+ohm/um, M8 and M9 at 0.40 ohm a square (0.256 ohm/um for a 1.56 um strap),
+17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7 and 6.3 on
+V8.
 
 The cells draw through the mesh, the rail stacks and the rails, and the
 register files through the strap that a landing of their net feeds, their
