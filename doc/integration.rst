@@ -81,27 +81,29 @@ with them sees it without a latency of its own.
 =========================  ======  ==============  =========  =========
 layout                     corner  insertion (ps)  mean (ps)  skew (ps)
 =========================  ======  ==============  =========  =========
-A0, run R6 (22a6f55)       SS      221.1 to 237.0  228.3      15.9
-A0, run R6 (22a6f55)       TT      163.0 to 179.7  170.8      16.6
-A0, run R6 (22a6f55)       FF      130.1 to 147.9  138.4      17.8
-A1, run E3 (22a6f55)       SS      221.2 to 237.0  228.4      15.9
-A1, run E3 (22a6f55)       TT      163.1 to 179.7  170.8      16.6
-A1, run E3 (22a6f55)       FF      130.1 to 147.9  138.4      17.8
+A0, run R7 (32cce27)       SS      217.3 to 240.6  226.0      23.3
+A0, run R7 (32cce27)       TT      160.8 to 180.5  170.2      19.7
+A0, run R7 (32cce27)       FF      127.4 to 148.9  138.9      21.5
+A1, run E4 (32cce27)       SS      217.3 to 240.6  226.0      23.3
+A1, run E4 (32cce27)       TT      160.8 to 180.5  170.3      19.7
+A1, run E4 (32cce27)       FF      127.4 to 148.9  138.9      21.5
 =========================  ======  ==============  =========  =========
 
-The top is balanced against the means of R6 (A0) and E3 (A1), which the
-respin moves by at most 0.1 ps. Release 1.1's means were 242.6, 180.5 and
-145.1 ps at SS, TT and FF, so a top balanced to release 1.1 must move by
-14.3 ps at SS; release 1.0's were 228.7, 171.4 and 138.9 ps, within 0.6 ps
-of release 1.2's.
+The top is balanced against the means of R7 (A0) and E4 (A1), which the
+respin moves by at most 0.1 ps. Release 1.3's means were 228.3, 170.8 and
+138.4 ps at SS, TT and FF (R6, and 228.4, 170.8 and 138.4 ps for A1 in E3).
+The new means are 2.3 ps earlier at SS (2.4 ps for A1), 0.6 ps earlier at TT
+(0.5 ps for A1) and 0.5 ps later at FF, and a top balanced to release 1.3
+moves by as much. Release 1.1's means were 242.6, 180.5 and 145.1 ps, and
+release 1.0's 228.7, 171.4 and 138.9 ps.
 
-The block's worst hold slack at FF after routing is +5.0 ps in the layout
-tool's timing (+5.1 ps for A1; runs R6 and E3) and +4.6 ps in the
-sign-off's own timing (run SO14 for A0; A1 in run SO15). No run of this
-project has timed the block inside a top. The top must time the block flat, from the netlist and
-parasitics of the hand-off views, or with its Liberty models (Hand-off
-views). Timed flat, hold inside the block may come out a few ps worse than
-in the block timed alone.
+The block's worst hold slack at FF after routing is +5.1 ps in the layout
+tool's timing (runs R7 and E4, the same for A0 and A1) and +4.1 ps in the
+sign-off's own timing (run SO18 for A0, SO19 for A1). No run of this project
+has timed the block inside a top. The top must time the block flat, from the
+netlist and parasitics of the hand-off views, or with its Liberty models
+(Hand-off views). Timed flat, hold inside the block may come out a few ps
+worse than in the block timed alone.
 
 The macros' Liberty is typical only. The block's constraints derate the
 macro arcs by the kit's own cell ratios (1.41 from TT to SS, 0.75 from TT to
