@@ -220,8 +220,8 @@ the gap between a VSS pad and the VDD pad above it in bump rows 0 and 1
 moves by more than a few microns, or a smaller pad, needs the drop
 analysed again.
 
-The block draws 109.67 mW at SS on the sign-off workload (run IR-E, on the
-layout of R6). The register files' clocks are gated, so a window file takes
+The block draws 107.39 mW at SS on the sign-off workload (run SO18, on the
+layout of R7). The register files' clocks are gated, so a window file takes
 0.883 to 0.885 mW of Liberty power and a codeword buffer 0.356 to 0.376
 mW, and the analysis adds the stated 1.2 and 2.0 mW of each. The parts
 below are summed by ``flow/power_by_unit.py`` from the power step's
@@ -231,19 +231,21 @@ instance table.
 part                                     power (mW)
 =======================================  ==========
 24 window files, with 1.2 mW each        50.02
-4 codeword buffers, with 2.0 mW each     9.46
-clock tree and clock gates               8.71
-echo canceller registers                 13.67
+4 codeword buffers, with 2.0 mW each     9.45
+clock tree and clock gates               8.19
+echo canceller registers                 13.58
 decoder registers                        4.27
 FFE, DFE, monitor, bridges and control   2.08
-logic without a unit in its name         21.47
-total                                    109.67
+logic without a unit in its name         19.80
+total                                    107.39
 =======================================  ==========
 
-The static drop is 0.86% on VDD and 1.04% on VSS, 5.4 and 6.6 mV at the
-worst cell and 5.0 and 5.8 mV at the worst register file (run IR-E).
-Release 1.1 drew 107.31 mW (run IR-D); release 1.2's placement repair adds
-1.9 mW in logic, mostly SLVT leakage, and 0.4 mW in the clock tree.
+The static drop is 0.94% on VDD and 1.09% on VSS, 5.95 and 6.88 mV at the
+worst cell and 4.9 and 6.3 mV at the worst register file (run SO18).
+Release 1.1 drew 107.31 mW (run IR-D) and releases 1.2 and 1.3 109.67 mW
+(run IR-E). R7 draws 2.3 mW less than R6, 1.7 mW of it in logic without a
+unit in its name and 0.5 mW in the clock tree. Its SLVT cells are 9.7% of
+the cells against 15.7% in R6, and its tree has 639 buffers against 1,126.
 
 Changes since release 1.1
 =========================
