@@ -247,8 +247,35 @@ Release 1.1 drew 107.31 mW (run IR-D) and releases 1.2 and 1.3 109.67 mW
 unit in its name and 0.5 mW in the clock tree. Its SLVT cells are 9.7% of
 the cells against 15.7% in R6, and its tree has 639 buffers against 1,126.
 
-Changes since release 1.1
+Changes since release 1.3
 =========================
+
+* The decoder's root search clears its valid bit and its five root stages
+  when it starts, so a root left from power-up, or from a search that a
+  clk_dsp reset cut short, is no longer counted. In release 1.3 such a root
+  could send the first codeword after power-up or after that reset out
+  uncorrected with ``pcs_uncorrectable`` high although it was correctable
+  (Polaris-RXDSP specification, Decoder, Decoding). A0 and A1 both change.
+* In A1 the read-out's error list advances at every position match, and an
+  error value is applied only while the codeword is correctable. A write
+  that clears LIMIT15 during a codeword of degree 16 or 17 therefore
+  resumes its corrections at once for the errors still ahead, and every
+  error that leaves uncorrected carries ``pcs_uncorrectable``
+  (Polaris-RXDSP specification, Decoder, Output). In release 1.3 the errors
+  still ahead left uncorrected with the flag low. A0's outputs are
+  unchanged by this.
+* A0 is laid out again from synthesis (run R7), and A1 is rebuilt on it by
+  the same two changes (run E4). The flow, constraints, outline, pins, grid,
+  bump plan and register-file places are unchanged.
+* The mean clock insertion is 2.3 ps earlier at SS, 0.6 ps earlier at TT
+  and 0.5 ps later at FF (2.4, 0.5 and 0.5 ps for A1), and the skew is at
+  most 23.3 ps (Clock insertion and skew).
+* The block draws 107.39 mW, 2.3 mW less than before, and the static drop
+  is 0.94% on VDD and 1.09% on VSS (Power).
+* The hand-off views of A0 and A1 are rebuilt from the new layout.
+
+Changes from release 1.1 to release 1.3
+=======================================
 
 * The placement stage repairs setup with ideal clocks, so the layout
   changed from placement on (Polaris-RXDSP physical plan, Placement). RTL,
