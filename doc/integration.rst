@@ -304,9 +304,8 @@ Known limitations
 =================
 
 * A0 is not signed off: its mutation draw over all modules catches 25 of 30
-  against 26 (run SO16; 24 in SO14 with the bench of release 1.2), and
-  stands in ``signoff/pending``. A1 is signed off (runs SO15 and SO17).
-  Neither affects the views.
+  against 26 (run SO20), and stands in ``signoff/pending``. A1 is signed
+  off (run SO21). Neither affects the views.
 * The GDS holds the register files as their abstracts, because the kit has
   no layout for them.
 * The Liberty models cover function mode only. Shift mode at the top is
