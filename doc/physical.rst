@@ -12,7 +12,7 @@ design. The flow that builds the block is in ``flow/`` and its settings in
 
 Measured figures are of the routed A0 layout of run R7 (commit 32cce27)
 unless another run is named. R7 is laid out from the synthesis of two
-decoder mends (commits 8283301 and 32cce27) with the flow, constraints,
+decoder fixes (commits 8283301 and 32cce27) with the flow, constraints,
 settings, outline, pins, grid and register-file places of release 1.3's R6.
 R6 differed from release 1.1's R5 only from the placement stage on
 (Placement).
@@ -38,7 +38,7 @@ die                          234.414 x 148.500 um, 34,810 um2
 
 The outline was fixed at RTL freeze (commit a9b86ca) with the figures
 above. The file clock gates, with their enable registers, add about 22 um2
-and the two decoder mends 10 um2, and the floorplan of run R7 reads a start
+and the two decoder fixes 10 um2, and the floorplan of run R7 reads a start
 area of 16,491.9 um2 (59.9%). The floorplan holds the die and core as
 settings and prints the start utilization of the netlist it reads, which the
 floorplan check holds at 60% within one point.
