@@ -101,8 +101,8 @@ The block's worst hold slack at FF after routing is +5.1 ps in the layout
 tool's timing (runs R7 and E4, the same for A0 and A1) and +4.1 ps in the
 sign-off's own timing (run SO18 for A0, SO19 for A1). No run of this project
 has timed the block inside a top. The top must time the block flat, from the
-netlist and parasitics of the hand-off views, or with its Liberty models
-(Hand-off views). Timed flat, hold inside the block may come out a few ps
+netlist and parasitics of the hand-off views, or with their Liberty
+models (``make views``). Timed flat, hold inside the block may come out a few ps
 worse than in the block timed alone.
 
 The macros' Liberty is typical only. The block's constraints derate the
