@@ -670,7 +670,7 @@ release 1.1 lands four of its thirty on the file clock gates. With the
 bench of release 1.2 the twelve runs of A0 caught 24 of 30 and 18 of 20
 (runs SO11, SO12 and SO14). With the bench of release 1.3, whose ``delays``
 run catches mutant 23 (below), they catch 25 of 30 and 18 of 20 (runs MU3
-and SO16), so the draw over all modules still misses its bar and stands on
+and SO16, and SO20 with the first codewords and the mended decoder), so the draw over all modules still misses its bar and stands on
 the pending list. Every survivor has a test that kills it:
 
 ========  ============================================================  ===================================
@@ -758,7 +758,7 @@ below).
 
 On the RTL of A1 the same draw, with the A1 runs, caught 26 of 30 and 18
 of 20 with the bench of release 1.2, and catches 27 of 30 and 18 of 20 with
-that of release 1.3 (runs MU4 and SO17), the figures that bind at a
+that of release 1.3 (runs MU4 and SO17) and of release 1.4 (SO21), the figures that bind at a
 release. Mutant 10 is caught there by a1_limit, 28 by a1_threshold and 23
 by ``delays`` with the fields held, and 1, 25 and 27 survive as on A0.
 
@@ -780,8 +780,8 @@ each, ``tests/cases/a1_fault.sh`` changes one line of the patched RTL in
 command builds the bench on the copy and requires a run to fail. The check
 needs ``make a1-rtl a1-design`` first. Run alone
 (``--only faults -j 4``), it passed all eight in 476 s, with the clean
-bench passing its 16 items, and in the whole runs MU4 and SO17 in 586 and
-578 s.
+bench passing its 16 items, and in the whole runs MU4, SO17 and SO21 in
+586, 578 and 251 s.
 
 ====================  ==========================================  ==============  ==========================================
 fault                 line changed                                failing runs    first miss

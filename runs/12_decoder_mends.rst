@@ -1,0 +1,148 @@
+Decoder mends and a new layout
+==============================
+
+Two faults of the decoder were found at the block's ports after release
+1.3. Both change the RTL of the routed design, so A0 was laid out again
+from synthesis with both mends, and A1 was rebuilt on it by its change
+stages, which needed no change.
+
+Stale Chien roots
+-----------------
+
+The first codeword after power-up, or after a reset of clk_dsp alone,
+could leave with ``pcs_uncorrectable`` high on every symbol and its raw
+symbols, although it was correctable. In the Chien stage, ``sum_valid`` and
+the five root stages ``stage_root[5:1]`` had no reset and no clear at start,
+and sit behind the stage's clock gate, whose enable is ``start | running``.
+A 1 left there from power-up, or frozen there when a clk_dsp reset stopped
+a search and with it the gate, reached ``stage_root[5]`` in the first edges
+of the next search and was counted as a root, so ``error_count`` differed
+from the locator degree. Stale roots could also make up the count of a
+codeword with too few roots, which would then pass as correctable with
+corrections at stale positions.
+
+Commit 8283301 clears both at start. The rest of the decoder was read for
+the same pattern (a valid bit, root bit, count or list behind a gate or
+without a reset): every other one is loaded or cleared by its stage's
+start, and the control state resets.
+
+The four-state runs did not show the fault, because an unknown condition
+takes the else branch there, and the sign-off bench starts from zeros.
+``decoder`` and ``resets`` now begin with a line whose first codewords are
+compared after power-up, after a clk_dsp reset before the first search,
+and after one while roots of a burst are in the root stages
+(Polaris-RXDSP verification, First codewords). ``make check-start-state``
+runs both from zeros, all ones and five random starts. With the Chien stage
+as it was::
+
+    decoder: codeword 0 symbol 0: expected data 0x1f5 uncorrectable 0, seen 0x1f5 1 (at 2706.777 ns, edge 1364)
+    resets: codeword 0 symbol 0: expected data 0x1d7 uncorrectable 0, seen 0x1d7 1 (at 1387.161 ns, edge 1364)
+
+=======================  ===========================  ==================
+run and start            Chien stage as it was        with the mend
+=======================  ===========================  ==================
+decoder, zeros (bench)   fails after the reset        passes
+                         during a search
+decoder, ones, seeds     fails on the first codeword  passes
+1 to 4                   after power-up
+resets, ones, seeds      fails after the reset        passes
+1 to 4                   before the first search
+resets, zeros, seed 5    passes                       passes
+=======================  ===========================  ==================
+
+A random start shows the fault only where a stale bit happens to be set,
+so seed 5 missed both power-up cases.
+
+LIMIT15 cleared during a split codeword
+---------------------------------------
+
+In A1, clearing LIMIT15 while a codeword of degree 16 or 17 was output
+left its later errors raw with ``pcs_uncorrectable`` low. The error list
+shifted only on a hit that included the correctable flag, so an error
+position that passed while the bit was set stayed at the head of the list,
+behind the output index, and no later position matched. The rule of the
+specification prescribed this, and it handed wrong symbols to the PCS
+marked good.
+
+Commit 32cce27 shifts the list at every position match and applies the
+value only while the codeword is correctable. In A0 the flag is constant
+through a codeword, so A0's outputs are unchanged. A1's change 2 drives the
+same kept gate as before, so the change stages are unchanged and now give
+the new behaviour, with 8 spare cells as before. The specification
+(Decoder, Output) and the interface (Fields of the respin A1) state the new
+rule: after a clear the corrections resume for the error positions still
+ahead, and every symbol that leaves uncorrected carries the flag.
+
+``a1_limit`` now sets LIMIT15 at ``S+55`` in four codewords of degree 16 with
+errors every 18 symbols and clears it at ``S+167``, and the bench checks
+every symbol output with the flag low against the symbol sent. With the
+read-out as it was::
+
+    a1_limit: codeword 17 symbol 182: 0x242 with pcs_uncorrectable low, sent 0x2fb
+
+and seven such symbols in each of the four codewords. ``tb/run_a1.sh``
+builds that read-out in a copy of A1 and requires this miss.
+
+Layout R7 and A1 stages E4
+--------------------------
+
+``make gds`` from the synthesis of commit 32cce27, on 8 threads. Nothing of
+the flow, the constraints or the settings changed. A rebuild on 4 threads
+gave the same databases, and a fresh clone the same stage reports::
+
+    placed:  wns max 0.0, tns max 0.0, worst slack min 19.8
+    10_cts:  cells 121098, area 17629.0 um2, clock buffers 650; worst slack max -17.7
+    14_finish:
+    cells 122662, area 17704.5 um2 without taps and macros, clock buffers 650
+    scene ss: setup 12.1, hold 11.6
+    scene ff: setup 263.6, hold 5.1
+    [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
+
+=====================================  ============  ============
+figure                                 R6            R7
+=====================================  ============  ============
+setup at SS, routed (ps)               +28.8         +12.1
+hold at FF, routed (ps)                +5.0          +5.1
+router markers                         0             0
+overflow (tracks)                      7             1
+cells                                  122,957       122,662
+cell area (um2)                        17,816.1      17,704.5
+SLVT share                             15.7%         9.7%
+clock buffers                          1,134         650
+clk_dsp insertion at SS (ps)           221.1-237.0   217.3-240.6
+clk_dsp skew at SS (ps)                17.8          23.3
+spares                                 2.39%         2.40%
+=====================================  ============  ============
+
+The tree builder chose fewer, larger leaves on the new placement with the
+same settings, and the routed setup margin is 16.7 ps smaller than R6's.
+The own clock tree check passes at SS, TT and FF (skew 23.3, 19.7 and
+21.5 ps against 60).
+
+E4 rebuilt A1 from R7 with the stages of ``flow/a1``: change 1 took 29
+spare cells and change 2 took 8, the free spares are 2.37% of the cell area
+with all eight types within 19.9 um of every core point, and A1 routes
+with +12.0 ps setup and +5.1 ps hold. Both netlists are proved equal to
+their RTL (``make check-equivalence``, 33 s, and ``check-equivalence-a1``,
+40 s), and the layer XOR finds changes on M2 to M7 and V1 to V6 alone.
+
+SO18 and SO19: the layout groups
+--------------------------------
+
+``signoff run --only`` with every group that reads the layout, on 4 cores,
+A0 (SO18) at commit 87c8fcb and A1 (SO19) at commit 65c7458, which
+changed only documents. Every group passed. SO18 measured setup +17.0 ps and hold +4.1 ps,
+107.39 mW. Its ``goals`` group stopped because the bench, which gives the
+payload figure, was not in the run. The ``rtl`` group passed on both with a
+note that 4 of 47,813 compare points rest on 20,000 random cycles, all in
+the Forney stages of the Chien stage (``found_value``, ``stage_power``).
+
+SO20 and SO21: the whole sign-off from a clean checkout
+-------------------------------------------------------
+
+RESULTS
+
+Not run
+-------
+
+RESULTS
