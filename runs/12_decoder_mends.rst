@@ -140,9 +140,80 @@ the Forney stages of the Chien stage (``found_value``, ``stage_power``).
 SO20 and SO21: the whole sign-off from a clean checkout
 -------------------------------------------------------
 
-RESULTS
+``make signoff SIGNOFF_RECORD=--record`` at commit c1538a9, the commit
+that joined the new tests, on 4 cores for each sign-off run. Both
+revisions and their views were built from an empty ``build/`` in a fresh
+clone, and every stage report equals those of R7 and E4 byte for byte.
+That clone lay outside the work folder, where the ``lock`` group found no
+locked limits to compare and stood N/A, so the run was stopped in its
+first minute and started again from a clone of the same commit inside the
+work folder on the same build, which rebuilt nothing. SO20, A0, from 20:01
+to 20:40::
+
+    PASS  bench        16 of 16 items passed, 840 s
+    PASS  coverage     3 of 3 items passed, 795 s
+    PASS  gatesim      24 of 24 items passed, 1714 s
+    PASS  drc          3 of 3 items passed, 2014 s
+    PASS  rtl          7 of 7 items passed, 2042 s
+          note: not a full proof: 4 of 47813 compare points rest on 20000 random cycles (u_decoder.u_chien.found_value[3], ...)
+    OPEN  mutants      1 of 2 items passed, 2293 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent) [open: tool: ...]
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN rxdsp (not signed off): 28 passed; open: mutants;
+          not applicable: frozen, antenna, levels, faults, record
+    figures: bench_payload_gbps=10.189 bench_cycles=20380 cell_area_um2=17704
+          power_mw=107.39 setup_slack_ns=0.017029 hold_slack_ns=0.004138
+
+The draw and its verdicts are those of SO16: survivors 1, 10, 25, 27 and
+28 over all modules, 93 and 95 in control logic (18 of 20). The command's
+proof again left 1 and 27 undecided and found 25 different at the file's
+clock pin, so the pending row keeps its ``tool:`` reason. Coverage is 100%
+of lines and 98.76% of branches. The netlist runs, from three random
+starts and from all ones on both netlists, pass with the mended Chien
+stage. The ``record`` group stands N/A because the run wrote the figures
+that it would compare (``runs/signoff.csv``, now those of SO20 and SO21).
+
+SO21, A1, from 20:40 to 21:23::
+
+    PASS  frozen       8 of 8 items passed, 362 s
+    PASS  bench        16 of 16 items passed, 1238 s
+    PASS  coverage     3 of 3 items passed, 1266 s
+    PASS  gatesim      24 of 24 items passed, 1897 s
+    PASS  drc          3 of 3 items passed, 2170 s
+    PASS  mutants      2 of 2 items passed, 2409 s
+          note: all: 90.0% by the design's own bench alone, which is what binds at a release
+    PASS  faults       8 of 8 items passed, 251 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rxdsp_a1: 31 passed; not applicable: antenna, levels, record
+    figures: bench_payload_gbps=10.189 cell_area_um2=17704 power_mw=107.39
+          setup_slack_ns=0.017029 hold_slack_ns=0.004138
+
+A1's draw catches 27 of 30 and 18 of 20 with the design file's runs
+alone, with survivors 1, 25 and 27, and 93 and 95, as in SO17. The faults
+check planted its eight faults and saw each fail the bench, the DEC_CTRL
+read-back fault now at script entry 28 of ``a1_limit``. Coverage of the A1
+RTL is 100% of lines and 99.01% of branches.
+
+Every own check of ``make signoff`` passed: floorplan, slack (placed
+setup met, +12.1 ps routed setup, +5.1 ps hold), clock tree of both
+revisions, scan of both, reset, views (the rebuilt views equal the
+committed ones), equivalence of both, targets, the A1 bench runs with
+their fault cases, among them the read-out without the mend, and the
+layer XOR, which finds changes on M2 to M7 and V1 to V6 alone
+(``runs/a1_layer_xor.txt``). ``make signoff`` took 92 minutes after the
+builds (212 at release 1.3, when it also built both layouts): the A0
+run 39 minutes and the A1 run 43, with the netlist runs and the mutation
+check shorter than in SO16 and SO17 on a machine with nothing else
+running.
 
 Not run
 -------
 
-RESULTS
+``make release`` was not run. A0's bars fail on its pending row by rule,
+as in RL5 and RL7, and the time went to the whole sign-off of both
+revisions. ``make ci`` was not run in a trial of its own at this release;
+the steps that it adds (``check-start-state`` and its fault case, and the
+longer ``tb/run_a1.sh``) ran alone and passed. The figures of
+``runs/signoff.csv`` are those of SO20 and SO21. ``make path-reach`` was
+not run on R7. No top has timed the block, so the hold margin of +4.1 ps
+at sign-off is not judged against flat timing.

@@ -64,6 +64,12 @@ MU3   293dea4   mutants    .         .         .          .          .    .     
 MU4   293dea4   mutants    .         .         .          .          .    .           11_verification_closure.rst
 SO16  267a32d   sign-off   .         .         .          .          .    .           11_verification_closure.rst
 SO17  267a32d   sign-off   .         .         .          .          .    .           11_verification_closure.rst
+R7    32cce27   route      12.1      0         5.1        1          0    17,705      12_decoder_mends.rst
+E4    32cce27   A1 stages  12.0      0         5.1        .          0    17,705      12_decoder_mends.rst
+SO18  87c8fcb   sign-off   .         .         .          .          .    .           12_decoder_mends.rst
+SO19  65c7458   sign-off   .         .         .          .          .    .           12_decoder_mends.rst
+SO20  c1538a9   sign-off   .         .         .          .          .    .           12_decoder_mends.rst
+SO21  c1538a9   sign-off   .         .         .          .          .    .           12_decoder_mends.rst
 ====  ========  =========  ========  ========  =========  =========  ===  ==========  ======================================
 
 The areas of P1, P2 and R3 come from stage reports that were not kept, and
