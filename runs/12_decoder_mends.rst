@@ -206,14 +206,22 @@ run 39 minutes and the A1 run 43, with the netlist runs and the mutation
 check shorter than in SO16 and SO17 on a machine with nothing else
 running.
 
+CI-10
+-----
+
+``make ci`` in a fresh clone of commit 65850c2 with an empty HOME, with
+nothing else running: 34 steps passed, none failed, in 1115 s (CI-9: 32
+steps in 1816 s). The two new steps, ``check-start-state`` and its fault
+case, took 47 and 53 s in the function lane, and ``a1-bench``, which now
+builds the read-out without the mend as a fault case, 220 s. The A1
+equivalence fault case ended last.
+
 Not run
 -------
 
 ``make release`` was not run. A0's bars fail on its pending row by rule,
 as in RL5 and RL7, and the time went to the whole sign-off of both
-revisions. ``make ci`` was not run in a trial of its own at this release;
-the steps that it adds (``check-start-state`` and its fault case, and the
-longer ``tb/run_a1.sh``) ran alone and passed. The figures of
+revisions. The figures of
 ``runs/signoff.csv`` are those of SO20 and SO21. ``make path-reach`` was
 not run on R7. No top has timed the block, so the hold margin of +4.1 ps
 at sign-off is not judged against flat timing.
