@@ -216,12 +216,32 @@ case, took 47 and 53 s in the function lane, and ``a1-bench``, which now
 builds the read-out without the mend as a fault case, 220 s. The A1
 equivalence fault case ended last.
 
+RL9 and RL10: the release bars
+------------------------------
+
+``make release`` at commit 65850c2 on the build of SO20 and SO21, which it
+did not rebuild, from 21:58 to 23:20, each run on 4 cores into a folder
+that it emptied first. RL9, A0::
+
+    FAIL  mutants      1 of 2 items passed, 2281 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent) [open: tool: ...]
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL rxdsp (not signed off): 29 passed; failed: mutants;
+          not applicable: frozen, antenna, levels, faults
+
+A0's bars fail on the pending mutation row alone, by rule, as in RL5 and
+RL7. Its figures lie within 2% of ``runs/signoff.csv``. RL10, A1::
+
+    SIGNOFF PASS rxdsp_a1: 32 passed; not applicable: antenna, levels
+
+A1 passes its release bars with the design file's runs alone (mutants 2
+of 2 items, faults 8 of 8, record 17 of 17). ``make release`` exits with 2
+because A0's bars fail.
+
 Not run
 -------
 
-``make release`` was not run. A0's bars fail on its pending row by rule,
-as in RL5 and RL7, and the time went to the whole sign-off of both
-revisions. The figures of
+The figures of
 ``runs/signoff.csv`` are those of SO20 and SO21. ``make path-reach`` was
 not run on R7. No top has timed the block, so the hold margin of +4.1 ps
 at sign-off is not judged against flat timing.

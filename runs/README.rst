@@ -70,6 +70,8 @@ SO18  87c8fcb   sign-off   .         .         .          .          .    .     
 SO19  65c7458   sign-off   .         .         .          .          .    .           12_decoder_mends.rst
 SO20  c1538a9   sign-off   .         .         .          .          .    .           12_decoder_mends.rst
 SO21  c1538a9   sign-off   .         .         .          .          .    .           12_decoder_mends.rst
+RL9   65850c2   release    .         .         .          .          .    .           12_decoder_mends.rst
+RL10  65850c2   release    .         .         .          .          .    .           12_decoder_mends.rst
 ====  ========  =========  ========  ========  =========  =========  ===  ==========  ======================================
 
 The areas of P1, P2 and R3 come from stage reports that were not kept, and
