@@ -241,7 +241,5 @@ because A0's bars fail.
 Not run
 -------
 
-The figures of
-``runs/signoff.csv`` are those of SO20 and SO21. ``make path-reach`` was
-not run on R7. No top has timed the block, so the hold margin of +4.1 ps
-at sign-off is not judged against flat timing.
+``make path-reach`` was not run on R7. No top has timed the block, so the
+hold margin of +4.1 ps at sign-off is not judged against flat timing.
